@@ -1,0 +1,153 @@
+.. -----------------------------------------------------------------------------
+.. design_review.rst: review findings and their fixes
+.. -----------------------------------------------------------------------------
+
+==========================
+gcr_packer design review
+==========================
+
+1 Findings
+==========
+
+The design was reviewed before design work by working concrete cases through
+it, at limits, on errors and against the budgets. A second review, of the
+rules that complete the design, found five more cases. The following table
+gives each failing case, its severity, the fix now in the design (or the
+reason for none) and the testbench run or sign-off check that covers it.
+Testbench runs are named by their ``+test`` argument, and the results are kept
+with the run records.
+
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| ID  | Failing case                             | Severity | Fix, or reason for none            | Covered by               |
++=====+==========================================+==========+====================================+==========================+
+| R1  | With 16-slot windows and one live        | serious  | W = 8, one window to a row of one  | ``+test=workload``,      |
+|     | 64-byte unit per window, a segment moves |          | macro pair, with windows           | ``+test=segments``,      |
+|     | 256 beats of data but needs 512 length   |          | alternating between the pairs so   | first synthesis run      |
+|     | transfers, so the length port holds the  |          | loads overlap planning. The        |                          |
+|     | rate to 32 bytes a cycle. A 16-slot row  |          | instance count is corrected from   |                          |
+|     | also takes all four table macros and     |          | the first synthesis, with nothing  |                          |
+|     | leaves none for the load.                |          | added.                             |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| R2  | A page carries 16,368 payload bytes      | serious  | T is compared with E and E +       | ``+test=workload``       |
+|     | (255.75 beats). One lost cycle at the    |          | 16,368 in one cycle, and beat 0    |                          |
+|     | page-end re-plan and one at page turn    |          | leaves in the cycle after close.   |                          |
+|     | give 257 or more cycles a page, 63.69    |          | The limit is 64.0 destination      |                          |
+|     | payload bytes a cycle. The earlier limit |          | bytes a cycle over a continuous    |                          |
+|     | also counted the header as payload and   |          | run of many pages.                 |                          |
+|     | was measured on single-segment bursts.   |          |                                    |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| R3  | A unit at page offset 1,250 has a        | serious  | Per-lane row addresses, a 5-edge   | 6-cycle assertion in the |
+|     | rotation of 34 bytes, so lane 4 takes    |          | path with the classification made  | RTL,                     |
+|     | bytes of rows 19 and 20 on every beat. A |          | from the descriptor ahead of the   | ``+test=random_4k``,     |
+|     | single-port macro cannot write both, and |          | beat, and the boundary lane's      | ``+test=random_16k``     |
+|     | a whole-row image lands the second row   |          | incomplete word kept in flops and  |                          |
+|     | at edge 7, past the 6-cycle bound.       |          | written by edge 6.                 |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| R4  | At one live 64-byte unit per window,     | serious  | The verdict, partial last beat     | ``+test=crc_errors``     |
+|     | every fourth page ends exactly on a      |          | included, is registered by edge 6  |                          |
+|     | unit's last byte. A verdict at edge 8 to |          | after the unit's last beat, and    |                          |
+|     | 10 comes after the header at edge 7, so  |          | the drain starts in the cycle      |                          |
+|     | the header reports a bad unit as good,   |          | after close.                       |                          |
+|     | or the drain waits and the rate falls    |          |                                    |                          |
+|     | below 64 bytes a cycle.                  |          |                                    |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| R5  | With 4,096-byte units, slot 1,022 ends   | serious  | A unit is split only where p_i < E | ``+test=page_splits``,   |
+|     | exactly at the end of the 256th page.    |          | < p_i + L_i. A unit that ends at E | ``+test=workload``       |
+|     | Splitting the first unit whose end       |          | closes the page unsplit, and the   |                          |
+|     | passes E either splits slot 1,023 with 0 |          | next page has status bit 3 clear   |                          |
+|     | bytes, at an offset of 16,384 that       |          | and its first unit at 16.          |                          |
+|     | overflows the 14-bit field, or marks     |          |                                    |                          |
+|     | slot 1,022 as split. Both corrupt the    |          |                                    |                          |
+|     | header and the update.                   |          |                                    |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| R6  | With the START toggle at 1, a register   | serious  | While either domain is in reset    | ``+test=resets``,        |
+|     | reset returns it to 0 and the core sees  |          | the core's last-seen copy loads    | ``+test=registers``      |
+|     | a false START mid-segment. A core reset  |          | the toggle. A command written      |                          |
+|     | sees one after it ends, and a START      |          | while the core is in reset gets    |                          |
+|     | written during a core reset is lost.     |          | SLVERR.                            |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| R7  | The page holds 8,000 bytes and seven     | serious  | FLUSH goes through the planner     | ``+test=flush``          |
+|     | units are already issued at offsets from |          | between windows. E is reset, the   |                          |
+|     | 8,016 when a FLUSH closes the page in    |          | page number advances and a marker  |                          |
+|     | the assembler. Their updates and every   |          | behind the last issued unit closes |                          |
+|     | later offset are wrong, and a FLUSH just |          | the page. A FLUSH of an empty page |                          |
+|     | after the last beat overtakes it.        |          | does nothing.                      |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| R8  | Slot 5 is loaded as 200 bytes but        | serious  | A unit ends at tlast or at its     | ``+test=length_errors``  |
+|     | arrives as 130, with tlast on beat 3.    |          | planned length, whichever is       |                          |
+|     | Slot 6's first beat becomes slot 5's     |          | first, with zero fill or dropped   |                          |
+|     | fourth, every later unit fails its CRC,  |          | beats. The last beat's tkeep is    |                          |
+|     | and the segment hangs waiting for a      |          | checked, out-of-range lengths are  |                          |
+|     | beat.                                    |          | flagged, and every case sets the   |                          |
+|     |                                          |          | length error.                      |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| R9  | A registered src_tready still reads 1 in | moderate | Ready and valid are ANDed with the | ``+test=resets``         |
+|     | the first reset cycle, so a beat is      |          | inverse of the synchronized reset, |                          |
+|     | taken and lost. A clock gate that is off |          | the reset is ORed into every       |                          |
+|     | blocks the reset of the queue pointers,  |          | clock-gate enable, the minimum     |                          |
+|     | and a core reset leaves the destination  |          | lengths are derived, and the       |                          |
+|     | packet open.                             |          | stream neighbours share rst_n.     |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| R10 | With map_ready low the planner stops at  | moderate | The table is a ring of 512 windows | ``+test=backpressure``,  |
+|     | window 100 while the next segment's load |          | with load and plan pointers. The   | ``+test=segments``       |
+|     | overwrites rows not yet read. A START    |          | planner never reads an unloaded    |                          |
+|     | before the load ends plans stale rows.   |          | window, the loader never           |                          |
+|     |                                          |          | overwrites an unread one, and the  |                          |
+|     |                                          |          | planner wins a port conflict.      |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| R11 | A macro clock pin is 25 fF, about 56     | moderate | The 22 macro clock pins are tree   | skew script over every   |
+|     | flop pins. Added to a BUFx4 or ICGx1     |          | sinks from the start, each on a    | sink, at each corner     |
+|     | leaf after the tree is built, it adds 38 |          | leaf buffer of its own.            |                          |
+|     | to 96 ps, half the 80 ps skew limit, and |          |                                    |                          |
+|     | takes the macro's 50 ps of hold.         |          |                                    |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| R12 | The power via stacks from M5 to M8 land  | moderate | M5 straps and M8 stripes lie on a  | manufacturability rule   |
+|     | pads on M6 and M7, and a pad more than   |          | grid matched to the reservation,   | report                   |
+|     | three tracks tall covers a reserved      |          | via arrays use only free tracks,   |                          |
+|     | track.                                   |          | and the rule report counts power   |                          |
+|     |                                          |          | metal.                             |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| R13 | The kit's cells slow by a third or more  | minor    | The SDC derates the macros by +40% | sign-off slack with the  |
+|     | from TT to SS, so the macros' 218 ps     |          | late and -25% early, and figures   | derates                  |
+|     | clock-to-output may be about 310 ps at   |          | on macro paths are marked as       |                          |
+|     | SS, against 240 ps with a 10% derate.    |          | estimates.                         |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| R14 | The finding held that 937 - 470 - 28 ps  | none     | No change. Budgets count from the  | sign-off clocks check    |
+|     | leaves only about 285 ps for the clock   |          | mean clock arrival at the          |                          |
+|     | tree.                                    |          | registers, so insertion delay      |                          |
+|     |                                          |          | cancels. The condition that        |                          |
+|     |                                          |          | remains, port registers within 5%  |                          |
+|     |                                          |          | of the period of the mean, is      |                          |
+|     |                                          |          | stated.                            |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| S1  | A 16,384-byte unit starts with 10 bytes  | serious  | Fixed in the design. The aligner   | ``+test=random_16k``,    |
+|     | left in its page. It fills the next page |          | tracks page and offset per beat    | ``+test=page_splits``    |
+|     | and ends 6 bytes into the one after, and |          | and adds 16 bytes of rotation at   |                          |
+|     | a single 16-byte shift per unit places   |          | every page end that a beat         |                          |
+|     | those 6 bytes over the third page's      |          | crosses.                           |                          |
+|     | header.                                  |          |                                    |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| S2  | Segment n's only live unit is slot 5 and | serious  | Bit 61 of the update carries the   | ``+test=segments``       |
+|     | segment n + 1's only live unit is slot   |          | segment parity. The split flag it  |                          |
+|     | 3,000. Their updates look like two slots |          | held before follows from offset    |                          |
+|     | of one segment, and firmware files the   |          | and length.                        |                          |
+|     | second under the wrong segment.          |          |                                    |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| S3  | A page fills exactly at a unit's end and | moderate | E = 16,368 means the open page is  | ``+test=flush``          |
+|     | a FLUSH follows. If E is left at 0, the  |          | empty. The exactly full page       |                          |
+|     | full page still counts as open, and the  |          | closes at once, and the FLUSH then |                          |
+|     | FLUSH either marks it as flushed or      |          | finds an empty page and does       |                          |
+|     | closes an empty page after it.           |          | nothing.                           |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| S4  | Segment n ends 9,000 bytes into page 40  | serious  | PAGE_BASE is taken only when a     | ``+test=segments``       |
+|     | and segment n + 1 has PAGE_BASE 100. The |          | segment's first window is planned  |                          |
+|     | rules did not say whether its first      |          | with the open page empty, and      |                          |
+|     | units go to page 40 or 100, nor which    |          | numbering continues otherwise. The |                          |
+|     | segment number page 40's header carries, |          | header carries the segment of page |                          |
+|     | so updates and headers could disagree.   |          | byte 16.                           |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+
+| S5  | ABORT had no defined effect on units in  | moderate | ABORT is removed. CONTROL has      | ``+test=registers``,     |
+|     | flight, the open page, loaded lengths or |          | START and FLUSH only, and the core | ``+test=resets``         |
+|     | the queue, so the RTL and the testbench  |          | reset stops the block.             |                          |
+|     | could not agree on it.                   |          |                                    |                          |
++-----+------------------------------------------+----------+------------------------------------+--------------------------+

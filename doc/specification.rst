@@ -1,0 +1,520 @@
+.. -----------------------------------------------------------------------------
+.. specification.rst: design of the gcr_packer block
+.. -----------------------------------------------------------------------------
+
+==========================
+gcr_packer specification
+==========================
+
+1 Function and data flow
+========================
+
+``gcr_packer`` is the garbage-collection relocation packer of the SSD
+controller. It moves the live compressed units of a victim zone segment into
+new 16 KiB flash pages, at 64 bytes a cycle on a 1.067 GHz core clock. What is
+seen at the ports, the page and update formats and the registers are given in
+the gcr_packer interface, and this document describes how the block is built.
+
+Firmware loads each segment's 4,096 unit lengths into the length table and
+starts the segment through the registers. The slot planner reads one window of
+8 lengths a cycle, skips dead slots and gives every live unit a destination
+page and byte offset. The units arrive on the source stream in slot order,
+each on a fresh beat. The CRC-32 checker checks every beat, and the byte
+aligner rotates it to its destination offset and merges it into the page that
+is filling. The page assembler closes a page when its payload is full or a
+FLUSH reaches it, writes the 16-byte header, and sends the page as 256 beats
+while the other page fills. Every live unit gives one mapping update through
+the mapping-update queue.
+
+The flow of data runs from west to east across the block, from the source
+pins through the CRC checker and the rotate network to the packing buffer and
+the destination pins.
+
+2 Units and pipeline
+====================
+
+2.1 Modules
+-----------
+
+The RTL has one module per file. The units and their modules are listed in
+the following table.
+
+==========================  ========================  ========================================
+Unit                        Module                    Contents
+==========================  ========================  ========================================
+slot planner                ``gcr_slot_planner``      length ring (4 macros), window read,
+                                                      prefix sums, page-end loop, split
+                                                      select, flush marker, descriptor FIFO
+byte aligner                ``gcr_byte_aligner``      beat tracking, two-stage rotate, page
+                                                      shift, per-lane merge masks
+CRC-32 checker              ``gcr_crc_checker``       pipelined 512-bit CRC update, partial
+                                                      last beat, residue compare
+page assembler              ``gcr_page_assembler``    open-row flops, page buffer (16
+                                                      macros), row 0 flops, header, close,
+                                                      drain and output skid buffer
+mapping-update queue        ``gcr_map_queue``         256 entries in 2 macros, flop prefetch,
+                                                      verdict merge, reservation
+registers                   ``gcr_registers``         AXI4-Lite slave, register file,
+                                                      command toggles, status
+top                         ``gcr_packer``            wiring and reset synchronizers
+==========================  ========================  ========================================
+
+Every macro, clock gate and synchronizer stands behind a wrapper
+(``gcr_sram_256x64``, ``gcr_sram_128x64``, ``gcr_clock_gate``,
+``gcr_reset_sync``). The clock gate is a scan-enabled ICG.
+
+2.2 Slot planner
+----------------
+
+The length table holds the lengths as a ring of 512 windows, one window to a
+row of one macro pair. Window w lies in row w/2 of pair w mod 2, with slots 0
+to 3 in the pair's first macro and slots 4 to 7 in its second. The loader
+writes one pair while the planner reads the other. Load and plan pointers are
+10 bits wide (9 bits and a wrap bit), so the planner never reads a window that
+is not loaded and the loader never overwrites one that is not read. When both
+want one pair in a cycle the planner wins, and after one such cycle the
+pointers sit an odd distance apart and stop meeting.
+
+From the window read, the planner forms the live mask, the planned lengths
+L_i, the prefix sums p_i (p_0 = 0) and the window total T, and registers
+them. It also checks each live length against the unit size of the segment
+that the window belongs to. The check is made here and not at load, because a
+segment's lengths can be loaded before its START gives the unit size.
+
+The page-end loop closes in one cycle. The register E holds the bytes left in
+the open page (1 to 16,368, where 16,368 means the page is empty). Both E and
+E + 16,368 are compared with T in the same cycle:
+
+* T < E. The window stays in the page, and E becomes E - T.
+* E <= T < E + 16,368. The window crosses one page end, E becomes
+  E + 16,368 - T and the page number advances. A window that ends exactly on
+  a page end leaves E at 16,368.
+* T >= E + 16,368. The window crosses two page ends, which needs one more
+  cycle (E grows by 16,368 and the page advances). Such a window carries more
+  than 16,368 bytes, at least 256 source beats, so the extra cycle costs no
+  rate.
+
+Unit i is split at a page end E_k when p_i < E_k < p_i + L_i. A unit that ends
+exactly at a page end is not split. A 16,384-byte unit that starts with fewer
+than 16 bytes left in its page crosses two page ends.
+
+The planner takes a FLUSH between windows. If the open page holds payload
+(E < 16,368), E becomes 16,368, the page number advances and a flush marker
+enters the descriptor FIFO behind the last issued unit. Otherwise the FLUSH
+does nothing. Because the marker travels behind the units, the page cannot
+close before their bytes have arrived.
+
+The page number follows the rule of the gcr_packer interface, section 5.3. The
+planner loads PAGE_BASE when a segment's first window is planned while
+E = 16,368, and keeps the segment parity for the mapping update. Segment
+changes cost no cycle, because the next segment's parameters are already
+held in the core when the last window of the active one is planned.
+
+Each live unit leaves the planner as a descriptor (slot, planned length, page,
+offset, load-time length error, segment) in the descriptor FIFO. The planner
+issues a unit only when the queue has an entry free for it, so ``map_ready``
+held low stops the planner, and then ``src_tready``, but never the queue.
+
+2.3 Byte aligner and packing path
+---------------------------------
+
+A source beat reaches the packing buffer in 5 clock edges. Counting its
+acceptance as edge 0, the edges are the two rotate stages (1 and 2), the
+merge (3), the write register (4) and the macro write (5). The rotate amount,
+the lane masks and each lane's row address are computed from the descriptor
+before the beat arrives, so no stage waits on control.
+
+The buffer row is 64 bytes, held as 8 lanes of 64 bits in 8 macros, and each
+lane has its own row address. A rotated beat spans at most two rows, and only
+the lane that holds the row boundary takes bytes of both. That lane writes its
+completed word and keeps the incomplete one in the open-row flops. The macros
+have no write mask, so every write carries the whole word from the flops. The
+incomplete word is written by edge 6 and written again, whole, when a later
+beat completes it. Every byte of an accepted beat is therefore in a macro or
+in the row 0 flops by edge 6, which is the bound that the RTL asserts.
+
+Bytes after a page end need 16 more bytes of rotation, because the next page's
+payload starts at byte 16. The aligner tracks page and offset per beat and
+adds this shift at every page end that a beat crosses, in the same pass. A
+beat can touch the last row of one page and rows 0 and 1 of the next.
+
+The aligner also applies the unit end rules of the gcr_packer interface,
+section 4.2. Zero fill after an early ``tlast`` runs through the same path,
+one beat a cycle, while ``src_tready`` is low.
+
+2.4 CRC-32 checker
+------------------
+
+The checker runs a pipelined 512-bit CRC update on the source beats as placed,
+masks a partial last beat, and compares the residue. The verdict of a unit is
+registered by edge 6 after its last beat is accepted, with or without a
+partial last beat. This is in time for the header of a page that ends on that
+unit's last byte.
+
+2.5 Page assembler
+------------------
+
+The buffer holds two pages, A and B, of 16 macros in all (page A lanes 0 to 7
+and page B lanes 0 to 7). Row r holds page bytes 64r to 64r + 63, and lane j
+holds bytes 8j to 8j + 7 of each row. Row 0 of each page is kept in flops and
+never written to the macros, so the header can be added without a read.
+
+A page closes when its payload is full and its last bytes and verdicts are in,
+or when the flush marker arrives. The drain sends beat 0 (header and row 0
+flops) in the cycle after close and then reads rows 1 to 255 from the macros,
+one a cycle while ``dst_tready`` is high, through an output skid buffer.
+
+The fill of a page buffer follows the drain of the same buffer row by row.
+Every drain read uses all eight macros of its page, so a fill write and a
+drain read of one buffer would meet at a macro in any cycle in which both
+run. A beat is therefore accepted only when, with the drain advancing one row
+a cycle, the drain will have made its last read, for the page before, of
+every macro that the beat writes before the write lands. Row 0 is in flops, so the part of a page's
+first beat that lands in row 0 needs no macro. If ``dst_tready`` falls after
+such a beat is accepted, the write goes first and the drain's read waits a
+cycle, which keeps the 6-edge bound. With ``dst_tready`` held high the drain
+never waits, and a fill that catches up with the drain stalls only the
+source.
+
+2.6 Mapping-update queue
+------------------------
+
+The queue holds 256 updates in two 128x64 macros, even entries in one and odd
+entries in the other, with a flop prefetch stage at the head. An entry is
+reserved when the planner issues a unit, and the unit's update is completed
+with the CRC and length bits of its verdict, which arrive in unit order with
+no back-pressure. A push and a pop in one cycle are both taken. A write has
+priority over a prefetch read of the same macro, and the prefetch stage hides
+the lost read, so ``map_valid`` stays high while updates are waiting.
+
+2.7 Registers
+-------------
+
+The AXI4-Lite slave runs on ``reg_clk``. The segment parameters are double
+buffered, once in the register file and once in the core, which takes a copy
+at START. Commands cross to the core as toggles (section 4.3). Counters and
+status come from the core, and the register domain reads them directly.
+
+3 Main sizes
+============
+
+3.1 Planner window
+------------------
+
+The window is W = 8 slots, set by the length-load rate. One 128-bit transfer
+carries 8 lengths of 16 bits. With one live 64-byte unit per window, the
+source needs one window a cycle to move 64 bytes a cycle, so the port must
+supply one window a cycle. A window of 16 would need two transfers and would
+run at 32 bytes a cycle. It would also need all four table macros for one
+read and leave none for the load. A window of 4 would plan only one live unit
+every two cycles at that density. A window of 8 is one row of one macro pair,
+which leaves the other pair free for the load.
+
+3.2 Page and stream rates
+-------------------------
+
+A page is 16,384 bytes, of which 16 are header and 16,368 payload. The payload
+is 255.75 beats of 64 bytes, and the destination sends 256 beats a page. At
+one beat a cycle the destination carries 64 bytes a cycle, of which 63.94 are
+payload, and the source needs 255.75 beats in every 256 cycles. The source is
+therefore slightly faster than the drain and meets it once in a while, when
+it waits (section 2.5). The page-end loop and the drain of beat 0 in the
+cycle after close keep both from losing a cycle at a page turn.
+
+3.3 Port budgets
+----------------
+
+The core period is 0.937 ns and the setup uncertainty 28 ps. The following
+table gives what each port budget leaves inside the block for the flop, wire
+and logic between the pin and the port register.
+
+=============  ===========  ========  ========  ==========================================
+Interface      Clock        Budget    Left      Use
+=============  ===========  ========  ========  ==========================================
+``src_``       ``clk``      470 ps    439 ps    pin straight into the input register
+``dst_``       ``clk``      420 ps    489 ps    outputs straight from the skid buffer
+``len_``       ``clk``      330 ps    579 ps    a few gates before the first register
+``map_``       ``clk``      375 ps    534 ps    outputs straight from the prefetch flops
+``axil_``      ``reg_clk``  940 ps    906 ps    ordinary registered slave
+=============  ===========  ========  ========  ==========================================
+
+The ``axil_`` figure uses the ``reg_clk`` period of 1.874 ns. The handshake
+inputs ``dst_tready`` and ``map_ready`` feed only a little logic before a flop,
+and skid buffers take the rest. Budgets count from the mean clock arrival at
+the port registers, so every port register must be clocked within 5% of the
+period of that mean (47 ps on ``clk``, 94 ps on ``reg_clk``).
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+``clk`` runs at 0.937 ns and ``reg_clk`` at twice that period, from the
+chip's divider, with their rising edges aligned. The two clocks are related,
+so paths between them are timed as ordinary synchronous paths and need no
+synchronizer. A signal from the register domain is stable for two core cycles,
+and a core event that the register domain must see is held as a level until
+the register domain acknowledges it. The SDC must define ``reg_clk`` with
+exactly twice the ``clk`` period, because any other ratio puts two edges a
+few picoseconds apart in the timing of paths between the clocks.
+
+Setup closes at SS (0.63 V, 100 C) and hold at SS and FF, with 28 ps of setup
+uncertainty, 8 ps of hold uncertainty and 5% OCV.
+
+4.2 Resets
+----------
+
+Each reset pin is asynchronous and active low. It feeds a two-flop
+synchronizer (``gcr_reset_sync``) in its own domain, with the pin on the first
+flop's D input and no asynchronous pins, so the raw reset reaches only that
+flop. Every other flop resets synchronously from the synchronizer's output.
+The reset is ORed into every clock-gate enable so that a gated flop still
+resets, and it is ANDed into every port's ready and valid so that no port
+accepts a transfer while the logic behind it is in reset. One edge of the
+synchronized reset clears every flop. The macros are not reset, and their
+contents become unreachable because the pointers and valid bits that guard
+them are cleared.
+
+The minimum length of each reset is counted from the fall of the pin to the
+end of the last step that the reset must complete, so that the pin is never
+released before its effect is done. For ``rst_n`` the steps are these.
+
++--------------------------------------------------------------+------------+
+| Step                                                         | clk cycles |
++==============================================================+============+
+| The first synchronizer stage can miss an asynchronous fall   | 1          |
+| by one edge.                                                 |            |
++--------------------------------------------------------------+------------+
+| Two synchronizer stages, after which the core is in reset    | 2          |
+| and every core flop clears at the next edge.                 |            |
++--------------------------------------------------------------+------------+
+| The register domain samples the core reset at its next edge  | 2          |
+| (CORE_IN_RESET, SLVERR, CORE_RESET_SEEN).                    |            |
++--------------------------------------------------------------+------------+
+| The acknowledges of core events return to idle at the        | 2          |
+| following ``reg_clk`` edge.                                  |            |
++--------------------------------------------------------------+------------+
+| The core samples the idle acknowledges.                      | 1          |
++--------------------------------------------------------------+------------+
+| Minimum ``rst_n`` low                                        | 8          |
++--------------------------------------------------------------+------------+
+
+For ``reg_rst_n`` the steps are these.
+
++--------------------------------------------------------------+----------------+
+| Step                                                         | reg_clk cycles |
++==============================================================+================+
+| The first synchronizer stage can miss an asynchronous fall   | 1              |
+| by one edge.                                                 |                |
++--------------------------------------------------------------+----------------+
+| Two synchronizer stages, after which the register domain is  | 2              |
+| in reset.                                                    |                |
++--------------------------------------------------------------+----------------+
+| The register flops and command toggles clear, and the core   | 1              |
+| loads its last-seen toggle copies at the ``clk`` edge that   |                |
+| follows, with the reset still asserted.                      |                |
++--------------------------------------------------------------+----------------+
+| Minimum ``reg_rst_n`` low                                    | 4              |
++--------------------------------------------------------------+----------------+
+
+The two minimums are equal in time (8 core cycles), so one figure serves a
+reset of both domains together. What each reset does at the ports is given in
+the gcr_packer interface, section 8.
+
+4.3 Commands between the domains
+--------------------------------
+
+START and FLUSH are toggle flops in the register domain, flipped by a write
+of 1 to their CONTROL bits. The core keeps a last-seen copy of each and
+detects a change. While either domain is in reset the last-seen copy loads
+the current toggle value, so no reset creates or swallows a command. The core
+takes a START into a one-deep pending copy of UNIT_SIZE, PAGE_BASE and
+SEGMENT_ID at once. The register domain sees the core's reset and
+START_PENDING as synchronous levels, and answers a command with SLVERR in the
+cases of the gcr_packer interface, section 7.3. A reset of the core alone
+empties the whole core and sets CORE_RESET_SEEN. A reset of the register
+domain alone leaves the active segment running, because the core holds its
+own copy of the parameters.
+
+4.4 Modes
+---------
+
+The block has two modes, which the following table sets out.
+
+=========  ==========  ============  ===========  =============  ============
+Mode       ``clk``     ``reg_clk``   ``scan_en``  ``scan_mode``  Port budget
+=========  ==========  ============  ===========  =============  ============
+func       0.937 ns    1.874 ns      0            0              section 3.3
+shift      5.0 ns      5.0 ns        1            1              2.5 ns
+=========  ==========  ============  ===========  =============  ============
+
+The scan pins are set by case analysis in each mode. In shift, ``scan_en``
+forces every clock gate on through its test enable.
+
+5 Memories
+==========
+
+The block uses 22 macros of the kit's fakeram family, which the following
+table lists. Both types have one port, no write mask, read data in the cycle
+after the access, and all pins on the left edge on M4, with M1 to M4
+obstructed.
+
+====================  ===================  =====  ==============  =============================
+Use                   Macro                Count  Size (um)       Arrangement
+====================  ===================  =====  ==============  =============================
+length table          ``fakeram_256x64``   4      16.72 x 42.0    two pairs, one window a row
+packing buffer        ``fakeram_256x64``   16     16.72 x 42.0    pages A and B, 8 lanes each
+mapping-update queue  ``fakeram7_128x64``  2      16.72 x 21.6    even and odd entries
+====================  ===================  =====  ==============  =============================
+
+The project has its own simulation models for both, with plain writes and the
+old word on the read port during a write, because the kit's
+``fakeram_256x64`` model ORs a write into the old word and
+``fakeram7_128x64`` has an empty model.
+
+The macros have typical views only, with a clock-to-output of 218 ps and
+50 ps setup and hold. The kit's RVT Liberty tables (DFFHQNx1, INVx1, BUFx4
+and NAND2xp5, at the first, middle and last table points) show cells 31% to
+56% slower at SS than at TT and 23% to 33% faster at FF. The sign-off
+command's 10% derate for typical-only views is well short of that, so the SDC
+derates the macros by +40% late and -25% early. The late clock-to-output is
+then 305 ps. Every timing figure on a macro path rests on the typical view
+and is an estimate.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The macros cover 14,767 um2 (20 x 16.72 x 42.0 + 2 x 16.72 x 21.6), and the
+cells about 9,000 um2 (section 10). At 46% starting utilization this needs
+about 51,700 um2, which at 1.3 to 1 gives a core of about 260 x 200 um. In
+that core the utilization is 45.7%, or 46.5% without the 900 um2 of the
+keep-out. Padding (section 9) adds about 0.029 um2 per padded cell, about
+1 point for 12,000 flops and the wide cells, and is an estimate until the
+first placement. The low utilization is chosen because the rotate network is
+wire-bound. The first synthesis fixes the outline, which is then locked as a
+goal on the die area.
+
+6.2 Placement
+-------------
+
+The layout follows the data flow from west to east:
+
+* The source pins on the west edge feed the input registers and the CRC
+  checker along that edge.
+* The rotate network sits in the west-center, bit-sliced by byte lane.
+* The packing buffer is a 4 x 4 array of macros east of center. Row j of the
+  array holds lanes 2j and 2j + 1, row 0 to the south. Each lane's page A
+  macro is mirrored so that its pins face its page B macro across a channel of
+  about 14 um, which holds the lane's write register, read register and read
+  mux. The array is about 97 um wide (4 x 16.72 um, two channels and a 2 um
+  gap) and 174 um tall (4 x 42.0 um and three 2 um gaps).
+* The array keeps at least 10 um from the keep-out, which puts its east side
+  near x = 220 um and leaves a strip about 40 um wide for the drain's output
+  registers, beside the destination pins.
+* The length table is a 2 x 2 block of facing pairs, about 47 x 86 um,
+  north-west of the array under the length-load pins, with the planner
+  beside it.
+* The queue's two macros sit on the south edge beside the mapping pins, and
+  the registers on the north edge west of the keep-out.
+
+6.3 Pins
+--------
+
+The pin order is given in the gcr_packer interface, section 2.3. Pins on the
+west and east edges are on M4 and pins on the north and south edges on M5.
+The 64 byte lanes of each stream share the 170 um of edge south of the
+keep-out's clearance, about 2.66 um a lane for 9 pins, or 6 M4 tracks a pin.
+A row of the buffer array, 16 byte lanes, then lies beside the 16 lanes of
+pins that it serves.
+
+6.4 Keep-out and layers
+-----------------------
+
+The 30 x 30 um fuse keep-out at the north-east corner carries a placement
+blockage and routing blockages on M1 to M5. Signals route on M1 to M7, and M8
+and M9 carry power. One track in four on M6 and M7 carries a routing blockage
+for the chip's own routing.
+
+7 Clock trees
+=============
+
+The trees run from the root to the last buffer level on M6 and M7 under a
+non-default rule, with BUFx12f or BUFx16f trunk buffers, and only leaf nets
+use the lower layers. The 22 macro clock pins (25 fF each) are sinks of the
+tree from the start, each on a leaf buffer of its own, so they cannot add
+skew after the tree is built. The ``clk`` and ``reg_clk`` trees are balanced
+against each other, because paths between them are timed as synchronous.
+Skew over every sink, macros included, is at most 80 ps at each corner, and
+port registers lie within 5% of the period of the mean arrival (section 3.3).
+
+8 Power grid
+============
+
+The grid has M1 and M2 rails, M5 straps that also cross every macro to reach
+its M4 supply stripes, and an M8 and M9 mesh fed over the block pins on M9.
+The M5 straps and M8 stripes lie on a grid matched to the track reservation,
+so the via stacks through M6 and M7 use only free tracks. A via array is at
+most three tracks tall, so it fits between two reserved tracks.
+
+Static IR drop is at most 2.5% on each rail, 15.75 mV at the SS supply of
+0.63 V. The analysis takes 5 mW for each 256x64 macro and 3 mW for each
+128x64, 106 mW for all 22, with the cells' power from the workload run's
+activity. The macro figures are estimates.
+
+9 Manufacturability, cells and scan
+===================================
+
+The product's yield review sets three rules, and the rule report from the
+routed database must show zero violations of each:
+
+* Clock nets from the root to the last buffer level run on M6 and M7, except
+  for stubs.
+* Every flop, and every cell with five or more signal pins, has one site
+  (0.054 um) of padding on each side, applied before each legalization. Only
+  filler may stand in a padding site.
+* One track in four on M6 and M7 stays empty. The report counts power metal
+  too.
+
+SLVT cells are at most 32% of instances. The kit marks SDF, ICG and xp cells
+as don't-use, and the flow releases only those that it needs.
+
+Scan has 16 chains balanced to within 10%. A chain that passes from one clock
+to the other has a lockup latch, and no chain ends on the first stage of a
+reset synchronizer.
+
+10 Planned size
+===============
+
+The planned size is about 45,000 to 50,000 placed instances, which the
+following table breaks down. The last column is filled in from the first
+synthesis. If the count lies far from the plan, the planned figures are
+corrected, and nothing is added or removed to reach a figure.
+
+==============================  ====================  ====================
+Part                            Planned instances     First synthesis
+==============================  ====================  ====================
+CRC-32 checker                  12,000                to be measured
+page assembler                  9,000                 to be measured
+slot planner                    7,000                 to be measured
+byte aligner                    6,000                 to be measured
+queue, registers and ingress    4,000                 to be measured
+clock tree, hold and repair     7,000                 after placement
+total                           45,000                to be measured
+of which flops                  12,000                to be measured
+==============================  ====================  ====================
+
+11 Verification
+===============
+
+The self-checking testbench is written from the gcr_packer interface against a
+reference model. Its workload run moves four or more segments back to back at
+one live 64-byte unit per window, loads the next segment's lengths while the
+current one moves, and never stalls a port. It reports the destination bytes
+per core cycle from the first beat of the second page to the last beat of the
+last full page, which must be 64.0. The failing cases found in the design
+review, and the runs that cover them, are listed in the gcr_packer design
+review.
