@@ -60,11 +60,12 @@ with the run records.
 |     | slot 1,022 as split. Both corrupt the    |          |                                    |                          |
 |     | header and the update.                   |          |                                    |                          |
 +-----+------------------------------------------+----------+------------------------------------+--------------------------+
-| R6  | With the START toggle at 1, a register   | serious  | While either domain is in reset    | ``+test=resets``,        |
-|     | reset returns it to 0 and the core sees  |          | the core's last-seen copy loads    | ``+test=registers``      |
-|     | a false START mid-segment. A core reset  |          | the toggle. A command written      |                          |
-|     | sees one after it ends, and a START      |          | while the core is in reset gets    |                          |
-|     | written during a core reset is lost.     |          | SLVERR.                            |                          |
+| R6  | With the START toggle at 1, a register   | serious  | The core's last-seen copy loads    | ``+test=resets``,        |
+|     | reset returns it to 0 and the core sees  |          | the toggle at every edge, and a    | ``+test=registers``      |
+|     | a false START mid-segment. A core reset  |          | change counts only if neither      |                          |
+|     | sees one after it ends, and a START      |          | domain was in reset. A command     |                          |
+|     | written during a core reset is lost.     |          | written while the core is in reset |                          |
+|     |                                          |          | gets SLVERR.                       |                          |
 +-----+------------------------------------------+----------+------------------------------------+--------------------------+
 | R7  | The page holds 8,000 bytes and seven     | serious  | FLUSH goes through the planner     | ``+test=flush``          |
 |     | units are already issued at offsets from |          | between windows. E is reset, the   |                          |

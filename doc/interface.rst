@@ -127,9 +127,10 @@ Port              Dir    Width  Clock
 ``axil_rready``   in     1      ``reg_clk``
 ================  =====  =====  ===========
 
-Every output comes from a register, or from a register through the gate that
-holds ready and valid low in reset. Every handshake follows the AXI rule that
-a valid, once high, stays high with stable data until the transfer.
+Every output is a constant or comes from a register, or from a register
+through the gate that holds ready and valid low in reset. Every handshake
+follows the AXI rule that a valid, once high, stays high with stable data
+until the transfer.
 
 2.3 Pin order
 -------------
@@ -169,11 +170,13 @@ order, 512 for each segment, segment after segment, with no header or gap.
 After a core reset the next transfer is window 0 of the next segment to be
 started.
 
-The block stores lengths in a ring of 512 windows. ``len_ready`` is low while
-the ring is full (the load is 512 windows ahead of planning), in a cycle in
-which the planner reads the table pair that the next window goes to, and in
-reset. A segment's lengths can therefore be loaded before its START, as far
-as the windows already planned allow.
+The block stores lengths in a ring of 512 windows behind a two-window input
+buffer. ``len_ready`` comes from a register and is low only while that buffer
+is full, and in reset. The buffer moves a window into the ring while the ring
+holds fewer than 512 windows that the planner has not read, so up to 514
+windows can be accepted ahead of the planner. A segment's lengths can
+therefore be loaded before its START, as far as the windows already planned
+allow.
 
 A live length below 4, or above the unit size of its segment (4,096 or
 16,384 bytes), sets the unit's length error. Such a unit is planned with
@@ -193,8 +196,9 @@ where r is L mod 64, or 64 when L mod 64 is 0. ``src_tkeep`` on other beats is
 not checked, and it never masks data. Bytes of the last beat beyond the
 unit's length are discarded.
 
-``src_tready`` is low while the block has no planned unit to receive, so a
-beat is taken only for a unit that the planner has issued.
+``src_tready`` comes from a register. It is low while the block has no
+planned unit to receive, so a beat is taken only for a unit that the planner
+has issued.
 
 4.2 Early and late tlast
 ------------------------
@@ -306,7 +310,13 @@ segments has one number.
 =================
 
 The block sends one 64-bit update on ``map_`` for every live unit, in slot
-order and segment order, after the unit's CRC verdict. Its fields are these.
+order and segment order, after the unit's CRC verdict. Counting the
+acceptance of the unit's last source beat as edge 0 (its last planned beat,
+or the last zero-fill beat after an early ``tlast``), ``map_valid`` rises
+after edge 7 when no update waits ahead of it, so the update can be
+transferred from edge 8. A write to the queue that takes the cycle of its
+fetch delays this by one edge. While updates wait and ``map_ready`` is high,
+``map_valid`` stays high. The fields of an update are these.
 
 =======  ===================  ===============================================
 Bits     Field                Value
@@ -342,9 +352,10 @@ are ignored. Every response is OKAY except the command cases of section 7.3,
 which give SLVERR.
 
 The register map is given in the following table. Counters are 32 bits wide,
-wrap, and are cleared only by the core reset. STATUS bits 0 to 2 and the
-registers from 0x020 come from the core and show their reset values while the
-core is in reset.
+wrap, and are cleared only by the core reset. UNITS_MOVED, CRC_ERRORS and
+LENGTH_ERRORS count an update at the ``clk`` edge after the one at which it
+is transferred on ``map_``. STATUS bits 0 to 2 and the registers from 0x020
+come from the core and show their reset values while the core is in reset.
 
 ======  =============  ======  ==========  ==================================
 Offset  Name           Access  Reset       Fields
@@ -358,8 +369,8 @@ Offset  Name           Access  Reset       Fields
 0x00C   UNIT_SIZE      RW      0           bit 0: 0 for 4 KiB, 1 for 16 KiB
 0x010   PAGE_BASE      RW      0           bits 19:0
 0x014   SEGMENT_ID     RW      0           bits 31:0
-0x020   SEGMENTS_DONE  RO      0           segments with all 512 windows
-                                           planned
+0x020   SEGMENTS_DONE  RO      0           segments fully planned
+                                           (section 7.2)
 0x024   PAGES_CLOSED   RO      0           pages closed, full or flushed
 0x028   UNITS_MOVED    RO      0           mapping updates sent
 0x02C   CRC_ERRORS     RO      0           updates sent with bit 62 set
@@ -372,11 +383,14 @@ The STATUS bits mean the following.
 ==================  =========================================================
 Bit                 Meaning
 ==================  =========================================================
-ACTIVE              a started segment has windows not yet planned
-START_PENDING       a started segment waits behind the active one
-IDLE                no segment active or pending, every planned unit's
-                    update sent, and no closed page waiting or being sent
-                    (the open page may hold payload)
+ACTIVE              the planner holds one or two taken segments that
+                    are not yet fully planned
+START_PENDING       a START waits to be taken by the planner
+IDLE                1 while the core is in reset, otherwise 1 when no
+                    START is pending, the planner holds no window, unit
+                    or FLUSH, every planned unit's update has been sent,
+                    and no beat, zero fill or closed page is in the
+                    datapath (the open page may hold payload)
 CORE_RESET_SEEN     set at every ``reg_clk`` edge at which the core is in
                     reset, cleared by writing 1 or by the register reset
 CORE_IN_RESET       the core domain is in reset
@@ -385,9 +399,17 @@ CORE_IN_RESET       the core domain is in reset
 7.2 Segment parameters
 ----------------------
 
-UNIT_SIZE, PAGE_BASE and SEGMENT_ID are captured by the core when it takes
-START, so firmware can rewrite them for the next segment at once. A segment
-is always 4,096 slots.
+UNIT_SIZE, PAGE_BASE and SEGMENT_ID are captured when a START is accepted, so
+firmware can rewrite them for the next segment at once. A segment is always
+4,096 slots.
+
+The planner takes a pending START at once when it is not reading a segment,
+and otherwise in the cycle in which it reads the last window of the active
+segment. START_PENDING then clears, and ACTIVE stays 1, while that window is
+still being planned, so the next START can be accepted at once. A segment is fully planned when the planner has given every live
+unit of its last window a page, an offset and a queue entry. ACTIVE then
+clears, unless a further segment has been taken, and SEGMENTS_DONE counts
+it in the same cycle.
 
 7.3 Commands
 ------------
@@ -405,8 +427,14 @@ no abort command, and a core reset is the way to stop the block.
 A write to CONTROL that sets a command bit gets SLVERR, and issues neither
 command, in these cases:
 
-* CORE_IN_RESET is 1 at the edge at which the write takes effect.
-* START is set and START_PENDING is 1 at that edge.
+* CORE_IN_RESET is 1 just before the edge at which the write takes effect.
+* START is set and START_PENDING is 1 just before that edge.
+
+A command that takes effect at the edge at which the core's synchronized
+reset rises (edge 2 of section 8) gets OKAY and is discarded with the rest of
+the core state. A command that takes effect at the edge at which the register
+domain's synchronized reset rises is issued, although its response is
+dropped.
 
 8 Resets
 ========
@@ -455,8 +483,9 @@ beat a cycle, which is 64 bytes a cycle. It holds that rate with one live
 loaded during the current one, with no stall from any neighbour. The source
 then gives 255.75 beats a page, the length port one transfer a cycle and the
 mapping port one update a cycle. ``src_tready`` drops for zero fill after an
-early ``tlast``, while the planner waits for lengths or for ``map_ready``, and
-while the fill of a page has caught up with the drain of the same buffer.
+early ``tlast``, while the planner waits for lengths or for ``map_ready``,
+while the fill of a page has caught up with the drain of the same buffer, and
+while a FLUSH waits for the previous page of its buffer to be sent.
 
 10 Requests that meet
 =====================
@@ -467,24 +496,25 @@ address or resource.
 +------------------------------------+------------------------------------------------------+
 | Requests                           | Outcome                                              |
 +====================================+======================================================+
-| Length load and planner read of    | The planner wins and ``len_ready`` is low for that   |
-| one table pair                     | cycle. Load and read never touch the same window, so |
+| Length load and planner read of    | The planner wins and the window waits a cycle in the |
+| one table pair                     | input buffer. ``len_ready`` drops only if the buffer |
+|                                    | fills. Load and read never touch the same window, so |
 |                                    | no length is lost or read before it is loaded.       |
 +------------------------------------+------------------------------------------------------+
-| Fill and drain of the page buffers | A beat is accepted only when its writes will land    |
-| at a page turn                     | after the drain's last read of the same macros for   |
-|                                    | the page before, counting one drain row a cycle, so  |
-|                                    | ``src_tready`` drops when the fill catches up. If    |
-|                                    | ``dst_tready`` falls after such a beat is accepted,  |
-|                                    | the write goes first and the drain's read waits a    |
-|                                    | cycle. A beat across a page end writes the last row  |
-|                                    | of one page and the first rows of the other, which   |
-|                                    | are different macros or flops. No byte is lost or    |
-|                                    | reordered, and with ``dst_tready`` held high the     |
-|                                    | drain never waits.                                   |
+| Fill and drain of the page buffers | ``src_tready`` drops while the fill of a buffer      |
+| at a page turn                     | waits for the drain of the page before in the same   |
+|                                    | buffer (specification, section 2.5). If              |
+|                                    | ``dst_tready`` falls after a beat is accepted, the   |
+|                                    | beat's write goes first and the drain waits a cycle. |
+|                                    | No byte is lost or reordered, and with               |
+|                                    | ``dst_tready`` held high the drain never waits.      |
++------------------------------------+------------------------------------------------------+
+| FLUSH and the drain of the page    | The flushed page closes only after the page before   |
+| before in the same buffer          | it in that buffer has been sent.                     |
 +------------------------------------+------------------------------------------------------+
 | Queue push and pop in one cycle    | Both are taken. ``map_valid`` does not drop while    |
-|                                    | the queue holds an update.                           |
+|                                    | updates with their verdicts wait and ``map_ready``   |
+|                                    | is high.                                             |
 +------------------------------------+------------------------------------------------------+
 | Register write and read of one     | The read returns the value before the write.         |
 | address at one edge                |                                                      |
@@ -496,6 +526,9 @@ address or resource.
 |                                    | been taken.                                          |
 +------------------------------------+------------------------------------------------------+
 | Command while the core is in reset | SLVERR, and nothing is issued.                       |
++------------------------------------+------------------------------------------------------+
+| Command at the edge at which the   | OKAY, and the command is discarded.                  |
+| core's synchronized reset rises    |                                                      |
 +------------------------------------+------------------------------------------------------+
 | Core reset with a command not yet  | The command is discarded with the rest of the core   |
 | taken                              | state.                                               |
@@ -510,6 +543,9 @@ address or resource.
 +------------------------------------+------------------------------------------------------+
 | START and FLUSH in one write       | The FLUSH is taken before the new segment's first    |
 |                                    | window.                                              |
++------------------------------------+------------------------------------------------------+
+| FLUSH and the next window at the   | The FLUSH is taken first.                            |
+| planner                            |                                                      |
 +------------------------------------+------------------------------------------------------+
 | START while one is pending         | SLVERR, and nothing is issued.                       |
 +------------------------------------+------------------------------------------------------+

@@ -42,9 +42,10 @@ the following table.
 ==========================  ========================  ========================================
 Unit                        Module                    Contents
 ==========================  ========================  ========================================
-slot planner                ``gcr_slot_planner``      length ring (4 macros), window read,
-                                                      prefix sums, page-end loop, split
-                                                      select, flush marker, descriptor FIFO
+slot planner                ``gcr_slot_planner``      input buffer, length ring (4 macros),
+                                                      window read, prefix sums, page-end
+                                                      loop, split select, flush marker,
+                                                      descriptor FIFO
 byte aligner                ``gcr_byte_aligner``      beat tracking, two-stage rotate, page
                                                       shift, per-lane merge masks
 CRC-32 checker              ``gcr_crc_checker``       pipelined 512-bit CRC update, partial
@@ -56,7 +57,8 @@ mapping-update queue        ``gcr_map_queue``         256 entries in 2 macros, f
                                                       verdict merge, reservation
 registers                   ``gcr_registers``         AXI4-Lite slave, register file,
                                                       command toggles, status
-top                         ``gcr_packer``            wiring and reset synchronizers
+top                         ``gcr_packer``            wiring, reset synchronizers, command
+                                                      detection, pending segment
 ==========================  ========================  ========================================
 
 Every macro, clock gate and synchronizer stands behind a wrapper
@@ -71,9 +73,15 @@ row of one macro pair. Window w lies in row w/2 of pair w mod 2, with slots 0
 to 3 in the pair's first macro and slots 4 to 7 in its second. The loader
 writes one pair while the planner reads the other. Load and plan pointers are
 10 bits wide (9 bits and a wrap bit), so the planner never reads a window that
-is not loaded and the loader never overwrites one that is not read. When both
-want one pair in a cycle the planner wins, and after one such cycle the
-pointers sit an odd distance apart and stop meeting.
+is not loaded and the loader never overwrites one that is not read.
+
+Length transfers enter a two-window buffer in front of the ring, and
+``len_ready`` is the registered not-full flag of that buffer. The buffer
+writes one window a cycle into the ring while the ring has room. When the
+buffer and the planner want one pair in a cycle the planner wins and the
+window waits in the buffer, so a port conflict never lowers ``len_ready`` by
+itself. After one such cycle the pointers sit an odd distance apart and stop
+meeting.
 
 From the window read, the planner forms the live mask, the planned lengths
 L_i, the prefix sums p_i (p_0 = 0) and the window total T, and registers
@@ -102,18 +110,29 @@ The planner takes a FLUSH between windows. If the open page holds payload
 (E < 16,368), E becomes 16,368, the page number advances and a flush marker
 enters the descriptor FIFO behind the last issued unit. Otherwise the FLUSH
 does nothing. Because the marker travels behind the units, the page cannot
-close before their bytes have arrived.
+close before their bytes have arrived. A pending FLUSH holds back the first
+step of the next window in the page-end loop, because windows that take two
+steps would otherwise keep the loop busy and starve it.
 
 The page number follows the rule of the gcr_packer interface, section 5.3. The
 planner loads PAGE_BASE when a segment's first window is planned while
-E = 16,368, and keeps the segment parity for the mapping update. Segment
-changes cost no cycle, because the next segment's parameters are already
-held in the core when the last window of the active one is planned.
+E = 16,368, and keeps the segment parity for the mapping update.
 
-Each live unit leaves the planner as a descriptor (slot, planned length, page,
-offset, load-time length error, segment) in the descriptor FIFO. The planner
-issues a unit only when the queue has an entry free for it, so ``map_ready``
-held low stops the planner, and then ``src_tready``, but never the queue.
+The planner takes the pending START in the cycle in which it reads the last
+window of the active segment, so segment changes cost no cycle. That window
+and a few before it are then still in the planner pipeline. The planner
+therefore holds the parameters of two segments, and every window carries a
+tag that selects its own. A count of segments taken and not yet fully planned
+gives ACTIVE, and it drops, with a count in SEGMENTS_DONE, when a segment's
+last window leaves the issue stage.
+
+Each live unit leaves the planner as a descriptor (planned length, page,
+offset, load-time length error, segment ID) in the descriptor FIFO. In the
+same cycle the planner writes the unit's queue entry (slot, offset, page,
+planned length, segment parity), so the descriptor carries no slot and the
+queue takes it from the planner. The planner issues a unit only when the
+queue has an entry free for it, so ``map_ready`` held low stops the planner,
+and then ``src_tready``, but never the queue.
 
 2.3 Byte aligner and packing path
 ---------------------------------
@@ -142,14 +161,20 @@ The aligner also applies the unit end rules of the gcr_packer interface,
 section 4.2. Zero fill after an early ``tlast`` runs through the same path,
 one beat a cycle, while ``src_tready`` is low.
 
+Source beats, zero-fill beats and flush markers pass through a queue of three
+placed slots ahead of the input register. ``src_tready`` is registered and is
+decided two beats ahead, from the slot after next and the row limits of
+section 2.5, so the source pins pass only a few gates before the input
+register.
+
 2.4 CRC-32 checker
 ------------------
 
 The checker runs a pipelined 512-bit CRC update on the source beats as placed,
 masks a partial last beat, and compares the residue. The verdict of a unit is
-registered by edge 6 after its last beat is accepted, with or without a
-partial last beat. This is in time for the header of a page that ends on that
-unit's last byte.
+registered at edge 3 after its last beat is accepted, or after its last
+zero-fill beat. The bound is edge 6, which keeps the verdict in time for the
+header of a page that ends on that unit's last byte.
 
 2.5 Page assembler
 ------------------
@@ -167,33 +192,48 @@ one a cycle while ``dst_tready`` is high, through an output skid buffer.
 The fill of a page buffer follows the drain of the same buffer row by row.
 Every drain read uses all eight macros of its page, so a fill write and a
 drain read of one buffer would meet at a macro in any cycle in which both
-run. A beat is therefore accepted only when, with the drain advancing one row
-a cycle, the drain will have made its last read, for the page before, of
-every macro that the beat writes before the write lands. Row 0 is in flops, so the part of a page's
-first beat that lands in row 0 needs no macro. If ``dst_tready`` falls after
-such a beat is accepted, the write goes first and the drain's read waits a
-cycle, which keeps the 6-edge bound. With ``dst_tready`` held high the drain
-never waits, and a fill that catches up with the drain stalls only the
-source.
+run. The assembler gives the aligner a registered row limit for each buffer,
+computed from the drain's row counter alone so that ``dst_tready`` stays off
+the path. While the previous page of a buffer drains, the fill may write
+that buffer's row 0 flops once the drain has read beat 0. It may write rows
+beyond row 0 only when the drain has at most six reads left, and then only
+rows that the drain has already read. A limit governs beats from two edges
+after it is registered, and their macro writes land five edges later still,
+by when a drain that reads one row a cycle has finished. If ``dst_tready``
+falls after such a beat is accepted, the write goes first and the drain's
+read waits a cycle, which keeps the 6-edge bound. With ``dst_tready`` held
+high the drain never waits, and a fill that catches up with the drain stalls
+only the source.
+
+A flush marker waits until the previous page of its buffer has fully
+drained, because that drain still uses the page's length and flush flag.
+This costs at most one page's drain, and only for a FLUSH.
 
 2.6 Mapping-update queue
 ------------------------
 
 The queue holds 256 updates in two 128x64 macros, even entries in one and odd
-entries in the other, with a flop prefetch stage at the head. An entry is
-reserved when the planner issues a unit, and the unit's update is completed
-with the CRC and length bits of its verdict, which arrive in unit order with
-no back-pressure. A push and a pop in one cycle are both taken. A write has
-priority over a prefetch read of the same macro, and the prefetch stage hides
-the lost read, so ``map_valid`` stays high while updates are waiting.
+entries in the other. An entry is written when the planner issues a unit.
+The CRC and length bits of each verdict arrive in unit order with no
+back-pressure and are kept in flops beside the macros. An entry is fetched
+once its verdict is in, and the two bits join it on the way to the output.
+The prefetch stage at the head holds four entries (the output register and
+three more), which covers the four cycles from a pop to the arrival of the
+fetch that it frees. A push and a pop in one cycle are both taken. A write has
+priority over a fetch from the same macro and delays it by one cycle, which
+the prefetch stage hides, so ``map_valid`` stays high while updates with
+their verdicts are waiting and ``map_ready`` is high.
 
 2.7 Registers
 -------------
 
-The AXI4-Lite slave runs on ``reg_clk``. The segment parameters are double
-buffered, once in the register file and once in the core, which takes a copy
-at START. Commands cross to the core as toggles (section 4.3). Counters and
-status come from the core, and the register domain reads them directly.
+The AXI4-Lite slave runs on ``reg_clk``. An accepted START copies the
+segment parameters from the register file into a register-domain copy that
+stays stable while the core takes it into its pending copy (section 4.3).
+Commands cross to the core as toggles. The counters are kept in the core
+domain, each as two 16-bit halves with the carry into the upper half taken
+from a flop, and the register domain reads them and the status levels
+directly, with no acknowledge.
 
 3 Main sizes
 ============
@@ -253,9 +293,10 @@ period of that mean (47 ps on ``clk``, 94 ps on ``reg_clk``).
 ``clk`` runs at 0.937 ns and ``reg_clk`` at twice that period, from the
 chip's divider, with their rising edges aligned. The two clocks are related,
 so paths between them are timed as ordinary synchronous paths and need no
-synchronizer. A signal from the register domain is stable for two core cycles,
-and a core event that the register domain must see is held as a level until
-the register domain acknowledges it. The SDC must define ``reg_clk`` with
+synchronizer. A signal from the register domain is stable for two core
+cycles. Core events are counted in the core domain, and the register domain
+reads the counters and status levels at its own edges. The SDC must define
+``reg_clk`` with
 exactly twice the ``clk`` period, because any other ratio puts two edges a
 few picoseconds apart in the timing of paths between the clocks.
 
@@ -292,10 +333,8 @@ released before its effect is done. For ``rst_n`` the steps are these.
 | The register domain samples the core reset at its next edge  | 2          |
 | (CORE_IN_RESET, SLVERR, CORE_RESET_SEEN).                    |            |
 +--------------------------------------------------------------+------------+
-| The acknowledges of core events return to idle at the        | 2          |
-| following ``reg_clk`` edge.                                  |            |
-+--------------------------------------------------------------+------------+
-| The core samples the idle acknowledges.                      | 1          |
+| Margin to the ``reg_rst_n`` minimum, so that one figure      | 3          |
+| serves a reset of both domains.                              |            |
 +--------------------------------------------------------------+------------+
 | Minimum ``rst_n`` low                                        | 8          |
 +--------------------------------------------------------------+------------+
@@ -311,26 +350,31 @@ For ``reg_rst_n`` the steps are these.
 | Two synchronizer stages, after which the register domain is  | 2              |
 | in reset.                                                    |                |
 +--------------------------------------------------------------+----------------+
-| The register flops and command toggles clear, and the core   | 1              |
-| loads its last-seen toggle copies at the ``clk`` edge that   |                |
-| follows, with the reset still asserted.                      |                |
+| The register flops and command toggles clear. The core loads | 1              |
+| the cleared toggles into its last-seen copies at the ``clk`` |                |
+| edge that follows, while the delayed register reset masks    |                |
+| the change.                                                  |                |
 +--------------------------------------------------------------+----------------+
 | Minimum ``reg_rst_n`` low                                    | 4              |
 +--------------------------------------------------------------+----------------+
 
-The two minimums are equal in time (8 core cycles), so one figure serves a
-reset of both domains together. What each reset does at the ports is given in
-the gcr_packer interface, section 8.
+The counters and status need no step of their own, because the register
+domain reads them directly. What each reset does at the ports is given in the
+gcr_packer interface, section 8.
 
 4.3 Commands between the domains
 --------------------------------
 
 START and FLUSH are toggle flops in the register domain, flipped by a write
-of 1 to their CONTROL bits. The core keeps a last-seen copy of each and
-detects a change. While either domain is in reset the last-seen copy loads
-the current toggle value, so no reset creates or swallows a command. The core
-takes a START into a one-deep pending copy of UNIT_SIZE, PAGE_BASE and
-SEGMENT_ID at once. The register domain sees the core's reset and
+of 1 to their CONTROL bits. The core loads a last-seen copy of each at every
+``clk`` edge, and a difference counts as a command only if neither domain was
+in reset. For the register domain the mask is the register reset as it stood
+in the previous ``reg_clk`` cycle, because a reset clears a toggle one
+register edge after it rises. A reset therefore never creates a command. A
+command that takes effect at the edge at which the core's synchronized reset
+rises is answered OKAY and is then discarded with the rest of the core state.
+The core takes a START into a one-deep pending copy of UNIT_SIZE, PAGE_BASE
+and SEGMENT_ID at once. The register domain sees the core's reset and
 START_PENDING as synchronous levels, and answers a command with SLVERR in the
 cases of the gcr_packer interface, section 7.3. A reset of the core alone
 empties the whole core and sets CORE_RESET_SEEN. A reset of the register
@@ -388,15 +432,14 @@ and is an estimate.
 6.1 Outline
 -----------
 
-The macros cover 14,767 um2 (20 x 16.72 x 42.0 + 2 x 16.72 x 21.6), and the
-cells about 9,000 um2 (section 10). At 46% starting utilization this needs
-about 51,700 um2, which at 1.3 to 1 gives a core of about 260 x 200 um. In
-that core the utilization is 45.7%, or 46.5% without the 900 um2 of the
-keep-out. Padding (section 9) adds about 0.029 um2 per padded cell, about
-1 point for 12,000 flops and the wide cells, and is an estimate until the
-first placement. The low utilization is chosen because the rotate network is
-wire-bound. The first synthesis fixes the outline, which is then locked as a
-goal on the die area.
+The macros cover 14,767 um2 (20 x 16.72 x 42.0 + 2 x 16.72 x 21.6). The
+standard cells of the first synthesis cover 6,912 um2, with every flop
+counted at the area of its scan flop. At 46% starting utilization and about
+1.3 to 1 this gives a core of 248.40 x 190.08 um, in which the utilization is
+45.9%, or 46.8% without the 900 um2 of the keep-out. Padding (section 9) adds
+0.029 um2 per padded cell, and the first placement pads 22,975 cells, about
+670 um2 or 1.4 points. The low utilization is chosen because the rotate
+network is wire-bound. The outline is locked as a goal on the die area.
 
 6.2 Placement
 -------------
@@ -486,26 +529,49 @@ Scan has 16 chains balanced to within 10%. A chain that passes from one clock
 to the other has a lockup latch, and no chain ends on the first stage of a
 reset synchronizer.
 
-10 Planned size
-===============
+10 Size
+=======
 
-The planned size is about 45,000 to 50,000 placed instances, which the
-following table breaks down. The last column is filled in from the first
-synthesis. If the count lies far from the plan, the planned figures are
-corrected, and nothing is added or removed to reach a figure.
+The plan gave 45,000 to 50,000 placed instances. The first synthesis, at SS
+and 0.937 ns, and the first placement correct this to about 44,000, and
+nothing was added to or removed from the design to reach a count. The
+following table compares the plan with these two runs. Units are counted in
+standard cells from the first synthesis, and the repair row holds the
+buffers, inverters and tie cells that the first placement added.
 
-==============================  ====================  ====================
-Part                            Planned instances     First synthesis
-==============================  ====================  ====================
-CRC-32 checker                  12,000                to be measured
-page assembler                  9,000                 to be measured
-slot planner                    7,000                 to be measured
-byte aligner                    6,000                 to be measured
-queue, registers and ingress    4,000                 to be measured
-clock tree, hold and repair     7,000                 after placement
-total                           45,000                to be measured
-of which flops                  12,000                to be measured
-==============================  ====================  ====================
++------------------------------------+-------------+----------------+
+| Part                               | Planned     | Measured       |
++====================================+=============+================+
+| CRC-32 checker                     | 12,000      | 3,716          |
++------------------------------------+-------------+----------------+
+| page assembler                     | 9,000       | 16,570         |
++------------------------------------+-------------+----------------+
+| slot planner                       | 7,000       | 6,070          |
++------------------------------------+-------------+----------------+
+| byte aligner                       | 6,000       | 9,375          |
++------------------------------------+-------------+----------------+
+| mapping-update queue               | 4,000 for   | 3,123          |
++------------------------------------+ these three +----------------+
+| registers                          | and the     | 1,632          |
++------------------------------------+ ingress     +----------------+
+| top and reset synchronizers        |             | 203            |
++------------------------------------+-------------+----------------+
+| macros                             |             | 22             |
++------------------------------------+-------------+----------------+
+| clock tree, hold and repair (first | 7,000       | 3,614          |
+| placement, no clock tree yet)      |             |                |
++------------------------------------+-------------+----------------+
+| placed instances without tap cells | 45,000      | 44,325         |
++------------------------------------+-------------+----------------+
+| of which flops                     | 12,000      | 10,701         |
++------------------------------------+-------------+----------------+
+| of which clock gates               |             | 24             |
++------------------------------------+-------------+----------------+
+
+The CRC-32 checker is far below its estimate, and the byte aligner and the
+page assembler are above theirs. The ingress registers are part of the byte
+aligner. No main size of section 3 changes, and the planner window stays at
+8 slots.
 
 11 Verification
 ===============
