@@ -444,8 +444,8 @@ the first edge of the domain's clock at which the pin is sampled low, a
 transfer can still complete at edges 1 and 2. From edge 3 until the reset
 ends, every ready and valid output of the domain is 0. Counting edge k as the
 first edge at which the pin is sampled high again, the ready and valid
-outputs can rise after edge k + 1, and the first transfer can complete at
-edge k + 2. A pin that
+outputs can rise after edge k + 2, and the first transfer can complete at
+edge k + 3. A pin that
 changes between edges can shift each of these by one edge. The effects are
 given in the following table.
 

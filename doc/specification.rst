@@ -309,11 +309,16 @@ uncertainty, 8 ps of hold uncertainty and 5% OCV.
 Each reset pin is asynchronous and active low. It feeds a two-flop
 synchronizer (``gcr_reset_sync``) in its own domain, with the pin on the first
 flop's D input and no asynchronous pins, so the raw reset reaches only that
-flop. Every other flop resets synchronously from the synchronizer's output.
-The reset is ORed into every clock-gate enable so that a gated flop still
-resets, and it is ANDed into every port's ready and valid so that no port
-accepts a transfer while the logic behind it is in reset. One edge of the
-synchronized reset clears every flop. The macros are not reset, and their
+flop. The synchronizer's output loads a registered copy of the reset for
+each unit and one for each port interface. Every other core flop resets
+synchronously from the copy of its unit, one edge after the output, while
+the register domain's flops take the output as well as their copy and clear
+at the edge after it rises. The reset is ORed into every clock-gate enable
+so that a gated flop still resets. Each port's ready and valid are ANDed
+with the synchronizer's output and the copy of the port's interface, so that
+the port closes with the output and no port accepts a transfer while the
+logic behind it is in reset. One edge of the reset clears every flop. The
+macros are not reset, and their
 contents become unreachable because the pointers and valid bits that guard
 them are cleared.
 
@@ -327,13 +332,15 @@ released before its effect is done. For ``rst_n`` the steps are these.
 | The first synchronizer stage can miss an asynchronous fall   | 1          |
 | by one edge.                                                 |            |
 +--------------------------------------------------------------+------------+
-| Two synchronizer stages, after which the core is in reset    | 2          |
-| and every core flop clears at the next edge.                 |            |
+| Two synchronizer stages, after which the ports are closed.   | 2          |
++--------------------------------------------------------------+------------+
+| The reset copies load, after which the core is in reset and  | 1          |
+| every core flop clears at the next edge.                     |            |
 +--------------------------------------------------------------+------------+
 | The register domain samples the core reset at its next edge  | 2          |
 | (CORE_IN_RESET, SLVERR, CORE_RESET_SEEN).                    |            |
 +--------------------------------------------------------------+------------+
-| Margin to the ``reg_rst_n`` minimum, so that one figure      | 3          |
+| Margin to the ``reg_rst_n`` minimum, so that one figure      | 2          |
 | serves a reset of both domains.                              |            |
 +--------------------------------------------------------------+------------+
 | Minimum ``rst_n`` low                                        | 8          |

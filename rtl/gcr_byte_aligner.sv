@@ -6,6 +6,7 @@
 module gcr_byte_aligner (
   input  logic         clk,
   input  logic         reset,
+  input  logic [1:0]   src_reset,
 
   input  logic [511:0] src_tdata,
   input  logic [63:0]  src_tkeep,
@@ -116,35 +117,40 @@ module gcr_byte_aligner (
     beat_t       beat;
   } descriptor_t;
 
+  // Positions that follow a compare are selected from sums formed beside it
+  // (row + 1, the column past a page end), so that no adder waits on a
+  // compare in the generator loop.
   function automatic beat_t place_beat(input logic [7:0] row, input logic [5:0] column, input logic last,
                                        input logic [14:0] remaining, input logic [19:0] page);
     beat_t      placed;
+    logic [7:0] next_row;
     logic [6:0] end_column;
     logic [6:0] after_end;
     logic       wrap;
     logic       last_row;
     placed.last            = last;
     placed.count           = last ? remaining[6:0] : 7'd64;
+    next_row               = row + 8'd1;
     end_column             = {1'b0, column} + placed.count;
     wrap                   = end_column > 7'd64;
     last_row               = row == 8'd255;
     placed.page_end        = last_row & (end_column >= 7'd64);
     placed.crosses         = last_row & wrap;
     placed.continued       = placed.page_end & (placed.crosses | ~last);
-    placed.top_row         = {1'b0, row} + {8'd0, wrap & ~last_row};
+    placed.top_row         = {1'b0, (wrap && !last_row) ? next_row : row};
     placed.next_top_row    = end_column >= 7'd113;
     placed.after_remaining = remaining - 15'd64;
     placed.after_last      = remaining <= 15'd128;
     // A page end moves the position to the next page, whose payload starts
-    // at byte 16
-    after_end = end_column - 7'd48;
+    // at byte 16, which is end_column - 48
+    after_end = {1'b0, column} + (last ? remaining[6:0] - 7'd48 : 7'd16);
     if (placed.page_end) begin
       placed.after_row    = {7'd0, after_end[6]};
       placed.after_column = after_end[5:0];
       placed.after_page   = page + 20'd1;
     end
     else begin
-      placed.after_row    = row + {7'd0, end_column[6]};
+      placed.after_row    = end_column[6] ? next_row : row;
       placed.after_column = end_column[5:0];
       placed.after_page   = page;
     end
@@ -468,7 +474,7 @@ module gcr_byte_aligner (
   logic         ready_next;
   logic         internal_next;
 
-  assign src_tready = ready_q & ~reset;
+  assign src_tready = ready_q & ~|src_reset;
 
   // Coming slot and late end
   assign coming_last  = input_valid ? slots[1].last : slots[0].last;

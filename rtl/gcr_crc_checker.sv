@@ -94,8 +94,11 @@ module gcr_crc_checker (
   // Stage 1: block term
   // --------------------------------------------------------------------------
 
+  // The term is kept as eight parts, one for each eighth of the beat, and the
+  // running state adds them. A parity tree over the whole beat does not fit
+  // in the cycle, while the parts add up beside the state's own tree.
   logic [511:0] masked_data;
-  logic [31:0]  block_term;
+  logic [31:0]  block_term [8];
 
   always_comb begin
     for (int b = 0; b < 64; b++)
@@ -103,8 +106,9 @@ module gcr_crc_checker (
   end
 
   always_comb begin
-    for (int i = 0; i < 32; i++)
-      block_term[i] = ^(masked_data & DATA_MATRIX[i]);
+    for (int e = 0; e < 8; e++)
+      for (int i = 0; i < 32; i++)
+        block_term[e][i] = ^(masked_data[64*e +: 64] & DATA_MATRIX[i][64*e +: 64]);
   end
 
   logic        term_valid;
@@ -113,7 +117,7 @@ module gcr_crc_checker (
   logic [5:0]  term_pad;
   logic        term_skip;
   logic        term_length_error;
-  logic [31:0] term;
+  logic [31:0] term [8];
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -137,6 +141,7 @@ module gcr_crc_checker (
 
   logic [31:0] state;
   logic [31:0] carried_term;
+  logic [31:0] term_sum;
   logic [31:0] next_state;
 
   always_comb begin
@@ -144,7 +149,13 @@ module gcr_crc_checker (
       carried_term[i] = ^(state & STATE_MATRIX[i]);
   end
 
-  assign next_state = (term_first ? PRESET_TERM : carried_term) ^ term;
+  always_comb begin
+    term_sum = 32'd0;
+    for (int e = 0; e < 8; e++)
+      term_sum = term_sum ^ term[e];
+  end
+
+  assign next_state = (term_first ? PRESET_TERM : carried_term) ^ term_sum;
 
   always_ff @(posedge clk) begin
     if (term_valid)

@@ -6,6 +6,7 @@
 module gcr_map_queue (
   input  logic        clk,
   input  logic        reset,
+  input  logic [1:0]  map_reset,
   input  logic        scan_en,
 
   input  logic        entry_push,
@@ -26,7 +27,7 @@ module gcr_map_queue (
   output logic        update_length_error
 );
 
-  localparam logic [2:0] PREFETCH_SLOTS = 3'd4;
+  localparam logic [2:0] PREFETCH_SLOTS = 3'd5;
 
   // --------------------------------------------------------------------------
   // Pointers and occupancy
@@ -40,16 +41,31 @@ module gcr_map_queue (
   logic [8:0] verdict_pointer;
   logic [8:0] read_pointer;
   logic [8:0] occupancy;
-  logic [8:0] occupancy_pushed;
+  logic [8:0] occupancy_up;
+  logic [8:0] occupancy_down;
   logic [2:0] reserved;
   logic       fetch;
   logic       pop;
 
-  assign entry_free       = ~occupancy[8];
-  assign empty            = occupancy == 9'd0;
-  assign occupancy_pushed = occupancy + 9'(entry_push);
+  assign entry_free = ~occupancy[8];
+  assign empty      = occupancy == 9'd0;
 
-  // a pop is known late in the cycle, so it only picks between two sums
+  // A pop is known late in the cycle, so it only picks among the occupancy
+  // and its neighbours. They are written bit by bit, because synthesis folds
+  // a select between two sums into the carry of one adder.
+  always_comb begin
+    logic ones_below;
+    logic zeros_below;
+    ones_below  = 1'b1;
+    zeros_below = 1'b1;
+    for (int i = 0; i < 9; i++) begin
+      occupancy_up[i]   = occupancy[i] ^ ones_below;
+      occupancy_down[i] = occupancy[i] ^ zeros_below;
+      ones_below        = ones_below & occupancy[i];
+      zeros_below       = zeros_below & ~occupancy[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer   <= 9'd0;
@@ -61,8 +77,11 @@ module gcr_map_queue (
       write_pointer   <= write_pointer + 9'(entry_push);
       verdict_pointer <= verdict_pointer + 9'(verdict_valid);
       read_pointer    <= read_pointer + 9'(fetch);
-      occupancy       <= pop ? occupancy_pushed - 9'd1 : occupancy_pushed;
       reserved        <= reserved + 3'(fetch) - 3'(pop);
+      if (entry_push && !pop)
+        occupancy <= occupancy_up;
+      else if (pop && !entry_push)
+        occupancy <= occupancy_down;
     end
   end
 
@@ -84,9 +103,11 @@ module gcr_map_queue (
   // Entry macros
   // --------------------------------------------------------------------------
 
-  // Even entries are in bank 0 and odd entries in bank 1. A push has priority
-  // over a fetch of the same bank. Both pointers then step every cycle with
-  // opposite parity, so a fetch loses at most one cycle.
+  // Even entries are in bank 0 and odd entries in bank 1. Pushes wait in a
+  // two-entry write buffer, and a fetch has priority over a write of the same
+  // bank, so a stream of fetches (which alternate banks) never loses a cycle.
+  // Only a full buffer writes first, and the fetch then waits one cycle,
+  // because the next buffer head has the other bank.
 
   logic [1:0]  write_select;
   logic [1:0]  fetch_select;
@@ -96,9 +117,45 @@ module gcr_map_queue (
   logic [61:0] bank_write_data;
   logic [63:0] bank_read_data [2];
 
-  assign fetch        = (verdict_pointer != read_pointer) & (reserved != PREFETCH_SLOTS) & ~(entry_push & (write_pointer[0] == read_pointer[0]));
-  assign write_select = {entry_push & write_pointer[0], entry_push & ~write_pointer[0]};
+  logic [1:0]  pending_count;
+  logic [7:0]  pending_address [2];
+  logic [61:0] pending_data    [2];
+  logic        pending_bank;
+  logic        fetch_wanted;
+  logic        bank_collision;
+  logic        write_now;
+
+  assign pending_bank   = pending_address[0][0];
+  assign fetch_wanted   = (verdict_pointer != read_pointer) & (reserved != PREFETCH_SLOTS);
+  assign bank_collision = (pending_count != 2'd0) & (read_pointer[0] == pending_bank);
+  assign fetch          = fetch_wanted & ~(bank_collision & (pending_count == 2'd2));
+  assign write_now      = (pending_count != 2'd0) & ~(fetch & bank_collision);
+  assign write_select = {write_now & pending_bank, write_now & ~pending_bank};
   assign fetch_select = {fetch & read_pointer[0], fetch & ~read_pointer[0]};
+
+  // write buffer
+  always_ff @(posedge clk) begin
+    if (reset)
+      pending_count <= 2'd0;
+    else
+      pending_count <= pending_count + 2'(entry_push) - 2'(write_now);
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_now) begin
+      pending_address[0] <= pending_address[1];
+      pending_data[0]    <= pending_data[1];
+    end
+    if (entry_push) begin
+      if (pending_count == 2'd0 || (pending_count == 2'd1 && write_now)) begin
+        pending_address[0] <= write_pointer[7:0];
+        pending_data[0]    <= entry_data;
+      end else begin
+        pending_address[1] <= write_pointer[7:0];
+        pending_data[1]    <= entry_data;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -111,21 +168,34 @@ module gcr_map_queue (
   end
 
   always_ff @(posedge clk) begin
-    bank_address[0] <= write_select[0] ? write_pointer[7:1] : read_pointer[7:1];
-    bank_address[1] <= write_select[1] ? write_pointer[7:1] : read_pointer[7:1];
+    bank_address[0] <= write_select[0] ? pending_address[0][7:1] : read_pointer[7:1];
+    bank_address[1] <= write_select[1] ? pending_address[0][7:1] : read_pointer[7:1];
   end
 
   logic write_data_clk;
 
   gcr_clock_gate u_write_data_gate (
     .clk         (clk),
-    .enable      (entry_push | reset),
+    .enable      (write_now | reset),
     .test_enable (scan_en),
     .gated_clk   (write_data_clk)
   );
 
   always_ff @(posedge write_data_clk) begin
-    bank_write_data <= entry_data;
+    bank_write_data <= pending_data[0];
+  end
+
+  // The buffer holds at most two entries, and an entry is written well
+  // before its verdict allows a fetch of it.
+  always_ff @(posedge clk) begin
+    if (reset === 1'b0) begin
+      assert (!(entry_push && pending_count == 2'd2 && !write_now))
+        else $error("mapping write buffer overflow");
+      assert (!(fetch && pending_count != 2'd0 && read_pointer[7:0] == pending_address[0]))
+        else $error("fetch of an entry still in the write buffer");
+      assert (!(fetch && pending_count == 2'd2 && read_pointer[7:0] == pending_address[1]))
+        else $error("fetch of an entry still in the write buffer");
+    end
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -174,14 +244,14 @@ module gcr_map_queue (
   // Prefetch stage
   // --------------------------------------------------------------------------
 
-  // The output register and three held entries cover the four cycles from a
-  // pop to the arrival of the fetch that it frees, so map_valid stays high
-  // while map_ready is.
+  // A pop frees a slot one edge later, and the fetch that fills it returns
+  // three edges after that. The output register and four held entries cover
+  // those five cycles, so map_valid stays high while map_ready is.
 
   logic        out_valid;
   logic [63:0] out_data;
-  logic [63:0] held_data [3];
-  logic [1:0]  held_count;
+  logic [63:0] held_data [4];
+  logic [2:0]  held_count;
   logic [1:0]  held_head;
   logic [1:0]  held_tail;
   logic        out_free;
@@ -191,24 +261,24 @@ module gcr_map_queue (
 
   assign pop         = out_valid & map_ready;
   assign out_free    = ~out_valid | map_ready;
-  assign take_held   = out_free & (held_count != 2'd0);
-  assign take_return = out_free & (held_count == 2'd0) & return_valid;
+  assign take_held   = out_free & (held_count != 3'd0);
+  assign take_return = out_free & (held_count == 3'd0) & return_valid;
   assign hold_return = return_valid & ~take_return;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid  <= 1'b0;
-      held_count <= 2'd0;
+      held_count <= 3'd0;
       held_head  <= 2'd0;
       held_tail  <= 2'd0;
     end else begin
       if (out_free)
         out_valid <= take_held | take_return;
-      held_count <= held_count + 2'(hold_return) - 2'(take_held);
+      held_count <= held_count + 3'(hold_return) - 3'(take_held);
       if (take_held)
-        held_head <= (held_head == 2'd2) ? 2'd0 : held_head + 2'd1;
+        held_head <= held_head + 2'd1;
       if (hold_return)
-        held_tail <= (held_tail == 2'd2) ? 2'd0 : held_tail + 2'd1;
+        held_tail <= held_tail + 2'd1;
     end
   end
 
@@ -225,7 +295,7 @@ module gcr_map_queue (
     out_data <= take_held ? held_data[held_head] : return_data;
   end
 
-  for (genvar k = 0; k < 3; k++) begin : g_held
+  for (genvar k = 0; k < 4; k++) begin : g_held
     logic        held_clk;
     logic [63:0] data_q;
 
@@ -243,7 +313,7 @@ module gcr_map_queue (
     assign held_data[k] = data_q;
   end
 
-  assign map_valid = out_valid & ~reset;
+  assign map_valid = out_valid & ~|map_reset;
   assign map_data  = out_data;
 
   // --------------------------------------------------------------------------

@@ -57,22 +57,66 @@ module gcr_packer (
   // Resets
   // --------------------------------------------------------------------------
 
-  logic core_reset;
-  logic register_reset;
+  logic core_reset_sync;
+  logic register_reset_sync;
 
   gcr_reset_sync u_core_reset (
     .clk         (clk),
     .reset_pin_n (rst_n),
     .scan_mode   (scan_mode),
-    .reset       (core_reset)
+    .reset       (core_reset_sync)
   );
 
   gcr_reset_sync u_register_reset (
     .clk         (reg_clk),
     .reset_pin_n (reg_rst_n),
     .scan_mode   (scan_mode),
-    .reset       (register_reset)
+    .reset       (register_reset_sync)
   );
+
+  // Reset copies. The synchronizer output loads one copy for each unit and
+  // each port interface and otherwise drives only the port gates, so those
+  // gates stay off the units' large reset trees. A port gate takes the output
+  // as well as its copy, which closes the port as soon as the output rises
+  // and keeps it closed until the units, one edge later, leave reset.
+  //
+  // The register flops also take the output besides their copy, so they still
+  // clear at the next edge, because the 4-cycle minimum of reg_rst_n has no
+  // cycle to spare.
+
+  logic control_reset;
+  logic planner_reset;
+  logic aligner_reset;
+  logic crc_reset;
+  logic assembler_reset;
+  logic queue_reset;
+  logic src_copy;
+  logic dst_copy;
+  logic len_copy;
+  logic map_copy;
+  logic register_copy;
+  logic axil_copy;
+  logic register_reset;
+
+  always_ff @(posedge clk) begin
+    control_reset   <= core_reset_sync;
+    planner_reset   <= core_reset_sync;
+    aligner_reset   <= core_reset_sync;
+    crc_reset       <= core_reset_sync;
+    assembler_reset <= core_reset_sync;
+    queue_reset     <= core_reset_sync;
+    src_copy        <= core_reset_sync;
+    dst_copy        <= core_reset_sync;
+    len_copy        <= core_reset_sync;
+    map_copy        <= core_reset_sync;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    register_copy <= register_reset_sync;
+    axil_copy     <= register_reset_sync;
+  end
+
+  assign register_reset = register_reset_sync | register_copy;
 
   // chains are stitched after synthesis
   assign scan_out = 16'd0;
@@ -108,7 +152,7 @@ module gcr_packer (
     flush_seen <= flush_toggle;
   end
 
-  assign command_mask = core_reset | register_reset_previous;
+  assign command_mask = control_reset | register_reset_previous;
   assign start_event  = ~command_mask & (start_toggle != start_seen);
   assign flush_event  = ~command_mask & (flush_toggle != flush_seen);
 
@@ -123,7 +167,7 @@ module gcr_packer (
   logic        segment_take;
 
   always_ff @(posedge clk) begin
-    if (core_reset)
+    if (control_reset)
       segment_pending <= 1'b0;
     else if (start_event)
       segment_pending <= 1'b1;
@@ -161,7 +205,8 @@ module gcr_packer (
 
   gcr_slot_planner u_planner (
     .clk               (clk),
-    .reset             (core_reset),
+    .reset             (planner_reset),
+    .len_reset         ({len_copy, core_reset_sync}),
     .scan_en           (scan_en),
     .len_data          (len_data),
     .len_valid         (len_valid),
@@ -223,7 +268,8 @@ module gcr_packer (
 
   gcr_byte_aligner u_aligner (
     .clk               (clk),
-    .reset             (core_reset),
+    .reset             (aligner_reset),
+    .src_reset         ({src_copy, core_reset_sync}),
     .src_tdata         (src_tdata),
     .src_tkeep         (src_tkeep),
     .src_tlast         (src_tlast),
@@ -277,7 +323,7 @@ module gcr_packer (
 
   gcr_crc_checker u_crc (
     .clk                  (clk),
-    .reset                (core_reset),
+    .reset                (crc_reset),
     .crc_valid            (crc_valid),
     .crc_data             (crc_data),
     .crc_keep             (crc_keep),
@@ -301,7 +347,8 @@ module gcr_packer (
 
   gcr_page_assembler u_assembler (
     .clk                  (clk),
-    .reset                (core_reset),
+    .reset                (assembler_reset),
+    .dst_reset            ({dst_copy, core_reset_sync}),
     .scan_en              (scan_en),
     .fill_valid           (fill_valid),
     .fill_data            (fill_data),
@@ -346,7 +393,8 @@ module gcr_packer (
 
   gcr_map_queue u_queue (
     .clk                  (clk),
-    .reset                (core_reset),
+    .reset                (queue_reset),
+    .map_reset            ({map_copy, core_reset_sync}),
     .scan_en              (scan_en),
     .entry_push           (entry_push),
     .entry_data           (entry_data),
@@ -370,6 +418,7 @@ module gcr_packer (
   gcr_registers u_registers (
     .reg_clk             (reg_clk),
     .reg_reset           (register_reset),
+    .axil_reset          ({axil_copy, register_reset_sync}),
     .axil_awaddr         (axil_awaddr),
     .axil_awvalid        (axil_awvalid),
     .axil_awready        (axil_awready),
@@ -393,7 +442,7 @@ module gcr_packer (
     .start_page_base     (start_page_base),
     .start_segment_id    (start_segment_id),
     .clk                 (clk),
-    .core_reset          (core_reset),
+    .core_reset          (control_reset),
     .segment_pending     (segment_pending),
     .segment_active      (segment_active),
     .planner_busy        (planner_busy),

@@ -6,6 +6,7 @@
 module gcr_page_assembler (
   input  logic         clk,
   input  logic         reset,
+  input  logic [1:0]   dst_reset,
   input  logic         scan_en,
 
   input  logic         fill_valid,
@@ -223,17 +224,36 @@ module gcr_page_assembler (
     assign row_zero_bytes[b] = stored;
   end
 
-  // Merge register
+  // Merge register. merge_busy[b] marks a write to page buffer b in any
+  // lane, so the drain and the idle flag need not gather the lane bits. It
+  // comes from the whole-beat masks, which give the same answer as the lane
+  // writes in every reachable state: the deferred word never meets a beat
+  // write of its lane (pending_lane_free), and the lanes of the next page's
+  // row 1 take no byte of a crossing beat's own row.
   logic [7:0]   merge_write;
   logic [7:0]   merge_buffer;
   logic [7:0]   merge_row [8];
   logic [63:0]  merge_data [8];
+  logic [1:0]   merge_busy;
+  logic         own_write;
+  logic         other_write;
+  logic         pending_write;
+
+  assign own_write     = beat_bytes & (((|fill_this_mask) & ~row_zero) | ((|fill_wrap_mask) & ~fill_cross));
+  assign other_write   = beat_bytes & fill_cross & (|fill_wrap_mask[63:48]);
+  assign pending_write = pending_valid & ~pending_covered;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       merge_write <= 8'd0;
-    else
+      merge_busy  <= 2'b00;
+    end
+    else begin
       merge_write <= lane_write;
+      for (int b = 0; b < 2; b++)
+        merge_busy[b] <= (own_write & (own_buffer == 1'(b))) | (other_write & (other_buffer == 1'(b))) |
+                         (pending_write & (pending_buffer == 1'(b)));
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -360,7 +380,6 @@ module gcr_page_assembler (
 
   logic [7:0]  drain_row;
   logic        drain_issue;
-  logic        write_conflict;
   logic        credit;
   logic        take;
   logic [1:0]  queue_count;
@@ -371,13 +390,16 @@ module gcr_page_assembler (
   logic        issued_buffer;
   logic        read_valid;
   logic [7:0]  read_row;
-  logic        read_buffer;
+  logic [63:0] land_macro [2];
+  logic [63:0] land_flops [2];
 
   logic [2:0]  output_valid;
 
   logic        credit_hold;
   logic        credit_take;
   logic        issue_ready;
+  logic [1:0]  drain_select;
+  logic [1:0]  drain_read;
 
   assign take         = output_valid[0] & dst_tready;
   assign queue_count  = {1'b0, output_valid[0]} + {1'b0, output_valid[1]} + {1'b0, output_valid[2]};
@@ -390,13 +412,15 @@ module gcr_page_assembler (
   assign credit_take = ({1'b0, queue_count} + {1'b0, flight_count}) < 3'd4;
   assign credit      = take ? credit_take : credit_hold;
 
+  // drain_select is a one-hot copy of drain_buffer for the issue decision.
+  // The macro read of each page buffer is decided from flops alone, so that
+  // only the credit reaches the sixteen enables late.
   always_comb begin
-    write_conflict = 1'b0;
-    for (int j = 0; j < 8; j++)
-      write_conflict = write_conflict | (merge_write[j] & (merge_buffer[j] == drain_buffer));
+    for (int b = 0; b < 2; b++)
+      drain_read[b] = drain_select[b] & page_closed_flag[b] & ~merge_busy[b] & (drain_row != 8'd0);
   end
 
-  assign issue_ready = page_closed_flag[drain_buffer] & ((drain_row == 8'd0) | ~write_conflict);
+  assign issue_ready = |(drain_select & page_closed_flag) & ((drain_row == 8'd0) | ~|(drain_select & merge_busy));
   assign drain_issue = issue_ready & credit;
   assign drain_done  = drain_issue & (drain_row == 8'd255);
 
@@ -404,14 +428,17 @@ module gcr_page_assembler (
     if (reset) begin
       drain_row    <= 8'd0;
       drain_buffer <= 1'b0;
+      drain_select <= 2'b01;
       issued_valid <= 1'b0;
       read_valid   <= 1'b0;
     end
     else begin
       if (drain_issue)
         drain_row <= drain_row + 8'd1;
-      if (drain_done)
+      if (drain_done) begin
         drain_buffer <= ~drain_buffer;
+        drain_select <= {drain_select[0], drain_select[1]};
+      end
       issued_valid <= drain_issue;
       read_valid   <= issued_valid;
     end
@@ -421,7 +448,30 @@ module gcr_page_assembler (
     issued_row    <= drain_row;
     issued_buffer <= drain_buffer;
     read_row      <= issued_row;
-    read_buffer   <= issued_buffer;
+  end
+
+  // Landing selects, one-hot for each byte (macro word or row 0 flops of page
+  // A or B) and cleared past the end of a flushed page. They are registered a
+  // stage early, because a select decoded in the read stage reaches every bit
+  // of the landing mux. A page's payload count holds from its close until
+  // after the drain's last read.
+  logic [14:0] issued_payload_end;
+  logic [63:0] issued_keep;
+
+  assign issued_payload_end = {1'b0, header_payload[issued_buffer]} + 15'd16;
+
+  always_comb begin
+    for (int c = 0; c < 64; c++)
+      issued_keep[c] = {1'b0, issued_row, 6'(c)} < issued_payload_end;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      for (int c = 0; c < 64; c++) begin
+        land_macro[b][c] <= issued_buffer == 1'(b) && issued_row != 8'd0 && issued_keep[c];
+        land_flops[b][c] <= issued_buffer == 1'(b) && issued_row == 8'd0 && (c < 16 || issued_keep[c]);
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -437,9 +487,6 @@ module gcr_page_assembler (
   logic [63:0] write_word [8];
   logic [63:0] read_a [8];
   logic [63:0] read_b [8];
-  logic        drain_macro_read;
-
-  assign drain_macro_read = drain_issue & (drain_row != 8'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -452,8 +499,8 @@ module gcr_page_assembler (
       for (int j = 0; j < 8; j++) begin
         write_a[j]  <= merge_write[j] & ~merge_buffer[j];
         write_b[j]  <= merge_write[j] & merge_buffer[j];
-        enable_a[j] <= (merge_write[j] & ~merge_buffer[j]) | (drain_macro_read & ~drain_buffer);
-        enable_b[j] <= (merge_write[j] & merge_buffer[j]) | (drain_macro_read & drain_buffer);
+        enable_a[j] <= (merge_write[j] & ~merge_buffer[j]) | (drain_read[0] & credit);
+        enable_b[j] <= (merge_write[j] & merge_buffer[j]) | (drain_read[1] & credit);
       end
     end
   end
@@ -496,49 +543,34 @@ module gcr_page_assembler (
   // Landing: beat 0 from the header and row 0 flops, others from the macros
   // --------------------------------------------------------------------------
 
-  logic [127:0] header;
-  logic [7:0]   header_status;
-  logic [15:0]  header_offset;
-  logic [14:0]  payload_end;
-  logic [63:0]  byte_keep;
-  logic [511:0] macro_row;
+  logic [127:0] header [2];
+  logic [7:0]   header_status [2];
+  logic [15:0]  header_offset [2];
+  logic [511:0] first_row [2];
   logic [511:0] landing_data;
 
-  assign header_status = {3'd0, header_flushed[read_buffer], header_continued[read_buffer],
-                          header_length_error[read_buffer], header_crc_error[read_buffer],
-                          ~(header_crc_error[read_buffer] | header_length_error[read_buffer])};
-  assign header_offset = header_first_valid[read_buffer] ? {2'd0, header_first[read_buffer]} : 16'hFFFF;
-
-  assign header = {header_segment[read_buffer],
-                   12'd0, header_page[read_buffer],
-                   2'd0, header_payload[read_buffer],
-                   header_offset,
-                   header_units[read_buffer],
-                   8'd0,
-                   header_status};
-
-  // A flushed page is zero after its payload
-  assign payload_end = {1'b0, header_payload[read_buffer]} + 15'd16;
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      header_status[b] = {3'd0, header_flushed[b], header_continued[b], header_length_error[b],
+                          header_crc_error[b], ~(header_crc_error[b] | header_length_error[b])};
+      header_offset[b] = header_first_valid[b] ? {2'd0, header_first[b]} : 16'hFFFF;
+      header[b]        = {header_segment[b],
+                          12'd0, header_page[b],
+                          2'd0, header_payload[b],
+                          header_offset[b],
+                          header_units[b],
+                          8'd0,
+                          header_status[b]};
+      first_row[b]     = {row_zero_bytes[b], header[b]};
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 64; c++)
-      byte_keep[c] = {1'b0, read_row, 6'(c)} < payload_end;
-  end
-
-  always_comb begin
-    for (int j = 0; j < 8; j++)
-      macro_row[64*j +: 64] = read_buffer ? read_b[j] : read_a[j];
-  end
-
-  always_comb begin
-    for (int c = 0; c < 64; c++) begin
-      if (read_row == 8'd0 && c < 16)
-        landing_data[8*c +: 8] = header[8*c +: 8];
-      else if (read_row == 8'd0)
-        landing_data[8*c +: 8] = row_zero_bytes[read_buffer][8*c +: 8] & {8{byte_keep[c]}};
-      else
-        landing_data[8*c +: 8] = macro_row[8*c +: 8] & {8{byte_keep[c]}};
-    end
+      landing_data[8*c +: 8] = ({8{land_macro[0][c]}} & read_a[c / 8][8*(c % 8) +: 8]) |
+                               ({8{land_macro[1][c]}} & read_b[c / 8][8*(c % 8) +: 8]) |
+                               ({8{land_flops[0][c]}} & first_row[0][8*c +: 8]) |
+                               ({8{land_flops[1][c]}} & first_row[1][8*c +: 8]);
   end
 
   // --------------------------------------------------------------------------
@@ -567,18 +599,30 @@ module gcr_page_assembler (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each entry picks its source in one AND-OR level, because the landing
+  // data arrives late from the macros.
+  logic [2:0] entry_land;
+  logic [2:0] entry_shift;
+  logic [2:0] entry_hold;
+
+  always_comb begin
     for (int k = 0; k < 3; k++) begin
-      if (2'(k) >= kept_count)
-        output_data[k] <= landing_data;
-      else if (take)
-        output_data[k] <= output_data[(k + 1) % 3];
+      entry_land[k]  = 2'(k) >= kept_count;
+      entry_shift[k] = ~entry_land[k] & take;
+      entry_hold[k]  = ~entry_land[k] & ~take;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++)
+      output_data[k] <= ({512{entry_land[k]}} & landing_data) |
+                        ({512{entry_shift[k]}} & output_data[(k + 1) % 3]) |
+                        ({512{entry_hold[k]}} & output_data[k]);
   end
 
   assign dst_tdata  = output_data[0];
   assign dst_tlast  = output_last[0];
-  assign dst_tvalid = output_valid[0] & ~reset;
+  assign dst_tvalid = output_valid[0] & ~|dst_reset;
   assign dst_tkeep  = {64{1'b1}};
 
   // --------------------------------------------------------------------------
@@ -625,14 +669,24 @@ module gcr_page_assembler (
   // Idle
   // --------------------------------------------------------------------------
 
+  // The terms from the aligner and the checker are registered apart from the
+  // local ones, so the wide AND does not cross the block in one cycle.
+  logic source_idle;
+  logic buffer_idle;
+
   always_ff @(posedge clk) begin
-    if (reset)
-      datapath_idle <= 1'b0;
-    else
-      datapath_idle <= aligner_idle & crc_idle & ~fill_valid & (page_closed_flag == 2'b00) &
-                       (merge_write == 8'd0) & ~pending_valid & ~issued_valid & ~read_valid &
-                       (output_valid == 3'b000);
+    if (reset) begin
+      source_idle <= 1'b0;
+      buffer_idle <= 1'b0;
+    end
+    else begin
+      source_idle <= aligner_idle & crc_idle & ~fill_valid;
+      buffer_idle <= (page_closed_flag == 2'b00) & (merge_busy == 2'b00) & ~pending_valid &
+                     ~issued_valid & ~read_valid & (output_valid == 3'b000);
+    end
   end
+
+  assign datapath_idle = source_idle & buffer_idle;
 
   // --------------------------------------------------------------------------
   // Checks

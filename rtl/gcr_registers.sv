@@ -6,6 +6,7 @@
 module gcr_registers (
   input  logic        reg_clk,
   input  logic        reg_reset,
+  input  logic [1:0]  axil_reset,
 
   input  logic [11:0] axil_awaddr,
   input  logic        axil_awvalid,
@@ -119,9 +120,9 @@ module gcr_registers (
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
 
-  assign axil_awready = awready_q & ~reg_reset;
-  assign axil_wready  = wready_q & ~reg_reset;
-  assign axil_bvalid  = bvalid_q & ~reg_reset;
+  assign axil_awready = awready_q & ~|axil_reset;
+  assign axil_wready  = wready_q & ~|axil_reset;
+  assign axil_bvalid  = bvalid_q & ~|axil_reset;
   assign axil_bresp   = bresp_q;
 
   assign address_take  = axil_awvalid & axil_awready;
@@ -254,8 +255,8 @@ module gcr_registers (
   logic [31:0] status_word;
   logic [31:0] read_value;
 
-  assign axil_arready = arready_q & ~reg_reset;
-  assign axil_rvalid  = rvalid_q & ~reg_reset;
+  assign axil_arready = arready_q & ~|axil_reset;
+  assign axil_rvalid  = rvalid_q & ~|axil_reset;
   assign axil_rdata   = rdata_q;
   assign axil_rresp   = OKAY;
 

@@ -6,6 +6,7 @@
 module gcr_slot_planner (
   input  logic         clk,
   input  logic         reset,
+  input  logic [1:0]   len_reset,
   input  logic         scan_en,
 
   input  logic [127:0] len_data,
@@ -62,7 +63,7 @@ module gcr_slot_planner (
   logic         ring_full;
   logic         read_issue;
 
-  assign len_ready       = load_ready_q & ~reset;
+  assign len_ready       = load_ready_q & ~|len_reset;
   assign load_accept     = len_valid & len_ready;
   assign ring_full       = (load_pointer[9] != plan_pointer[9]) & (load_pointer[8:0] == plan_pointer[8:0]);
   assign load_drain      = (load_count != 2'd0) & ~ring_full & ~(read_issue & (plan_pointer[0] == load_pointer[0]));
@@ -187,9 +188,10 @@ module gcr_slot_planner (
   logic        return_tag;
 
   // per-segment values, indexed by the segment tag
-  logic        unit_size_table  [2];
-  logic [19:0] page_base_table  [2];
-  logic [31:0] segment_id_table [2];
+  logic        unit_size_table      [2];
+  logic [19:0] page_base_table      [2];
+  logic [19:0] page_base_next_table [2];
+  logic [31:0] segment_id_table     [2];
 
   // Every segment is 512 windows and the ring is 512 windows, so the low bits
   // of the plan pointer are the window number within the segment.
@@ -226,11 +228,13 @@ module gcr_slot_planner (
     return_tag     <= request_tag;
   end
 
-  // the taken segment goes to the entry not in use by the reads
+  // The taken segment goes to the entry not in use by the reads. The entry
+  // also holds PAGE_BASE + 1, so the page-end loop only selects a base.
   for (genvar t = 0; t < 2; t++) begin : g_segment_table
     logic        table_clk;
     logic        unit_size_q;
     logic [19:0] page_base_q;
+    logic [19:0] page_base_next_q;
     logic [31:0] segment_id_q;
 
     gcr_clock_gate u_gate (
@@ -241,14 +245,16 @@ module gcr_slot_planner (
     );
 
     always_ff @(posedge table_clk) begin
-      unit_size_q  <= segment_unit_size;
-      page_base_q  <= segment_page_base;
-      segment_id_q <= segment_id;
+      unit_size_q      <= segment_unit_size;
+      page_base_q      <= segment_page_base;
+      page_base_next_q <= segment_page_base + 20'd1;
+      segment_id_q     <= segment_id;
     end
 
-    assign unit_size_table[t]  = unit_size_q;
-    assign page_base_table[t]  = page_base_q;
-    assign segment_id_table[t] = segment_id_q;
+    assign unit_size_table[t]      = unit_size_q;
+    assign page_base_table[t]      = page_base_q;
+    assign page_base_next_table[t] = page_base_next_q;
+    assign segment_id_table[t]     = segment_id_q;
   end
 
   // --------------------------------------------------------------------------
@@ -256,22 +262,42 @@ module gcr_slot_planner (
   // --------------------------------------------------------------------------
 
   // Reads are issued only with a free entry counted for every read in flight,
-  // because the macro output cannot be held.
+  // because the macro output cannot be held. The length checks are made as a
+  // window enters the buffer, which keeps them out of the check stage's sums.
+  // A length above the unit size is planned as the unit size, so that the
+  // length field of the mapping update always holds the planned length.
 
-  logic [127:0] raw_lengths [4];
-  logic [8:0]   raw_window  [4];
-  logic         raw_tag     [4];
-  logic         raw_large   [4];
-  logic [1:0]   raw_write_pointer;
-  logic [3:0]   raw_head_select;
-  logic [127:0] head_lengths;
-  logic [8:0]   head_window;
-  logic         head_tag;
-  logic         head_large;
-  logic         raw_pop;
   logic [127:0] table_window;
+  logic         return_large;
+  logic [14:0]  return_limit;
+  logic [15:0]  return_length  [8];
+  logic         return_over    [8];
+  logic [14:0]  return_planned [8];
+  logic [7:0]   return_live;
+  logic [7:0]   return_error;
 
   assign table_window = return_pair ? {table_read_data[3], table_read_data[2]} : {table_read_data[1], table_read_data[0]};
+  assign return_large = unit_size_table[return_tag];
+  assign return_limit = return_large ? LARGE_UNIT[14:0] : SMALL_UNIT[14:0];
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      return_length[i]  = table_window[16*i +: 16];
+      return_live[i]    = return_length[i] != 16'd0;
+      return_over[i]    = return_large ? (return_length[i] > LARGE_UNIT) : (return_length[i] > SMALL_UNIT);
+      return_error[i]   = return_live[i] & ((return_length[i] < SHORTEST_UNIT) | return_over[i]);
+      return_planned[i] = return_over[i] ? return_limit : return_length[i][14:0];
+    end
+  end
+
+  logic [14:0]  raw_planned [4][8];
+  logic [7:0]   raw_live    [4];
+  logic [7:0]   raw_error   [4];
+  logic [8:0]   raw_window  [4];
+  logic         raw_tag     [4];
+  logic [1:0]   raw_write_pointer;
+  logic [3:0]   raw_head_select;
+  logic         raw_pop;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -287,11 +313,12 @@ module gcr_slot_planner (
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_raw_entry
-    logic         entry_clk;
-    logic [127:0] lengths_q;
-    logic [8:0]   window_q;
-    logic         tag_q;
-    logic         large_q;
+    logic        entry_clk;
+    logic [14:0] planned_q [8];
+    logic [7:0]  live_q;
+    logic [7:0]  error_q;
+    logic [8:0]  window_q;
+    logic        tag_q;
 
     gcr_clock_gate u_gate (
       .clk         (clk),
@@ -301,32 +328,43 @@ module gcr_slot_planner (
     );
 
     always_ff @(posedge entry_clk) begin
-      lengths_q <= table_window;
+      planned_q <= return_planned;
+      live_q    <= return_live;
+      error_q   <= return_error;
       window_q  <= return_window;
       tag_q     <= return_tag;
-      large_q   <= unit_size_table[return_tag];
     end
 
-    assign raw_lengths[k] = lengths_q;
+    assign raw_planned[k] = planned_q;
+    assign raw_live[k]    = live_q;
+    assign raw_error[k]   = error_q;
     assign raw_window[k]  = window_q;
     assign raw_tag[k]     = tag_q;
-    assign raw_large[k]   = large_q;
   end
 
   // --------------------------------------------------------------------------
-  // Check stage: live mask, length checks, pair sums
+  // Check stage: pair sums
   // --------------------------------------------------------------------------
 
-  logic [14:0]  unit_limit;
-  logic [15:0]  slot_length  [8];
-  logic         slot_over    [8];
-  logic [14:0]  slot_planned [8];
-  logic [7:0]   slot_live;
-  logic [7:0]   slot_error;
+  // Sums are carried in two parts, bits 7:0 with their carry and the bits
+  // above, so that no stage ripples a carry through more than about ten
+  // bits. check_low[q] adds the low parts of the half stage's sums of units
+  // 0 to 2, 0 to 3, 4 to 6 and 4 to 7.
+
+  logic [14:0]  head_planned [8];
+  logic [7:0]   head_live;
+  logic [7:0]   head_error;
+  logic [8:0]   head_window;
+  logic         head_tag;
+  logic [8:0]   pair_low  [4];
+  logic [7:0]   pair_high [4];
+  logic [8:0]   low_part  [4];
 
   logic         check_valid;
   logic [14:0]  check_even_planned [4];
-  logic [15:0]  check_pair_sum     [4];
+  logic [8:0]   check_pair_low     [4];
+  logic [7:0]   check_pair_high    [4];
+  logic [8:0]   check_low          [4];
   logic [7:0]   check_live;
   logic [7:0]   check_error;
   logic [8:0]   check_window;
@@ -336,30 +374,31 @@ module gcr_slot_planner (
 
   // one-hot head select keeps the wide read mux shallow
   always_comb begin
-    head_lengths = 128'd0;
-    head_window  = 9'd0;
-    head_tag     = 1'b0;
-    head_large   = 1'b0;
+    for (int i = 0; i < 8; i++)
+      head_planned[i] = 15'd0;
+    head_live   = 8'd0;
+    head_error  = 8'd0;
+    head_window = 9'd0;
+    head_tag    = 1'b0;
     for (int k = 0; k < 4; k++) begin
-      head_lengths = head_lengths | (raw_head_select[k] ? raw_lengths[k] : 128'd0);
-      head_window  = head_window | (raw_head_select[k] ? raw_window[k] : 9'd0);
-      head_tag     = head_tag | (raw_head_select[k] & raw_tag[k]);
-      head_large   = head_large | (raw_head_select[k] & raw_large[k]);
+      for (int i = 0; i < 8; i++)
+        head_planned[i] = head_planned[i] | (raw_head_select[k] ? raw_planned[k][i] : 15'd0);
+      head_live   = head_live | (raw_head_select[k] ? raw_live[k] : 8'd0);
+      head_error  = head_error | (raw_head_select[k] ? raw_error[k] : 8'd0);
+      head_window = head_window | (raw_head_select[k] ? raw_window[k] : 9'd0);
+      head_tag    = head_tag | (raw_head_select[k] & raw_tag[k]);
     end
   end
 
-  assign unit_limit = head_large ? LARGE_UNIT[14:0] : SMALL_UNIT[14:0];
-
-  // A length above the unit size is planned as the unit size, so that the
-  // length field of the mapping update always holds the planned length.
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      slot_length[i]  = head_lengths[16*i +: 16];
-      slot_live[i]    = slot_length[i] != 16'd0;
-      slot_over[i]    = head_large ? (slot_length[i] > LARGE_UNIT) : (slot_length[i] > SMALL_UNIT);
-      slot_error[i]   = slot_live[i] & ((slot_length[i] < SHORTEST_UNIT) | slot_over[i]);
-      slot_planned[i] = slot_over[i] ? unit_limit : slot_length[i][14:0];
+    for (int i = 0; i < 4; i++) begin
+      pair_low[i]  = {1'b0, head_planned[2*i][7:0]} + {1'b0, head_planned[2*i+1][7:0]};
+      pair_high[i] = {1'b0, head_planned[2*i][14:8]} + {1'b0, head_planned[2*i+1][14:8]};
     end
+    low_part[0] = {1'b0, pair_low[0][7:0]} + {1'b0, head_planned[2][7:0]};
+    low_part[1] = {1'b0, pair_low[0][7:0]} + {1'b0, pair_low[1][7:0]};
+    low_part[2] = {1'b0, pair_low[2][7:0]} + {1'b0, head_planned[6][7:0]};
+    low_part[3] = {1'b0, pair_low[2][7:0]} + {1'b0, pair_low[3][7:0]};
   end
 
   assign check_ready = ~check_valid | half_ready;
@@ -383,11 +422,13 @@ module gcr_slot_planner (
 
   always_ff @(posedge check_clk) begin
     for (int i = 0; i < 4; i++) begin
-      check_even_planned[i] <= slot_planned[2*i];
-      check_pair_sum[i]     <= {1'b0, slot_planned[2*i]} + {1'b0, slot_planned[2*i+1]};
+      check_even_planned[i] <= head_planned[2*i];
+      check_pair_low[i]     <= pair_low[i];
+      check_pair_high[i]    <= pair_high[i];
+      check_low[i]          <= low_part[i];
     end
-    check_live   <= slot_live;
-    check_error  <= slot_error;
+    check_live   <= head_live;
+    check_error  <= head_error;
     check_window <= head_window;
     check_tag    <= head_tag;
   end
@@ -398,10 +439,12 @@ module gcr_slot_planner (
 
   logic        half_valid;
   logic [16:0] half_low   [1:4];
-  logic [14:0] half_unit4;
-  logic [15:0] half_pair45;
-  logic [16:0] half_upto6;
-  logic [16:0] half_high;
+  logic [16:0] half_upper [1:4];
+  logic [9:0]  half_carry [1:4];
+  logic [16:0] pair_sum   [4];
+  logic [16:0] low_three;
+  logic [16:0] low_sum;
+  logic [16:0] upper_sum  [1:4];
   logic [7:0]  half_live;
   logic [7:0]  half_error;
   logic [8:0]  half_window;
@@ -409,6 +452,25 @@ module gcr_slot_planner (
   logic        prefix_ready;
 
   assign half_ready = ~half_valid | prefix_ready;
+
+  // Each sum adds the carries of its low parts into its upper bits.
+  // half_upper[i] sums units 4 to 3 + i. The prefix stage adds each to
+  // half_low[4], and half_carry[i] gives it the low nine bits of that sum
+  // with their carry.
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      pair_sum[i] = {{1'b0, check_pair_high[i]} + 9'(check_pair_low[i][8]), check_pair_low[i][7:0]};
+    low_three    = {{1'b0, check_pair_high[0]} + {2'b00, check_even_planned[1][14:8]} +
+                    9'(check_pair_low[0][8]) + 9'(check_low[0][8]), check_low[0][7:0]};
+    low_sum      = {{1'b0, check_pair_high[0]} + {1'b0, check_pair_high[1]} +
+                    9'(check_pair_low[0][8]) + 9'(check_pair_low[1][8]) + 9'(check_low[1][8]), check_low[1][7:0]};
+    upper_sum[1] = {2'b00, check_even_planned[2]};
+    upper_sum[2] = pair_sum[2];
+    upper_sum[3] = {{1'b0, check_pair_high[2]} + {2'b00, check_even_planned[3][14:8]} +
+                    9'(check_pair_low[2][8]) + 9'(check_low[2][8]), check_low[2][7:0]};
+    upper_sum[4] = {{1'b0, check_pair_high[2]} + {1'b0, check_pair_high[3]} +
+                    9'(check_pair_low[2][8]) + 9'(check_pair_low[3][8]) + 9'(check_low[3][8]), check_low[3][7:0]};
+  end
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -428,13 +490,13 @@ module gcr_slot_planner (
 
   always_ff @(posedge half_clk) begin
     half_low[1] <= {2'b00, check_even_planned[0]};
-    half_low[2] <= {1'b0, check_pair_sum[0]};
-    half_low[3] <= {1'b0, check_pair_sum[0]} + {2'b00, check_even_planned[1]};
-    half_low[4] <= {1'b0, check_pair_sum[0]} + {1'b0, check_pair_sum[1]};
-    half_unit4  <= check_even_planned[2];
-    half_pair45 <= check_pair_sum[2];
-    half_upto6  <= {1'b0, check_pair_sum[2]} + {2'b00, check_even_planned[3]};
-    half_high   <= {1'b0, check_pair_sum[2]} + {1'b0, check_pair_sum[3]};
+    half_low[2] <= pair_sum[0];
+    half_low[3] <= low_three;
+    half_low[4] <= low_sum;
+    for (int i = 1; i < 5; i++) begin
+      half_upper[i] <= upper_sum[i];
+      half_carry[i] <= {1'b0, low_sum[8:0]} + {1'b0, upper_sum[i][8:0]};
+    end
     half_live   <= check_live;
     half_error  <= check_error;
     half_window <= check_window;
@@ -449,7 +511,7 @@ module gcr_slot_planner (
   // window sum is negated on its way into the loop registers, so the loop
   // needs no subtractor and the sum and its negation sit in separate stages.
 
-  logic [14:0] window_total;
+  logic [17:0] window_sum [1:4];
 
   logic        prefix_valid;
   logic [16:0] prefix_position [1:7];
@@ -461,8 +523,13 @@ module gcr_slot_planner (
   logic        prefix_tag;
   logic        loop_ready;
 
-  assign window_total = half_low[4][14:0] + half_high[14:0];
   assign prefix_ready = ~prefix_valid | loop_ready;
+
+  always_comb begin
+    for (int i = 1; i < 5; i++)
+      window_sum[i] = {{1'b0, half_low[4][16:9]} + {1'b0, half_upper[i][16:9]} + 9'(half_carry[i][9]),
+                       half_carry[i][8:0]};
+  end
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -483,11 +550,10 @@ module gcr_slot_planner (
   always_ff @(posedge prefix_clk) begin
     for (int i = 1; i < 5; i++)
       prefix_position[i] <= half_low[i];
-    prefix_position[5] <= half_low[4] + {2'b00, half_unit4};
-    prefix_position[6] <= half_low[4] + {1'b0, half_pair45};
-    prefix_position[7] <= half_low[4] + half_upto6;
-    prefix_sum         <= {1'b0, half_low[4]} + {1'b0, half_high};
-    prefix_total       <= window_total;
+    for (int i = 5; i < 8; i++)
+      prefix_position[i] <= window_sum[i - 4][16:0];
+    prefix_sum         <= window_sum[4];
+    prefix_total       <= window_sum[4][14:0];
     prefix_live        <= half_live;
     prefix_error       <= half_error;
     prefix_window      <= half_window;
@@ -549,7 +615,7 @@ module gcr_slot_planner (
   assign page_empty        = page_end_offset == EMPTY_PAGE;
   assign load_base         = ~loop_started & (loop_window == 9'd0) & page_empty;
   assign segment_base      = page_base_table[loop_tag];
-  assign segment_base_next = segment_base + 20'd1;
+  assign segment_base_next = page_base_next_table[loop_tag];
   assign open_page_next    = open_page + 20'd1;
   assign current_page      = load_base ? segment_base : open_page;
 
