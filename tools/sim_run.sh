@@ -1,0 +1,14 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------------------
+# sim_run.sh: one four-state poppy run of a file list
+# ------------------------------------------------------------------------------
+# tools/sim_run.sh SIMULATOR FILELIST TOP LOG  (the exit code is poppy's)
+set -uo pipefail
+
+simulator=$1
+file_list=$2
+top=$3
+log=$4
+
+# Every register and memory starts at X, and poppy exits 1 on $error.
+"$simulator" sim -f "$file_list" --top "$top" --seed 1 --threads "${TOOL_THREADS:-4}" > "$log" 2>&1
