@@ -1624,6 +1624,28 @@ module gcr_packer_tb;
     issue_command(CommandFlush);
     wait_drained();
     check_counters();
+
+    // Row boundary inside a lane, then FLUSH. The last beat of each page
+    // starts at the column in a row past row 0 and reaches that column's lane
+    // in the next row, and no later beat completes that word.
+    segments.delete();
+    segment = random_header_segment(0);
+    build_slot = 0;
+    build_space = PayloadBytes;
+    for (int unsigned column = 1; column < BeatBytes; column++) begin
+      if (column % 8 == 0)
+        continue;
+      put(segment, BeatBytes*pick(1, 60) + column - HeaderBytes);
+      put(segment, BeatBytes*pick(1, 3) - pick(0, column % 8 - 1));
+      window = (build_slot + WindowSlots - 1) / WindowSlots;
+      segment.flushes[window] = 1;
+      build_slot = WindowSlots*window;
+      build_space = PayloadBytes;
+    end
+    segments.push_back(segment);
+    run_segments(segments);
+    wait_drained();
+    check_counters();
   endtask
 
   task automatic test_segments();
