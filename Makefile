@@ -52,6 +52,10 @@ $(eval $(call layout_stage,4_pins,flow/pins.tcl,$(LAYOUT_DIR)/3_macros.odb))
 $(eval $(call layout_stage,5_pdn,flow/pdn.tcl,$(LAYOUT_DIR)/4_pins.odb))
 $(eval $(call layout_stage,6_tracks,flow/tracks.tcl,$(LAYOUT_DIR)/5_pdn.odb))
 $(eval $(call layout_stage,7_place,flow/place.tcl,flow/read_constraints.tcl $(LAYOUT_DIR)/6_tracks.odb $(LAYOUT_SDC)))
+$(eval $(call layout_stage,8_1_stitch,flow/stitch.tcl,flow/padding.tcl flow/read_constraints.tcl $(LAYOUT_DIR)/7_place.odb $(LAYOUT_SDC)))
+$(eval $(call layout_stage,8_2_cts,flow/cts.tcl,flow/padding.tcl flow/timing_report.tcl flow/repair_bounds.tcl flow/read_corners.tcl flow/read_constraints.tcl $(LAYOUT_DIR)/8_1_stitch.odb $(LAYOUT_SDC)))
+$(eval $(call layout_stage,8_3_route,flow/route.tcl,flow/padding.tcl flow/timing_report.tcl flow/repair_bounds.tcl flow/read_corners.tcl flow/read_constraints.tcl $(LAYOUT_DIR)/8_2_cts.odb $(LAYOUT_SDC)))
+$(eval $(call layout_stage,8_4_eco,flow/eco.tcl,flow/padding.tcl flow/timing_report.tcl flow/repair_bounds.tcl flow/read_corners.tcl flow/read_constraints.tcl $(LAYOUT_DIR)/8_3_route.odb $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_SDC)))
 
 # The picture is drawn by the open OpenROAD from the DEF, since the router
 # writes a database that it can't read.
@@ -64,15 +68,74 @@ $(LAYOUT_DIR)/reports/7_place.png: $(LAYOUT_DIR)/7_place.odb flow/picture.tcl
 
 $(EQUIV_DIR)/equiv.inputs: $(EQUIV_NETLIST)
 $(LAYOUT_DIR)/7_place.v: $(LAYOUT_DIR)/7_place.odb
+$(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/8_1_stitch.odb
 
-.PHONY: floorplan place check-floorplan test-check-floorplan layout-times
+# The routing stage writes the final files, and the ECO stage writes them
+# again from its own result, so they follow the ECO stage.
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/8_4_eco.odb
+
+.PHONY: floorplan place route eco layout-times check-floorplan test-check-floorplan
 
 floorplan: $(LAYOUT_DIR)/6_tracks.odb
 
 place: $(LAYOUT_DIR)/7_place.odb $(LAYOUT_DIR)/reports/7_place.png
 
+route: $(LAYOUT_DIR)/8_3_route.odb $(LAYOUT_DIR)/scan_chains.txt
+
+eco: $(LAYOUT_DIR)/8_4_eco.odb
+
 layout-times:
 	@cat $(wildcard $(LAYOUT_DIR)/logs/*.time)
+
+# ------------------------------------------------------------------------------
+# GDS and picture of the routed design
+# ------------------------------------------------------------------------------
+KLAYOUT   ?= klayout
+GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The platform has no layout of the fakeram macros, so they stay empty cells
+# in the GDS, which sign-off takes as their LEF pins.
+GDS_EMPTY := fakeram.*
+
+$(LAYOUT_DIR)/final.gds.inputs: tools_always $(LAYOUT_DIR)/final.def
+	$(call content_stamp,$@,$(KLAYOUT) -v,flow/def2gds.py $(LAYOUT_DIR)/final.def $(CELL_GDS) $(GDS_LEFS) $(PLATFORM_DIR)/KLayout/asap7.lyt)
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.gds.inputs
+	@echo "layout: GDS of the routed design"
+	@start=$$(date +%s); \
+	$(KLAYOUT) -zz -r flow/def2gds.py \
+	    -rd def_file=$(LAYOUT_DIR)/final.def -rd out=$@ -rd top=gcr_packer \
+	    -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lyt_copy=$(LAYOUT_DIR)/gds/asap7.lyt \
+	    -rd lefs="$(GDS_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd empty="$(GDS_EMPTY)" \
+	    > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/logs/gds.log; rm -f $@; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" > $(LAYOUT_DIR)/logs/gds.time
+
+$(LAYOUT_DIR)/reports/final.png: $(LAYOUT_DIR)/8_4_eco.odb flow/picture.tcl
+	@echo "layout: picture of the routed design"
+	@QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) DEF=$(LAYOUT_DIR)/final.def IMAGE=$@ \
+	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
+	    > $(LAYOUT_DIR)/logs/picture_final.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/logs/picture_final.log; exit 1; }
+
+.PHONY: gds layout signoff-run
+
+gds: $(LAYOUT_DIR)/final.gds
+
+layout: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/reports/final.png $(LAYOUT_DIR)/scan_chains.txt
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# The configuration reads build/layout, so this target serves the default
+# LAYOUT_DIR alone.
+SIGNOFF ?= signoff
+
+signoff-run: layout
+	$(SIGNOFF) run signoff/gcr_packer.toml
 
 # ------------------------------------------------------------------------------
 # Floorplan check
@@ -93,6 +156,16 @@ test-check-floorplan: $(LAYOUT_DIR)/7_place.odb
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)/[0-9]_* $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/tests
+	rm -rf $(LAYOUT_DIR)/final.* $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/gds
 
 clean: clean-layout
 	rm -rf $(SYNTH_DIR) build/equiv
+
+# ------------------------------------------------------------------------------
+# Landing checks
+# ------------------------------------------------------------------------------
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+include scripts/checks.mk

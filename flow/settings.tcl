@@ -139,3 +139,77 @@ set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set pad_sites           1
 set pad_pin_count       5
 set place_density       0.60
+
+# ============================================================================
+# Scan stitching and port buffers
+# ============================================================================
+
+set scan_chain_count    16
+set scan_lockup_master  DLLx1_ASAP7_75t_R
+set scan_enable_master  BUFx4f_ASAP7_75t_R
+set scan_enable_fanout  24
+set port_buffer_master  BUFx2_ASAP7_75t_R
+# Chains are ordered in bands of this height, alternately west and east
+set scan_band_height    4.32
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+# From the clock tree on, SS times setup and FF times hold. The macros have
+# a typical view only, which both corners read.
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+    lappend fast_libs \
+        $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+        $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+lappend fast_libs \
+    $platform/lib/NLDM/fakeram_256x64.lib \
+    $platform/lib/NLDM/fakeram7_128x64.lib
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_root_buffer       BUFx16f_ASAP7_75t_L
+set clock_buffers           {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_macro_buffer      BUFx4f_ASAP7_75t_L
+set clock_balance_buffer    BUFx2_ASAP7_75t_L
+set clock_balance_tolerance 10
+set clock_trunk_layers      M6-M7
+set clock_max_skew          40
+set clock_skew_limit        80
+# Port registers may lie this share of the period from the mean arrival, or
+# the floor (ps) where that is larger.
+set clock_port_share        0.05
+set clock_port_floor        30
+set setup_margin            5
+set hold_margin             5
+# Extra hold aimed for at the macro inputs, on top of hold_margin
+set macro_hold_margin       20
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# The router starts on M2. Its wires and patches on M1 widen the cells' M1
+# over their contacts, which breaks the rule that V0 match the width of its
+# M1 (V0.M1.AUX.3).
+set route_layers        M2-M7
+
+# Rows take fill of the flavour of their neighbours, so each flavour needs
+# its own. Decaps and filler go in before the detailed route, and only
+# filler stands beside a padded cell.
+set decap_masters       {}
+set fill_masters        {}
+foreach flavour {R L SL} {
+    foreach size {10 6 4 2 1} {
+        lappend decap_masters DECAPx${size}_ASAP7_75t_$flavour
+    }
+    lappend fill_masters FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}
+set physical_masters    {FILLER* DECAP* TAPCELL*}
