@@ -69,6 +69,7 @@ $(LAYOUT_DIR)/reports/7_place.png: $(LAYOUT_DIR)/7_place.odb flow/picture.tcl
 $(EQUIV_DIR)/equiv.inputs: $(EQUIV_NETLIST)
 $(LAYOUT_DIR)/7_place.v: $(LAYOUT_DIR)/7_place.odb
 $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/8_1_stitch.odb
+$(LAYOUT_DIR)/8_1_stitch.v $(LAYOUT_DIR)/8_1_stitch.def: $(LAYOUT_DIR)/8_1_stitch.odb
 
 # The routing stage writes the final files, and the ECO stage writes them
 # again from its own result, so they follow the ECO stage.
@@ -136,6 +137,15 @@ SIGNOFF ?= signoff
 
 signoff-run: layout
 	$(SIGNOFF) run signoff/gcr_packer.toml
+
+# Everything from the RTL to the GDS, then the sign-off command and the own
+# checks. Both run to their end, and either failing fails the target.
+.PHONY: signoff
+signoff: layout
+	@status=0; \
+	$(SIGNOFF) run signoff/gcr_packer.toml || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Floorplan check
