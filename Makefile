@@ -122,7 +122,17 @@ $(LAYOUT_DIR)/reports/final.png: $(LAYOUT_DIR)/8_4_eco.odb flow/picture.tcl
 	    > $(LAYOUT_DIR)/logs/picture_final.log 2>&1 \
 	    || { tail -n 20 $(LAYOUT_DIR)/logs/picture_final.log; exit 1; }
 
-.PHONY: gds layout signoff-run
+# The small picture in the README, redrawn from the routed layout
+doc/images/gcr_packer_layout.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) DEF=$(LAYOUT_DIR)/final.def IMAGE=$@ PIXELS=700 \
+	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
+	    > $(LAYOUT_DIR)/logs/picture_readme.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/logs/picture_readme.log; exit 1; }
+
+.PHONY: gds layout signoff-run picture
+
+picture: doc/images/gcr_packer_layout.png
 
 gds: $(LAYOUT_DIR)/final.gds
 
@@ -144,7 +154,7 @@ signoff-run: layout
 signoff: layout
 	@status=0; \
 	$(SIGNOFF) run signoff/gcr_packer.toml || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

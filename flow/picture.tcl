@@ -10,9 +10,13 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(DEF)
 
-# About 1,600 pixels across the die
+# About 1,600 pixels across the die unless PIXELS says otherwise
+set pixels 1600
+if {[info exists ::env(PIXELS)]} {
+    set pixels $::env(PIXELS)
+}
 set die [[ord::get_db_block] getDieArea]
-set microns_per_pixel [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron] / 1600}]
+set microns_per_pixel [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron] / $pixels}]
 
 # Supply nets are left out because the mesh would hide the cells
 file delete -force $::env(IMAGE)

@@ -27,8 +27,8 @@ step() {
     fi
 }
 
-# Testbench and mutants on the RTL
-step function signoff run signoff/gcr_packer.toml --only lock,design,bench,mutants \
+# Testbench, coverage and mutants on the RTL
+step function signoff run signoff/gcr_packer.toml --only lock,design,bench,coverage,mutants \
     --out "$ci_dir/signoff_function" -j 8
 
 # Synthesis and layout through global placement and scan stitching, with

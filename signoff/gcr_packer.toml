@@ -5,10 +5,13 @@ include = "signoff/gcr_packer.limits.toml"
 design  = "design.json"
 related_clocks = [["clk", "reg_clk"]]
 
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/gcr_packer.v"
-def   = "build/layout/final.def"
-gds   = "build/layout/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -20,6 +23,18 @@ sdc  = ["constraints/gcr_packer_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/gcr_packer_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan ports in the functional mode
+# ------------------------------------------------------------------------------
+# The limits budget the scan ports only in shift. In func scan_in is not
+# selected and scan_out shows the last flop of each chain, so both keep a
+# half-period budget against clk, as the functional SDC writes it.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.468]
+output_ns = [0.0, 0.468]
 
 # ------------------------------------------------------------------------------
 # Macros with the project's own simulation models
@@ -49,12 +64,6 @@ scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "each reset pin is asynchronous and enters its own two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "with scan_mode high the synchronizers are bypassed so the tester drives reset directly"
 
 # ------------------------------------------------------------------------------
 # Power
