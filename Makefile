@@ -53,7 +53,7 @@ $(eval $(call layout_stage,5_pdn,flow/pdn.tcl,$(LAYOUT_DIR)/4_pins.odb))
 $(eval $(call layout_stage,6_tracks,flow/tracks.tcl,$(LAYOUT_DIR)/5_pdn.odb))
 $(eval $(call layout_stage,7_place,flow/place.tcl,flow/read_constraints.tcl $(LAYOUT_DIR)/6_tracks.odb $(LAYOUT_SDC)))
 $(eval $(call layout_stage,8_1_stitch,flow/stitch.tcl,flow/padding.tcl flow/read_constraints.tcl $(LAYOUT_DIR)/7_place.odb $(LAYOUT_SDC)))
-$(eval $(call layout_stage,8_2_cts,flow/cts.tcl,flow/padding.tcl flow/timing_report.tcl flow/repair_bounds.tcl flow/read_corners.tcl flow/read_constraints.tcl $(LAYOUT_DIR)/8_1_stitch.odb $(LAYOUT_SDC)))
+$(eval $(call layout_stage,8_2_cts,flow/cts.tcl,tools/hooks/trunk_layers.tcl flow/padding.tcl flow/timing_report.tcl flow/repair_bounds.tcl flow/read_corners.tcl flow/read_constraints.tcl $(LAYOUT_DIR)/8_1_stitch.odb $(LAYOUT_SDC)))
 $(eval $(call layout_stage,8_3_route,flow/route.tcl,flow/padding.tcl flow/timing_report.tcl flow/repair_bounds.tcl flow/read_corners.tcl flow/read_constraints.tcl $(LAYOUT_DIR)/8_2_cts.odb $(LAYOUT_SDC)))
 $(eval $(call layout_stage,8_4_eco,flow/eco.tcl,flow/padding.tcl flow/timing_report.tcl flow/repair_bounds.tcl flow/read_corners.tcl flow/read_constraints.tcl $(LAYOUT_DIR)/8_3_route.odb $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_SDC)))
 
@@ -130,7 +130,17 @@ doc/images/gcr_packer_layout.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	    > $(LAYOUT_DIR)/logs/picture_readme.log 2>&1 \
 	    || { tail -n 20 $(LAYOUT_DIR)/logs/picture_readme.log; exit 1; }
 
-.PHONY: gds layout signoff-run picture
+# Static drop estimate of the routed grid, one supply net a session
+$(LAYOUT_DIR)/reports/ir_%.rpt: $(LAYOUT_DIR)/final.def flow/ir_report.tcl
+	@echo "layout: drop estimate of $*"
+	@$(LAYOUT_ENV) IR_NETS=$* $(OPENROAD) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/ir_report.tcl \
+	    > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	@grep -E 'Worstcase IR drop|Percentage drop' $@.log > $@
+
+.PHONY: gds layout signoff-run picture ir-report
+
+ir-report: $(LAYOUT_DIR)/reports/ir_VDD.rpt $(LAYOUT_DIR)/reports/ir_VSS.rpt
+	@cat $^
 
 picture: doc/images/gcr_packer_layout.png
 

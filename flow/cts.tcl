@@ -119,14 +119,21 @@ while {1} {
 # macro clock pin, run on M6 and M7 with twice the spacing. The width stays,
 # because these layers allow only the widths of their width table.
 create_ndr -name clock_trunk -width *1 -spacing {M6:M7 *2}
-set trunk_nets 0
+set trunk_nets {}
 dict for {name kind} [clock_network] {
     if {$kind eq "trunk"} {
         assign_ndr -ndr clock_trunk -net $name
-        incr trunk_nets
+        lappend trunk_nets [get_nets [string map {\\ {}} $name]]
     }
 }
-puts "clock trunk nets: $trunk_nets"
+
+# The router's clock layer range leaves out the nets into a clock gate,
+# whose CLK pin it counts as a register clock pin, and the routers took
+# those and some nets behind the gates down to M2-M5. Each trunk net gets
+# the range of its own, which new buffers on it inherit, by the router's
+# hook.
+source [file join [file dirname [info script]] .. tools hooks trunk_layers.tcl]
+puts "clock trunk nets: [llength $trunk_nets]"
 
 # Every macro clock net must still hold exactly its own buffer and the pin.
 foreach name $macro_buffers {

@@ -84,7 +84,8 @@ add_pdn_stripe -grid core -layer M9 -width $m9_stripe_width -spacing $m9_spacing
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -max_rows 1 -max_columns 1 -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid core -layers {M5 M8} -max_rows $stack_cuts -max_columns $stack_cuts \
+    -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # ============================================================================
@@ -97,6 +98,87 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0 0 0 
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# ============================================================================
+# Stacks off the free tracks
+# ============================================================================
+
+# Where an M5 strap ends inside an M8 stripe (at the north-east keepout),
+# pdngen centres the stack on the shortened overlap, which can put its M6
+# pads on a reserved track. Those stacks and their M6 patches are removed,
+# and the straps keep their other stacks.
+set m6_layer   [$tech findLayer M6]
+set m6_grid    [$block findTrackGrid $m6_layer]
+set m6_half    [expr {[$m6_layer getWidth] / 2}]
+set m6_blocked {}
+set index 0
+foreach track [$m6_grid getGridY] {
+    if {$index % $reserve_period == $reserve_phase} {
+        lappend m6_blocked [expr {$track - $m6_half}] [expr {$track + $m6_half}]
+    }
+    incr index
+}
+
+proc on_reserved_m6 {y_low y_high} {
+    foreach {low high} $::m6_blocked {
+        if {$y_low < $high && $y_high > $low} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set stack_layers {M5 M6 M7}
+set removed 0
+foreach net_name {VDD VSS} {
+    set swires [[$block findNet $net_name] getSWires]
+    set faulty {}
+    foreach swire $swires {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$box getTechVia]
+                }
+                lassign [$box getViaXY] x y
+                foreach shape [$via getBoxes] {
+                    if {[[$shape getTechLayer] getName] eq "M6" && \
+                            [on_reserved_m6 [expr {$y + [$shape yMin]}] [expr {$y + [$shape yMax]}]]} {
+                        lappend faulty "$x $y"
+                    }
+                }
+            } elseif {[[$box getTechLayer] getName] eq "M6" && [on_reserved_m6 [$box yMin] [$box yMax]]} {
+                odb::dbSBox_destroy $box
+                incr removed
+            }
+        }
+    }
+    foreach swire $swires {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$box getTechVia]
+                }
+                set in_stack [expr {[[$via getBottomLayer] getName] in $stack_layers}]
+            } else {
+                set in_stack [expr {[[$box getTechLayer] getName] in {M6 M7}}]
+            }
+            if {!$in_stack} {
+                continue
+            }
+            foreach point $faulty {
+                lassign $point x y
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    odb::dbSBox_destroy $box
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "stacks off the free tracks: $removed shapes removed"
 
 # ============================================================================
 # Checks

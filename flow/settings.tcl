@@ -122,11 +122,15 @@ set pin_layers_ns       {M5 M7}
 set rail_width          0.018
 set m5_strap_width      0.120
 set m5_strap_pitch      5.120
-set m8_stripe_width     0.160
-set m8_stripe_pitch     10.240
+# M8 of 0.5 um or more needs 0.5 um to its neighbour over a long run
+set m8_stripe_width     0.640
+set m8_stripe_pitch     2.560
 set m9_stripe_width     1.600
 set m9_stripe_pitch     20.480
 set m6_m7_cut_pitch     0.078
+# A second cut row widens the M6 pads past 0.033 um, and such a pad needs
+# 0.072 um to the wire that the chip will put on the reserved track.
+set stack_cuts          1
 set m8_m9_cut_pitch     0.114
 
 # ============================================================================
