@@ -159,12 +159,13 @@ signoff-run: layout
 	$(SIGNOFF) run signoff/gcr_packer.toml
 
 # Everything from the RTL to the GDS, then the sign-off command and the own
-# checks. Both run to their end, and either failing fails the target.
+# checks. Both run to their end, and either failing fails the target. The
+# skew check reads the parasitics that the sign-off run extracted.
 .PHONY: signoff
 signoff: layout
 	@status=0; \
 	$(SIGNOFF) run signoff/gcr_packer.toml || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory -k checks CHECK_SPEF=build/signoff/gcr_packer/parasitics/SS.spef || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -1,0 +1,34 @@
+.. ----------------------------------------------------------------------------
+.. README.rst: table of layout and sign-off runs
+.. ----------------------------------------------------------------------------
+
+===============
+gcr_packer runs
+===============
+
+Each run that decided something is listed in the following table, newest
+last, with a record beside this file. Setup figures are at SS and hold
+figures at FF. Placement figures use ideal clocks and placement
+parasitics; the routed figures are the flow's own, with extracted
+parasitics. Design area counts cells and macros.
+
+=====  =========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
+Run    RTL        Flow        Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)  Record
+=====  =========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
+S1     f977fe4    bf531e9     synthesis         n/a       n/a       n/a       n/a       n/a    n/a         first_synthesis.rst
+P1     13:45 (1)  66ba632     global placement  -61.1     -212.4    n/a       0 (2)     n/a    22,199      first_placement.rst
+P2     f977fe4    66ba632     global placement  -181.8    -445.6    n/a       n/a       n/a    n/a         placed_timing.rst
+B1     f977fe4    n/a         testbench         n/a       n/a       n/a       n/a       n/a    n/a         mapping_bubble.rst
+P3     4542717    66ba632     global placement  +44.9     0         n/a       n/a       n/a    22,511      placed_timing.rst
+R1     4542717    5bf1bed     ECO, GDS          +78.3     0         +10.5     0         0      23,517      first_route.rst
+F1     4542717    5bf1bed     sign-off          +91.0     0         +9.9      0         0      23,517      first_route.rst
+R2     4542717    343333e     ECO, GDS          +67.3     0         +10.3     0         0      n/a         grid_and_trunks.rst
+F2     4542717    343333e     sign-off          +74.8     0         +7.4      0         0      n/a         grid_and_trunks.rst
+=====  =========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
+
+Runs F1 and F2 give the sign-off command's figures, with extracted parasitics
+and the slack at SS and FF over both modes.
+
+(1) The RTL of 13:45, before its first commit, with the flow of commit
+``66ba632`` less electrical repair. (2) A trial global route outside the
+flow.
