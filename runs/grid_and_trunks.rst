@@ -51,3 +51,21 @@ and all corners. The project's own checks on the same layout all passed:
 skew at most 25.9 ps over every sink with the parasitics that sign-off
 extracted (18.6 ps at FF), SLVT 1.56%, rules (a), (b) and (c) at zero,
 all 16 chains shifting, and every control output known after reset.
+
+Run F3 repeated the whole sign-off command on the same layout with the
+pending row removed. It ended SIGNOFF PASS, with 29 checks passed and 5 not
+applicable (frozen, antenna, rebuilt, levels, faults).
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS gcr_packer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures: static drop 1.66% (11.6 mV) on the worse rail, setup slack
++74.8 ps, hold slack +7.4 ps, clock skew 20.2 ps over the registers, port
+registers within 8.5 ps of the mean arrival, clock slew 25.3 ps, power
+208.4 mW, 54,864 placed cells, 0 DRC and 0 router violations.
