@@ -558,10 +558,10 @@ reset synchronizer.
 10 Size
 =======
 
-The plan gave 45,000 to 50,000 placed instances. The first synthesis, at SS
+The planned size was 45,000 to 50,000 placed instances. The first synthesis, at SS
 and 0.937 ns, and the first placement correct this to about 44,000, and
 nothing was added to or removed from the design to reach a count. The
-following table compares the plan with these two runs. Units are counted in
+following table compares the planned sizes with these two runs. Units are counted in
 standard cells from the first synthesis, and the repair row holds the
 buffers, inverters and tie cells that the first placement added.
 
