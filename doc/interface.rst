@@ -142,10 +142,10 @@ the fuse keep-out.
 =====  ===================================================================
 Edge   Pins, in order
 =====  ===================================================================
-West   ``src_`` byte lanes 0 to 63 from south to north, with ``src_tvalid``,
-       ``src_tready`` and ``src_tlast`` between lanes 31 and 32
-East   ``dst_`` byte lanes 0 to 63 from south to north, with ``dst_tvalid``,
-       ``dst_tready`` and ``dst_tlast`` between lanes 31 and 32
+West   from south to north: ``src_tlast``, ``src_tvalid``, ``src_tready``,
+       then ``src_`` byte lanes 0 to 63
+East   from south to north: ``dst_tlast``, ``dst_tvalid``, ``dst_tready``,
+       then ``dst_`` byte lanes 0 to 63
 North  from west to east: ``len_data`` bit 0 to 127, ``len_valid``,
        ``len_ready``, ``reg_clk``, ``reg_rst_n``, then the ``axil_``
        channels AW, W, B, AR and R, each from bit 0 up
