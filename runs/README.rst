@@ -25,9 +25,10 @@ F1     4542717    5bf1bed     sign-off          +91.0     0         +9.9      0 
 R2     4542717    343333e     ECO, GDS          +67.3     0         +10.3     0         0      n/a         grid_and_trunks.rst
 F2     4542717    343333e     sign-off          +74.8     0         +7.4      0         0      n/a         grid_and_trunks.rst
 F3     4542717    343333e     sign-off, PASS    +74.8     0         +7.4      0         0      n/a         grid_and_trunks.rst
+F4     4542717    326510c     make signoff      +74.8     0         +7.4      0         0      n/a         grid_and_trunks.rst
 =====  =========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
-Runs F1 to F3 give the sign-off command's figures, with extracted parasitics
+Runs F1 to F4 give the sign-off command's figures, with extracted parasitics
 and the slack at SS and FF over both modes.
 
 (1) The RTL of 13:45, before its first commit, with the flow of commit

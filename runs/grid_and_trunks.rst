@@ -69,3 +69,10 @@ Its figures: static drop 1.66% (11.6 mV) on the worse rail, setup slack
 +74.8 ps, hold slack +7.4 ps, clock skew 20.2 ps over the registers, port
 registers within 8.5 ps of the mean arrival, clock slew 25.3 ps, power
 208.4 mW, 54,864 placed cells, 0 DRC and 0 router violations.
+
+Run F4 was ``make signoff`` as one command in a clean clone of commit
+``326510c`` (16 min 58 s). It rebuilt synthesis and the layout, the
+sign-off command ended SIGNOFF PASS with the record check matching
+``runs/signoff.csv`` (16 of 16 figures), and the five own checks passed:
+skew, SLVT share (1.56%), the rule report (0, 0, 0), the scan shift and the
+reset X-state check.

@@ -28,9 +28,11 @@ The run before it, F2 on the same layout with `--record` (figures in
 `runs/signoff.csv`), failed only on a pending row for the drop under which
 nothing failed any more. The row was removed, and no open item is left, so
 `signoff/pending` is gone. The sign-off command and the own checks were
-run on the layout that `make layout` built in the work tree. `make signoff`
-from a clean checkout was started at the end of the session, and its
-result is not part of these figures.
+run on the layout that `make layout` built in the work tree. Run F4 then
+repeated everything as one command, `make signoff` in a clean clone of
+commit `326510c` (17 minutes): it rebuilt the layout from the RTL, the
+sign-off command ended SIGNOFF PASS with its record check matching
+`runs/signoff.csv`, and all five own checks passed.
 
 Closed: the specification and interface, the reference model, the full
 RTL and the self-checking testbench (twelve runs, all passing), the
