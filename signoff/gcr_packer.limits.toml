@@ -82,3 +82,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_bytes_per_cycle"
 min = 64.0
+
+# Outline at RTL freeze: 46% starting utilization of the frozen netlist, 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 50000.0
