@@ -495,11 +495,43 @@ for the chip's own routing.
 The trees run from the root to the last buffer level on M6 and M7 under a
 non-default rule, with BUFx12f or BUFx16f trunk buffers, and only leaf nets
 use the lower layers. The 22 macro clock pins (25 fF each) are sinks of the
-tree from the start, each on a leaf buffer of its own, so they cannot add
-skew after the tree is built. The ``clk`` and ``reg_clk`` trees are balanced
-against each other, because paths between them are timed as synchronous.
-Skew over every sink, macros included, is at most 80 ps at each corner, and
-port registers lie within 5% of the period of the mean arrival (section 3.3).
+tree from the start, each on a buffer of its own beside the pin, so they
+cannot add skew after the tree is built. The ``clk`` and ``reg_clk`` trees
+are balanced against each other, because paths between them are timed as
+synchronous. Skew over every sink, macros included, is at most 80 ps at each
+corner, and port registers lie within 5% of the period of the mean arrival
+(section 3.3).
+
+The macros need 50 ps of hold at every corner, against about 10 ps for a
+flop, so a macro clock pin that arrives with its launching flops needs about
+40 ps of extra data delay on each of its 74 inputs at FF. The macro clock
+pins are therefore scheduled ahead of the flops. The lead is bounded by these
+figures (run R2):
+
+* Hold at FF. Before hold repair the worst macro input missed by 17.6 ps
+  against the 50 ps hold and 8 ps uncertainty, and by 37.6 ps against the
+  25 ps more that repair aims for at the macros. A lead of 38 ps at FF would
+  remove every hold buffer on a macro input.
+* Skew. The flops of ``clk`` spread over 16.6 ps at SS and 20.0 ps at FF. A
+  lead of L widens the spread over every sink to about L plus the flops'
+  spread, so L must stay below about 50 ps at SS to keep 80 ps with room for
+  the macros' own spread.
+* Setup. Paths into the macros have 432 ps of slack at SS and paths out of
+  them gain the lead, so setup sets no bound.
+
+The tree's delay at FF is 0.6 times that at SS, so a lead of 40 ps at SS
+gives 24 ps at FF, which covers the worst miss against the macros' own hold
+and leaves the repair margin to buffers. This is the target
+(``macro_clock_lead``). After the tree is built, the buffer that the tree
+builder added behind each macro clock buffer is removed, and the macro clock
+buffer is sized (BUFx2 to BUFx12f) to come nearest to the target. The trunk
+and the flops' leaves stay as built. Even the largest size puts the macros
+only 20 to 30 ps at SS (11 to 20 ps at FF) ahead of the flops that launch
+into them on the routed layout of run R4, because the leaf wire to each
+macro buffer takes most of the delay that is left. Moving the
+macro buffers up the tree reached the target but loaded the trunk, so the
+flops' spread and the port registers' deviation grew and the leads ranged
+from 12 to 67 ps (run R3).
 
 8 Power grid
 ============

@@ -73,12 +73,16 @@ clock_tree_synthesis \
     -apply_ndr none
 
 # ============================================================================
-# Balance between the clocks
+# Macro clock lead
 # ============================================================================
 
-# Paths between clk and reg_clk are timed as synchronous, but the tree
-# builder balances each clock alone, and the 199 reg_clk registers get a far
-# shorter tree. Buffers at the reg_clk root delay it to the clk mean.
+# The macros want 50 ps of hold at every corner, far more than a flop, so a
+# macro clock pin balanced with the flops needs a chain of hold buffers on
+# each input. The tree builder balanced each macro buffer's output with the
+# flops through a buffer of its own. That buffer is taken out, and the macro
+# buffer is sized so that the pin arrives as near as it can to
+# macro_clock_lead (ps at SS) ahead of the clk register mean. The trunk and
+# the flops' leaves stay as built.
 proc mean_latency {clock scene} {
     set total 0.0
     set count 0
@@ -95,7 +99,75 @@ proc mean_latency {clock scene} {
     expr {$total / $count}
 }
 
+proc macro_clock_pin {buffer} {
+    set net [[[ord::get_db_block] findInst $buffer] findITerm Y]
+    foreach term [[$net getNet] getITerms] {
+        if {[$term isInputSignal]} {
+            return $term
+        }
+    }
+    error "$buffer drives nothing"
+}
+
+proc macro_pin_latency {buffer scene} {
+    set term [macro_clock_pin $buffer]
+    set pin [string map {\\ {}} [[$term getInst] getName]]/[[$term getMTerm] getName]
+    estimate_parasitics -placement
+    lindex [clock_latency [get_pins $pin] $scene] 1
+}
+
 set macros [macro_names]
+unset_dont_touch [get_cells $macro_buffers]
+set removed 0
+foreach buffer $macro_buffers {
+    set term [macro_clock_pin $buffer]
+    set inst [$term getInst]
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set buffer_net [$term getNet]
+    set tree_net [[$inst findITerm Y] getNet]
+    set macro_term [lindex [lmap load [$tree_net getITerms] {
+        expr {[$load isInputSignal] ? $load : [continue]}
+    }] 0]
+    if {[llength [$tree_net getITerms]] != 2 || ![[[$macro_term getInst] getMaster] isBlock]} {
+        error "[$inst getName] behind $buffer drives more than its macro"
+    }
+    $macro_term disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $tree_net
+    $macro_term connect $buffer_net
+    incr removed
+}
+puts "tree buffers taken out between macro buffers and macros: $removed"
+
+estimate_parasitics -placement
+set lead_target [expr {[mean_latency clk ss] - $macro_clock_lead}]
+puts [format "macro clock target at SS: %.1f ps" $lead_target]
+foreach buffer $macro_buffers {
+    set best_master ""
+    set best_error 1e9
+    foreach master $clock_macro_sizes {
+        replace_cell $buffer $master
+        set latency [macro_pin_latency $buffer ss]
+        if {abs($latency - $lead_target) < $best_error} {
+            set best_master $master
+            set best_error [expr {abs($latency - $lead_target)}]
+        }
+    }
+    replace_cell $buffer $best_master
+    puts [format "macro clock %s: %s, %.1f ps at SS, %.1f ps at FF" $buffer $best_master \
+        [macro_pin_latency $buffer ss] [macro_pin_latency $buffer ff]]
+}
+set_dont_touch [get_cells $macro_buffers]
+
+# ============================================================================
+# Balance between the clocks
+# ============================================================================
+
+# Paths between clk and reg_clk are timed as synchronous, but the tree
+# builder balances each clock alone, and the 199 reg_clk registers get a far
+# shorter tree. Buffers at the reg_clk root delay it to the clk mean.
 estimate_parasitics -placement
 set core_mean [mean_latency clk ss]
 set register_port [$block findBTerm reg_clk]

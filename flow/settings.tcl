@@ -183,6 +183,10 @@ set clock_root_buffer       BUFx16f_ASAP7_75t_L
 set clock_buffers           {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_macro_buffer      BUFx4f_ASAP7_75t_L
 set clock_balance_buffer    BUFx2_ASAP7_75t_L
+# Macro clock pins arrive this far (ps at SS) ahead of the clk register mean,
+# by the size of their own buffer
+set macro_clock_lead        40
+set clock_macro_sizes       {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_balance_tolerance 10
 set clock_trunk_layers      M6-M7
 set clock_max_skew          40
