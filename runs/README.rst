@@ -26,11 +26,17 @@ R2     4542717    343333e     ECO, GDS          +67.3     0         +10.3     0 
 F2     4542717    343333e     sign-off          +74.8     0         +7.4      0         0      n/a         grid_and_trunks.rst
 F3     4542717    343333e     sign-off, PASS    +74.8     0         +7.4      0         0      n/a         grid_and_trunks.rst
 F4     4542717    326510c     make signoff      +74.8     0         +7.4      0         0      n/a         grid_and_trunks.rst
+R3     4542717    (3)         ECO, GDS          +103.8    0         +7.1      n/a       n/a    n/a         macro_clock_lead.rst
+R4     4542717    2bff39c     ECO, GDS          +85.4     0         +7.3      0         0      n/a         macro_clock_lead.rst
+R5     4542717    (3)         ECO, GDS          +92.6     0         +10.5     n/a       n/a    n/a         macro_clock_lead.rst
+F5     4542717    2bff39c     sign-off          +94.7     0         +5.8      0         0      n/a         macro_clock_lead.rst
 =====  =========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
-Runs F1 to F4 give the sign-off command's figures, with extracted parasitics
+Runs F1 to F5 give the sign-off command's figures, with extracted parasitics
 and the slack at SS and FF over both modes.
 
 (1) The RTL of 13:45, before its first commit, with the flow of commit
 ``66ba632`` less electrical repair. (2) A trial global route outside the
-flow.
+flow. (3) Trial clock-tree scripts that were not committed, on the flow of
+commit ``c24ca4e``. R3's figures come from ``flow/hold_report.tcl`` on its
+routed database.
