@@ -122,13 +122,18 @@ $(LAYOUT_DIR)/reports/final.png: $(LAYOUT_DIR)/8_4_eco.odb flow/picture.tcl
 	    > $(LAYOUT_DIR)/logs/picture_final.log 2>&1 \
 	    || { tail -n 20 $(LAYOUT_DIR)/logs/picture_final.log; exit 1; }
 
-# The small picture in the README, redrawn from the routed layout
-doc/images/gcr_packer_layout.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
-	@mkdir -p $(@D)
-	@QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) DEF=$(LAYOUT_DIR)/final.def IMAGE=$@ PIXELS=700 \
-	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
-	    > $(LAYOUT_DIR)/logs/picture_readme.log 2>&1 \
-	    || { tail -n 20 $(LAYOUT_DIR)/logs/picture_readme.log; exit 1; }
+# The README pictures, coloured by unit and macro group from the routed DEF
+doc/images/gcr_packer_layout.png:       PICTURE_PIXELS := 700
+doc/images/gcr_packer_layout_large.png: PICTURE_PIXELS := 1600
+
+doc/images/gcr_packer_layout.png doc/images/gcr_packer_layout_large.png: $(LAYOUT_DIR)/final.def flow/picture_units.py
+	@mkdir -p $(@D) $(LAYOUT_DIR)/logs
+	@echo "layout: picture $(@F)"
+	@$(KLAYOUT) -zz -r flow/picture_units.py \
+	    -rd def_file=$(LAYOUT_DIR)/final.def -rd platform=$(PLATFORM_DIR) \
+	    -rd image=$@ -rd pixels=$(PICTURE_PIXELS) \
+	    > $(LAYOUT_DIR)/logs/picture_$(PICTURE_PIXELS).log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/logs/picture_$(PICTURE_PIXELS).log; exit 1; }
 
 # Static drop estimate of the routed grid, one supply net a session
 $(LAYOUT_DIR)/reports/ir_%.rpt: $(LAYOUT_DIR)/final.def flow/ir_report.tcl
@@ -142,7 +147,7 @@ $(LAYOUT_DIR)/reports/ir_%.rpt: $(LAYOUT_DIR)/final.def flow/ir_report.tcl
 ir-report: $(LAYOUT_DIR)/reports/ir_VDD.rpt $(LAYOUT_DIR)/reports/ir_VSS.rpt
 	@cat $^
 
-picture: doc/images/gcr_packer_layout.png
+picture: doc/images/gcr_packer_layout.png doc/images/gcr_packer_layout_large.png
 
 gds: $(LAYOUT_DIR)/final.gds
 

@@ -12,9 +12,12 @@ findings and their tests in `doc/design_review.rst`.
 
 ![Routed layout](doc/images/gcr_packer_layout.png)
 
-The routed layout of run R2, drawn by `make picture` (supply nets hidden).
-Source pins are on the west edge, destination pins on the east, and the
-fuse keep-out is the empty square at the northeast corner.
+The routed layout of run R4, drawn by `flow/picture_units.py` (`make
+picture`) without wiring or filler: standard cells coloured by unit, macros
+by group, the fuse keep-out hatched at the north-east corner, and the pins
+of each interface in the colour of the unit they feed. Data runs from the
+source pins on the west edge to the destination pins on the east edge. A
+larger copy is `doc/images/gcr_packer_layout_large.png`.
 
 ## Status
 
