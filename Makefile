@@ -163,13 +163,14 @@ SIGNOFF ?= signoff
 signoff-run: layout
 	$(SIGNOFF) run signoff/gcr_packer.toml
 
-# Everything from the RTL to the GDS, then the sign-off command and the own
-# checks. Both run to their end, and either failing fails the target. The
-# skew check reads the parasitics that the sign-off run extracted.
+# Everything from the RTL to the GDS and the hand-off views, then the
+# sign-off command and the own checks. Both run to their end, and either
+# failing fails the target. The skew check reads the parasitics that the
+# sign-off run extracted. SIGNOFF_ARGS passes --record or --release.
 .PHONY: signoff
-signoff: layout
+signoff: layout handoff
 	@status=0; \
-	$(SIGNOFF) run signoff/gcr_packer.toml || status=1; \
+	$(SIGNOFF) run signoff/gcr_packer.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_SPEF=build/signoff/gcr_packer/parasitics/SS.spef || status=1; \
 	exit $$status
 
@@ -205,3 +206,21 @@ ci:
 	scripts/ci.sh
 
 include scripts/checks.mk
+include scripts/handoff.mk
+include scripts/timing_views.mk
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# GDS, LEF abstract, netlist, SPEF, pin order, SDC and Liberty of the final
+# layout into build/handoff/. The committed copies in views/ are renewed by
+# make views, and sign-off proves them equal to a fresh build.
+.PHONY: handoff views
+
+handoff: $(HANDOFF_VIEWS)
+
+views: views-physical views-timing
+
+checks: check-lef check-pin-order check-timing-model
+
+test-checks: test-check-lef test-check-pin-order test-check-timing-model

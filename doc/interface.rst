@@ -150,8 +150,8 @@ North  from west to east: ``len_data`` bit 0 to 127, ``len_valid``,
        ``len_ready``, ``reg_clk``, ``reg_rst_n``, then the ``axil_``
        channels AW, W, B, AR and R, each from bit 0 up
 South  from west to east: ``map_data`` bit 0 to 63, ``map_valid``,
-       ``map_ready``, ``clk`` and ``rst_n`` at the middle of the edge, then
-       ``scan_en``, ``scan_mode``, ``scan_in`` bit 0 to 15 and ``scan_out``
+       ``map_ready``, ``scan_in`` bit 0 to 15, ``scan_en``, ``rst_n`` and
+       ``clk`` at the middle of the edge, ``scan_mode``, then ``scan_out``
        bit 0 to 15
 =====  ===================================================================
 

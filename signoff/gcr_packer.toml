@@ -25,6 +25,27 @@ name = "shift"
 sdc  = ["constraints/gcr_packer_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# make handoff builds them from the final layout, and views/ holds the
+# committed copies.
+[[rebuilt]]
+committed = "views/gcr_packer.lef"
+built     = "build/handoff/gcr_packer.lef"
+
+[[rebuilt]]
+committed = "views/gcr_packer_pins.csv"
+built     = "build/handoff/gcr_packer_pins.csv"
+
+[[rebuilt]]
+committed = "views/gcr_packer_*.sdc"
+built     = "build/handoff/gcr_packer_*.sdc"
+
+[[rebuilt]]
+committed = "views/gcr_packer_*.lib"
+built     = "build/handoff/gcr_packer_*.lib"
+
+# ------------------------------------------------------------------------------
 # Scan ports in the functional mode
 # ------------------------------------------------------------------------------
 # The limits budget the scan ports only in shift. In func scan_in is not
