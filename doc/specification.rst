@@ -481,6 +481,18 @@ keep-out's clearance, about 2.66 um a lane for 9 pins, or 6 M4 tracks a pin.
 A row of the buffer array, 16 byte lanes, then lies beside the 16 lanes of
 pins that it serves.
 
+The handshake pins of each stream (``tlast``, ``tvalid`` and ``tready``) sit
+at the south end of the west and east edges, below byte lane 0, so that the
+64 lanes form one unbroken field and each row of the buffer array keeps its
+16 lanes of pins beside it. Their logic asks for no particular place on the
+edge. ``src_tvalid`` and ``src_tlast`` feed six control flops of the aligner
+about 50 um north of the pins, ``dst_tready`` reaches 1,572 output flops over
+the whole height through a buffer tree, and ``src_tready`` and
+``dst_tvalid`` come from flops between 44 and 122 um. In sign-off run F5 the
+worst setup slack at SS of an endpoint reached through these pins is
++144.4 ps (``dst_tready``), against +94.7 ps for the whole block, so their
+place does not bind.
+
 6.4 Keep-out and layers
 -----------------------
 
@@ -532,6 +544,11 @@ macro buffer takes most of the delay that is left. Moving the
 macro buffers up the tree reached the target but loaded the trunk, so the
 flops' spread and the port registers' deviation grew and the leads ranged
 from 12 to 67 ps (run R3).
+
+The 6,140 hold buffers of run R4 serve these endpoints, as
+``flow/hold_report.tcl`` counts them: macro inputs 2,296, input ports 2,077
+(their hold budget is 0 at the mean arrival), scan paths between neighbouring
+flops in shift 1,504, and flop-to-flop paths 263.
 
 8 Power grid
 ============
@@ -590,15 +607,43 @@ reset synchronizer.
 10 Size
 =======
 
-The planned size was 45,000 to 50,000 placed instances. The first synthesis, at SS
-and 0.937 ns, and the first placement correct this to about 44,000, and
-nothing was added to or removed from the design to reach a count. The
-following table compares the planned sizes with these two runs. Units are counted in
-standard cells from the first synthesis, and the repair row holds the
-buffers, inverters and tie cells that the first placement added.
+The requirements estimate about 50,000 placed instances besides the 22
+macros. The final layout (run R4, signed off in run F5) has 61,490 placed
+instances, counted by ``scripts/count_instances.py`` from its DEF. Of these,
+53,095 are standard cells that carry the function or drive it, 8,373 are
+tap and end-cap cells, and 22 are macros. The following table gives them by
+kind. Filler and decap cells (196,396) are left out.
+
+===========================  =========  =======
+Kind                         Instances  Share
+===========================  =========  =======
+logic                        29,428     47.9%
+flops                        11,483     18.7%
+lockup latches               2          0.0%
+clock gates                  25         0.0%
+clock-tree buffers           732        1.2%
+hold buffers                 6,140      10.0%
+scan-enable buffers          546        0.9%
+other repair buffers         4,739      7.7%
+taps and end caps            8,373      13.6%
+macros                       22         0.0%
+placed instances             61,490     100%
+===========================  =========  =======
+
+Without taps and end caps, the 53,095 standard cells lie 6% above the
+estimate, and with them the 61,468 standard-cell instances lie 23% above
+it. Most of the difference is in the buffers of the tree, hold, repair and
+scan enable, 12,157 against the 7,000 planned, and section 7 gives the
+cause of the hold buffers. Nothing was added to or removed from the design
+to reach a count.
+
+The plan split the estimate by unit. The following table compares it with
+the first synthesis at SS and 0.937 ns, counted in standard cells, with the
+repair row from the first placement (no clock tree yet).
 
 +------------------------------------+-------------+----------------+
-| Part                               | Planned     | Measured       |
+| Part                               | Planned     | First          |
+|                                    |             | synthesis      |
 +====================================+=============+================+
 | CRC-32 checker                     | 12,000      | 3,716          |
 +------------------------------------+-------------+----------------+
@@ -614,16 +659,7 @@ buffers, inverters and tie cells that the first placement added.
 +------------------------------------+ ingress     +----------------+
 | top and reset synchronizers        |             | 203            |
 +------------------------------------+-------------+----------------+
-| macros                             |             | 22             |
-+------------------------------------+-------------+----------------+
-| clock tree, hold and repair (first | 7,000       | 3,614          |
-| placement, no clock tree yet)      |             |                |
-+------------------------------------+-------------+----------------+
-| placed instances without tap cells | 45,000      | 44,325         |
-+------------------------------------+-------------+----------------+
-| of which flops                     | 12,000      | 10,701         |
-+------------------------------------+-------------+----------------+
-| of which clock gates               |             | 24             |
+| clock tree, hold and repair        | 7,000       | 3,614          |
 +------------------------------------+-------------+----------------+
 
 The CRC-32 checker is far below its estimate, and the byte aligner and the
