@@ -1,0 +1,182 @@
+.. -----------------------------------------------------------------------------
+.. integration.rst: what the chip top provides and may assume
+.. -----------------------------------------------------------------------------
+
+=============================
+gcr_packer integration notes
+=============================
+
+``gcr_packer`` is a hard block of 252.72 x 196.56 um with 22 fakeram macros,
+routed on M1 to M7 with its supply mesh on M8 and M9. It is placed unmirrored
+and unrotated, with its origin on the chip's 0.256 um grid, so that its
+reserved tracks line up with the chip's. The figures below come from the
+routed layout of run R4 and its sign-off runs F5 and F6 unless a line says
+otherwise.
+Figures on macro paths rest on the macros' typical views and are estimates.
+
+1 Clocks
+========
+
+The top provides two clocks at the block's pins, which the following table
+lists with the block's own insertion delay. The insertion delay is the mean
+clock arrival at the block's registers (macros left out), measured from the
+pin on the routed layout with its extracted parasitics.
+
+============  ==========  ===============================  ==============  ==============
+Clock         Period      Source                           Insertion, SS   Insertion, FF
+============  ==========  ===============================  ==============  ==============
+``clk``       0.937 ns    core clock                       245.7 ps        150.3 ps
+``reg_clk``   1.874 ns    ``clk`` divided by 2             238.1 ps        134.6 ps
+============  ==========  ===============================  ==============  ==============
+
+``reg_clk`` must come from the chip's divider of ``clk`` with every rising
+edge aligned to a rising edge of ``clk``, because paths between the two
+clocks are timed as synchronous. The block balances its two trees against
+each other, so the top delivers both clocks to the pins with the same
+latency. The top balances its own registers that talk to the block against
+these insertion delays. In the shift mode both clocks run at 5.0 ns.
+
+The block's macro clock pins arrive 20 to 30 ps at SS ahead of the flops that
+launch into them (gcr_packer specification, section 7). This is inside the
+block and needs nothing from the top.
+
+2 Resets
+========
+
+``rst_n`` (``clk`` domain) and ``reg_rst_n`` (``reg_clk`` domain) are active
+low and asynchronous at the pins. Each enters a two-flop synchronizer in its
+own domain, so assertion and release need no timing relation to the clocks.
+The wire from each pin to its synchronizer is bounded by one ``clk`` period.
+
+=================  ======================  ===================================================
+Reset              Minimum low             Clears on its own
+=================  ======================  ===================================================
+``rst_n``          8 ``clk`` cycles        the whole core: planner, length ring, pages, queue,
+                                           segments, pending commands, counters and OPEN_PAGE
+``reg_rst_n``      4 ``reg_clk`` cycles    the register domain and any AXI4-Lite response in
+                                           progress; the active segment goes on
+=================  ======================  ===================================================
+
+The gcr_packer interface, section 8, gives the edges at which the ports close
+and reopen, and the case of both resets.
+
+3 Port budgets
+==============
+
+Each interface's budget is the input or output delay taken outside the
+block. It counts from the block's insertion delay of the port's clock
+(section 1), so the top's clock latency to the block's pin and the block's
+tree cancel. Every input is taken as driven by ``BUFx4_ASAP7_75t_R`` and
+every output as loaded with 5 fF. The hold budget of every port is 0 at the
+same reference.
+
+===============  ===========  ========  ======================================
+Interface        Clock        Budget    Ports
+===============  ===========  ========  ======================================
+``src_``         ``clk``      470 ps    source stream, ``src_tready`` out
+``dst_``         ``clk``      420 ps    destination stream, ``dst_tready`` in
+``len_``         ``clk``      330 ps    length load
+``map_``         ``clk``      375 ps    mapping updates
+``axil_``        ``reg_clk``  940 ps    AXI4-Lite register port
+``scan_``        ``clk``      2.5 ns    shift mode only
+===============  ===========  ========  ======================================
+
+The hand-off SDC of each mode (section 8) writes these budgets as numbers,
+with the insertion delay of the corner chosen by the variable ``corner``
+(SS or FF) that the reader sets before reading the file.
+
+4 Scan
+======
+
+The block has 16 scan chains of 717 or 718 flops each, stitched by location
+after placement. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The
+flops are ASAP7 ``SDFH`` cells, whose only output is ``QN``, so every chain
+inverts between neighbours. Two lockup latches sit where a chain passes from
+``reg_clk`` flops to ``clk`` flops. ``scan_en`` = 1 selects shift, and
+``scan_mode`` = 1 forces every clock gate on through its test enable. Both
+are 0 in functional operation. In the shift mode both clocks run at 5.0 ns
+with aligned edges, and every scan port has a budget of 2.5 ns.
+
+5 Power
+=======
+
+The block's supply pins are its M9 stripes, 1.6 um wide and running north to
+south over the whole core. ``VDD`` and ``VSS`` alternate every 10.24 um, so
+each net has a stripe every 20.48 um (12 of each). The top's grid joins them
+from M9 straps or bumps that overlap the stripes, or from a top-level M9 mesh
+laid on the same pitch. The block's own static drop at the typical corner
+(0.7 V), fed over its M9 pins, is 1.66% (11.6 mV) on the worse rail in
+sign-off run F6. The drops of the block and the top add, so the top's grid
+to the block's pins may drop at most the remaining 0.84% (5.9 mV) of the
+2.5% budget of each rail. The analysis takes 5 mW for each 256x64 macro and
+3 mW for each 128x64, and the block draws 208 mW in the workload run at the
+typical corner.
+
+6 Keep-out and reserved tracks
+==============================
+
+The 30 x 30 um square at the north-east corner (x from 222.72 to 252.72 um,
+y from 166.56 to 196.56 um) holds no cell, pin or metal on M1 to M5, and the
+chip may route the fuse there on those layers. No pin lies within 30 um of
+that corner on the north or east edge.
+
+One track in four on M6 and M7 is left empty for the chip's own routing:
+track k, counted from the die origin at the layer's 0.064 um pitch from
+0.016 um, when k mod 4 equals 3. The reserved M6 tracks run east to west at
+y = 0.208 + 0.256 n um, and the reserved M7 tracks north to south at
+x = 0.208 + 0.256 n um. The power via stacks, the pins and the block's wires
+keep clear of them, and the LEF abstract leaves them open.
+
+7 Memories
+==========
+
+The 22 macros are the kit's ``fakeram_256x64`` (20) and ``fakeram7_128x64``
+(2). Only typical views exist, so the block's SDC derates the macros' cell
+delays by +40% late and -25% early at every corner (gcr_packer specification,
+section 5), and every timing figure on a macro path is an estimate. The kit
+has no layout for them, so they are empty cells in the block's GDS, with the
+names ``fakeram_256x64`` and ``fakeram7_128x64``. The top replaces them with
+the memories' layouts before its own DRC and LVS. Their pins are on M4 at
+the macros' left edges, and their supplies join the block's M5 straps.
+
+8 Formats and views
+===================
+
+The page header is given in the gcr_packer interface, section 5.2, and the
+page format and numbering in sections 5.1 and 5.3. The mapping update is
+given in section 6. The pin order is in section 2.3.
+
+The views below are built from the final layout by ``make handoff`` into
+``build/handoff/``. The LEF abstract, the pin order, the SDC files and the
+Liberty models are also committed in ``views/``, and the sign-off run proves
+the committed copies equal to a fresh build.
+
+================================  ==========================================
+File                              Contents
+================================  ==========================================
+``gcr_packer.gds``                layout, macros as empty cells
+``gcr_packer.lef``                abstract: size, pins, M9 supply pins,
+                                  obstructions from the routed metal with
+                                  the keep-out and reserved tracks open
+``gcr_packer_func_SS.lib``,       timing models of the routed block, func
+``gcr_packer_func_FF.lib``        mode, SS (0.63 V, 100 C) and FF
+                                  (0.77 V, 0 C)
+``gcr_packer_shift_SS.lib``,      timing models, shift mode
+``gcr_packer_shift_FF.lib``
+``gcr_packer.v``                  netlist without tap, fill and decap cells
+``gcr_packer_SS.spef``,           parasitics of the routed block
+``gcr_packer_FF.spef``
+``gcr_packer_func.sdc``,          constraints of each mode as numbers, with
+``gcr_packer_shift.sdc``          the insertion delay of each corner
+``gcr_packer_pins.csv``           every pin with direction, interface, edge,
+                                  layer, position and width, in the order
+                                  of the interface's section 2.3
+================================  ==========================================
+
+The kit's extraction rules hold one model, so the SS and FF parasitics are
+the same file. The timing models were written one corner a session and
+without driving cells on the inputs. Their setup and hold arcs include the
+block's derates, but their clock-to-output and clock-tree arcs do not, so the
+top must apply the same cell and net derates (5%) to the model's instance.
+``make check-timing-model`` times the models in a wrapper that does so and
+compares them with the block's own port paths at both corners, within 2 ps.

@@ -5,9 +5,10 @@ controller. It reads the 4,096 unit lengths of a victim zone segment, plans
 where every live compressed unit lands, checks each unit's CRC-32, rotates
 and merges the 512-bit source beats into 16 KiB flash pages with a 16-byte
 header, and sends one mapping update per unit. It runs at 1.067 GHz in
-ASAP7, with 22 SRAM macros and about 44,000 placed standard cells, at
-64 bytes a cycle. The design is described in `doc/specification.rst`, what
-is seen at its ports and registers in `doc/interface.rst`, and the review
+ASAP7, with 22 SRAM macros and 61,490 placed instances (53,095 standard
+cells besides taps and end caps), at 64 bytes a cycle. The design is described in `doc/specification.rst`, what
+is seen at its ports and registers in `doc/interface.rst`, what the chip
+top provides and may assume in `doc/integration.rst`, and the review
 findings and their tests in `doc/design_review.rst`.
 
 ![Routed layout](doc/images/gcr_packer_layout.png)
@@ -21,62 +22,77 @@ larger copy is `doc/images/gcr_packer_layout_large.png`.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run F3 on the routed
-layout ended **SIGNOFF PASS** (29 checks passed, 5 not applicable), and the
-project's own checks passed on the same layout. Run F3 is recorded in
-`runs/grid_and_trunks.rst` (RTL of commit `4542717`, flow of commit
-`343333e`).
+The block is **signed off** on the layout of run R4 (flow of commit
+`2bff39c`, RTL of commit `4542717`, frozen). Sign-off run F5 on that layout
+passed every check but the record, because setup slack had moved by
+19.9 ps with the new clock schedule of the macros. Run F6 was `make signoff`
+as one command in a clean clone of commit `d92c210`, with `--record`. It
+rebuilt the same layout byte for byte and the hand-off views equal to the
+committed ones, ended **SIGNOFF PASS** (28 passed), and all eight own checks
+passed on its layout. Its figures are in `runs/signoff.csv`, and the runs
+are recorded in `runs/macro_clock_lead.rst`.
 
-The run before it, F2 on the same layout with `--record` (figures in
-`runs/signoff.csv`), failed only on a pending row for the drop under which
-nothing failed any more. The row was removed, and no open item is left, so
-`signoff/pending` is gone. The sign-off command and the own checks were
-run on the layout that `make layout` built in the work tree. Run F4 then
-repeated everything as one command, `make signoff` in a clean clone of
-commit `326510c` (17 minutes): it rebuilt the layout from the RTL, the
-sign-off command ended SIGNOFF PASS with its record check matching
-`runs/signoff.csv`, and all five own checks passed.
+Closed: the specification, interface and integration notes, the reference
+model, the RTL and its twelve-run testbench, the constraints by mode, the
+flow from synthesis to GDS with a scripted ECO stage, the hand-off views
+(`make handoff`) and their committed copies in `views/`, the sign-off
+configuration, the eight own checks with their failure tests, and the
+landing checks (`make ci`).
 
-Closed: the specification and interface, the reference model, the full
-RTL and the self-checking testbench (twelve runs, all passing), the
-constraints by mode, the whole flow from synthesis to GDS with an ECO
-stage, the sign-off configuration, the project's own checks with their
-failure tests, and the landing checks (`make ci`, five steps, all passing
-in a clean clone of commit `343333e`).
+Open, each with its reason:
 
-Open: the hand-off views (LEF abstract, Liberty timing model, SPEF and
-SDC copies, pin order file) are not built yet, and the mutation check
-keeps one control survivor, which changes `dst_tdata` only while
-`dst_tvalid` is low (the interface leaves that undefined).
-
-RTL freeze is declared at commit `4542717`. Later RTL changes need a
-reason from a report, a review or a failing test.
+* One control mutant survives. It changes `dst_tdata` only while
+  `dst_tvalid` is low, which the interface leaves undefined.
+* In the sign-off rtl check, 266 of 36,780 compare points (the
+  CRC state) rest on 20,000 random cycles, not on proof. The final netlist
+  is proved against synthesis.
+* 6,140 hold buffers remain (10% of the instances). The macro clock lead
+  reaches about half of its 40 ps target, and the input ports and scan paths
+  keep theirs (`runs/macro_clock_lead.rst`).
+* The kit's extraction rules hold one model, so the SS and FF parasitics
+  are the same, and every figure on a macro path rests on a typical-only
+  view and is an estimate.
 
 ## Targets and results
 
-Figures come from sign-off run F3 and the own checks on its layout, unless
+Figures come from sign-off run F6 and the own checks on its layout, unless
 a row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 0.937 ns and 1.874 ns | slack >= 0 | +74.8 ps | F3 slack |
-| Hold at SS and FF | slack >= 0 | +7.4 ps | F3 slack |
-| Uncertainty, derates | 28 / 8 ps, 5% OCV, macros +40% / -25% | as required | F3 sdc |
-| Clock skew | at most 80 ps | 25.9 ps over every sink with the macros' clock pins (SS, extracted) | own skew check |
-| Port registers near the mean arrival | 5% of the period | 8.5 ps | F3 clocks |
-| Port budgets (src, dst, len, map, axil) | 470, 420, 330, 375, 940 ps | met | F3 sdc, slack |
-| Throughput at one live 64-byte unit per window | 64.0 bytes a cycle | 64.0 | bench workload, F3 goals |
-| Static IR drop per rail | at most 2.5% | 1.66% (11.6 mV) on the worse rail | F3 ir |
-| SLVT share | at most 32% | 1.56% | own SLVT check |
+| Setup at SS, 0.937 ns and 1.874 ns | slack >= 0 | +94.7 ps | sign-off slack |
+| Hold at SS and FF | slack >= 0 | +5.8 ps at FF, +19.1 ps at SS | sign-off slack |
+| Uncertainty, derates | 28 / 8 ps, 5% OCV, macros +40% / -25% | as required | sign-off sdc |
+| Clock skew | at most 80 ps | 47.1 ps over every sink with the macros' clock pins (SS), 20.3 ps over the registers | own skew check, sign-off clocks |
+| Port registers near the mean arrival | 5% of the period | 8.8 ps | sign-off clocks |
+| Port budgets (src, dst, len, map, axil) | 470, 420, 330, 375, 940 ps | met | sign-off sdc, slack |
+| Throughput at one live 64-byte unit per window | 64.0 bytes a cycle | 64.0 | bench workload, sign-off goals |
+| Static IR drop per rail | at most 2.5% | 1.66% (11.6 mV) on the worse rail | sign-off ir |
+| SLVT share | at most 32% | 2.04% | own SLVT check |
 | Starting utilization | 46% | 45.96% | floorplan stage |
-| Signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | F3 routing |
+| Die area (goal) | at most 50,000 um2 | 49,674.6 um2 | sign-off goals |
+| Signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | sign-off routing |
 | Manufacturability rules | 0 violations | (a) 0, (b) 0, (c) 0 | own rule report |
 | Scan | 16 chains within 10% | 717 to 718 flops, all shift | own scan check |
-| DRC, LVS | clean | 0 violations, LVS passes | F3 drc, lvs |
-| Size | about 50,000 instances (estimate) | 41,013 synthesized cells, 54,864 placed | F3 size, placement |
-| Power (workload, typical corner) | none | 208.4 mW | F3 power |
-| Coverage | 90% of lines and branches | 99.5% and 97.7% | F3 coverage |
-| Mutants | 85% and 70% | 100% (30 of 30) and 95% (19 of 20) | F3 mutants |
+| DRC, LVS | clean | 0 violations, LVS passes | sign-off drc, lvs |
+| Size | about 50,000 placed instances (estimate) | 61,490 placed: 53,095 standard cells, 8,373 taps and end caps, 22 macros | `scripts/count_instances.py`, run R4 |
+| Power (workload, typical corner) | none | 208.1 mW | sign-off power |
+| Coverage | 90% of lines and branches | 99.5% and 97.7% | sign-off coverage |
+| Mutants | 85% and 70% | 100% (30 of 30) and 95% (19 of 20) | sign-off mutants |
+| Hand-off views | equal to a fresh build | 8 of 8 | sign-off rebuilt |
+
+The size by kind is given in `doc/specification.rst`, section 10. These
+excerpts of the sign-off report of run F6 show the verdict.
+
+```text
+PASS  rebuilt      8 of 8 items passed
+PASS  slack        36 of 36 items passed
+PASS  clocks       16 of 16 items passed
+PASS  ir           2 of 2 items passed
+PASS  drc          3 of 3 items passed
+PASS  goals        2 of 2 items passed
+SIGNOFF PASS gcr_packer: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+```
 
 ## Building and testing
 
@@ -90,9 +106,12 @@ RTL, the early sign-off run on the placed layout and the floorplan check.
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, scan swap, macros, pins, power grid, reserved tracks, padding and global placement |
 | `make layout` | the rest of the flow to `build/layout/final.def` and `final.gds` |
-| `make checks` | the project's own sign-off scripts on the final layout |
+| `make handoff` | the hand-off views of the final layout into `build/handoff/` |
+| `make views` | copies the committed views from `build/handoff/` to `views/` |
+| `make picture` | the layout pictures in `doc/images/` |
+| `make checks` | the project's own sign-off scripts on the final layout and its views |
 | `make test-checks` | each own check on bad inputs, where it must fail |
-| `make signoff` | everything from a clean checkout, then the sign-off command and the own checks |
+| `make signoff` | everything from a clean checkout to the views, then the sign-off command and the own checks (`SIGNOFF_ARGS=--release` for the release bars) |
 | `make ci` | the landing checks |
 
 `build/` may be a link to a cache folder. Every result rebuilds from the
@@ -104,8 +123,9 @@ The project needs the sign-off command `signoff` (configured in
 `signoff/gcr_packer.toml`, with the locked limits in
 `signoff/gcr_packer.limits.toml`), the team's synthesis, place-and-route,
 simulation and equivalence tools (versions and the step each runs are in
-`tools/README.rst`), OpenROAD and KLayout for pictures and the GDS merge,
-Verilator, and Python 3. The ASAP7 platform is read in place from
+`tools/README.rst`), OpenROAD for the hand-off parasitics and OpenSTA for
+the timing-model check, KLayout for pictures and the GDS merge, Verilator,
+and Python 3 with tkinter. The ASAP7 platform is read in place from
 `$FLOW_HOME/platforms/asap7`.
 
 ## Repository
@@ -119,8 +139,9 @@ Verilator, and Python 3. The ASAP7 platform is read in place from
 | `constraints/` | SDC files by mode |
 | `flow/` | layout scripts, one per stage |
 | `scripts/` | the project's own checks and the CI script |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configuration and locked limits |
+| `views/` | committed hand-off views: LEF abstract, Liberty models, SDC, pin order |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/` | inputs written by the project and the failure tests of the own checks |
 | `tools/` | everything that names the team's tools |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, integration notes and design review |
