@@ -83,7 +83,16 @@ Interface        Clock        Budget    Ports
 
 The hand-off SDC of each mode (section 8) writes these budgets as numbers,
 with the insertion delay of the corner chosen by the variable ``corner``
-(SS or FF) that the reader sets before reading the file.
+(SS or FF) that the reader sets before reading the file. The block's own
+sign-off times the ports from one register near the mean, with that
+register's derated early or late arrival, which lies up to 21 ps at SS and
+11 ps at FF from the mean. The hand-off budgets are therefore looser than
+the block's own check by up to that amount.
+
+A chip router that reads the abstract may rate the reserved M7 tracks as
+full, because OpenROAD's global router did so in a trial over the abstract,
+while its detailed router routed a wire on every reserved track without a
+violation. Route guides may then be needed to use them.
 
 4 Scan
 ======

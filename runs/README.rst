@@ -31,9 +31,10 @@ R4     4542717    2bff39c     ECO, GDS          +85.4     0         +7.3      0 
 R5     4542717    (3)         ECO, GDS          +92.6     0         +10.5     n/a       n/a    n/a         macro_clock_lead.rst
 F5     4542717    2bff39c     sign-off          +94.7     0         +5.8      0         0      n/a         macro_clock_lead.rst
 F6     4542717    d92c210     make signoff      +94.7     0         +5.8      0         0      n/a         macro_clock_lead.rst
+F7     4542717    fd9d546     release, PASS     +94.7     0         +5.8      0         0      n/a         release_1.0.rst
 =====  =========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
-Runs F1 to F6 give the sign-off command's figures, with extracted parasitics
+Runs F1 to F7 give the sign-off command's figures, with extracted parasitics
 and the slack at SS and FF over both modes.
 
 (1) The RTL of 13:45, before its first commit, with the flow of commit

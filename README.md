@@ -20,43 +20,18 @@ of each interface in the colour of the unit they feed. Data runs from the
 source pins on the west edge to the destination pins on the east edge. A
 larger copy is `doc/images/gcr_packer_layout_large.png`.
 
-## Status
+## Release 1.0
 
-The block is **signed off** on the layout of run R4 (flow of commit
-`2bff39c`, RTL of commit `4542717`, frozen). Sign-off run F5 on that layout
-passed every check but the record, because setup slack had moved by
-19.9 ps with the new clock schedule of the macros. Run F6 was `make signoff`
-as one command in a clean clone of commit `d92c210`, with `--record`. It
-rebuilt the same layout byte for byte and the hand-off views equal to the
-committed ones, ended **SIGNOFF PASS** (28 passed), and all eight own checks
-passed on its layout. Its figures are in `runs/signoff.csv`, and the runs
-are recorded in `runs/macro_clock_lead.rst`.
+Release 1.0 is commit `fd9d546`. Run F7, `make signoff
+SIGNOFF_ARGS=--release` in a clean clone of that commit (21 minutes), ended
+**SIGNOFF PASS** under the release bars with 30 checks passed and nothing
+open, and the eight own checks passed. `runs/release_1.0.rst` records the
+run and the views with their sizes. Its figures equal those of run F6.
 
-Closed: the specification, interface and integration notes, the reference
-model, the RTL and its twelve-run testbench, the constraints by mode, the
-flow from synthesis to GDS with a scripted ECO stage, the hand-off views
-(`make handoff`) and their committed copies in `views/`, the sign-off
-configuration, the eight own checks with their failure tests, and the
-landing checks (`make ci`).
+### Targets and results
 
-Open, each with its reason:
-
-* One control mutant survives. It changes `dst_tdata` only while
-  `dst_tvalid` is low, which the interface leaves undefined.
-* In the sign-off rtl check, 266 of 36,780 compare points (the
-  CRC state) rest on 20,000 random cycles, not on proof. The final netlist
-  is proved against synthesis.
-* 6,140 hold buffers remain (10% of the instances). The macro clock lead
-  reaches about half of its 40 ps target, and the input ports and scan paths
-  keep theirs (`runs/macro_clock_lead.rst`).
-* The kit's extraction rules hold one model, so the SS and FF parasitics
-  are the same, and every figure on a macro path rests on a typical-only
-  view and is an estimate.
-
-## Targets and results
-
-Figures come from sign-off run F6 and the own checks on its layout, unless
-a row says otherwise.
+Figures come from sign-off runs F6 and F7 (release 1.0, equal figures) and
+the own checks on their layout, unless a row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -82,17 +57,62 @@ a row says otherwise.
 | Hand-off views | equal to a fresh build | 8 of 8 | sign-off rebuilt |
 
 The size by kind is given in `doc/specification.rst`, section 10. These
-excerpts of the sign-off report of run F6 show the verdict.
+excerpts of the sign-off report of run F7 show the verdict.
 
 ```text
+PASS  lock         2 of 2 items passed
 PASS  rebuilt      8 of 8 items passed
 PASS  slack        36 of 36 items passed
 PASS  clocks       16 of 16 items passed
 PASS  ir           2 of 2 items passed
 PASS  drc          3 of 3 items passed
 PASS  goals        2 of 2 items passed
-SIGNOFF PASS gcr_packer: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+PASS  record       16 of 16 items passed
+SIGNOFF PASS gcr_packer: 30 passed; not applicable: frozen, antenna, levels, faults
 ```
+
+### Open items
+
+These stay open, each with its reason, and none of them is a sign-off item.
+
+* One control mutant survives. It changes `dst_tdata` only while
+  `dst_tvalid` is low, which the interface leaves undefined.
+* In the sign-off rtl check, 266 of 36,780 compare points (the
+  CRC state) rest on 20,000 random cycles, not on proof. The final netlist
+  is proved against synthesis.
+* 6,140 hold buffers remain (10% of the instances). The macro clock lead
+  reaches about half of its 40 ps target, and the input ports and scan paths
+  keep theirs (`runs/macro_clock_lead.rst`).
+* The kit's extraction rules hold one model, so the SS and FF parasitics
+  are the same, and every figure on a macro path rests on a typical-only
+  view and is an estimate.
+* The timing-model check compares the worst slack of each port group, so a
+  wrong arc on a port that is not the worst of its group goes unseen, and
+  both of its sides use the router's timer. Its case of a fast model with
+  slow clock-to-output is built by splicing tables, because the router
+  wrote the same fast model with both corners loaded.
+* The pin-order check does not check that lane b of both streams lies at
+  the same height, nor the 30 um clearance at the keep-out (the floorplan
+  check covers the pin sides).
+
+## Status
+
+The block is **signed off** on the layout of run R4 (flow of commit
+`2bff39c`, RTL of commit `4542717`, frozen). Sign-off run F5 on that layout
+passed every check but the record, because setup slack had moved by
+19.9 ps with the new clock schedule of the macros. Run F6 was `make signoff`
+as one command in a clean clone of commit `d92c210`, with `--record`. It
+rebuilt the same layout byte for byte and the hand-off views equal to the
+committed ones, ended **SIGNOFF PASS** (28 passed), and all eight own checks
+passed on its layout. Its figures are in `runs/signoff.csv`, and the runs
+are recorded in `runs/macro_clock_lead.rst`.
+
+Closed: the specification, interface and integration notes, the reference
+model, the RTL and its twelve-run testbench, the constraints by mode, the
+flow from synthesis to GDS with a scripted ECO stage, the hand-off views
+(`make handoff`) and their committed copies in `views/`, the sign-off
+configuration, the eight own checks with their failure tests, and the
+landing checks (`make ci`).
 
 ## Building and testing
 
