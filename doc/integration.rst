@@ -90,9 +90,10 @@ register's derated early or late arrival, which lies up to 21 ps at SS and
 the block's own check by up to that amount.
 
 A chip router that reads the abstract may rate the reserved M7 tracks as
-full, because OpenROAD's global router did so in a trial over the abstract,
-while its detailed router routed a wire on every reserved track without a
-violation. Route guides may then be needed to use them.
+full. OpenROAD's global router did so in a trial over the abstract, while a
+wire laid on every reserved track passed its detailed router's DRC against
+the abstract without a violation. Route guides may then be needed to use
+those tracks.
 
 4 Scan
 ======
