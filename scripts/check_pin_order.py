@@ -283,6 +283,55 @@ def check_table(entries, design, interface, faults):
     return section, rows, checked
 
 
+# ============================================================================
+# Rules of the pin-order section
+# ============================================================================
+
+def check_rules(entries, design, interface, faults):
+    """Keep-out clearance and equal lane heights, as the section's text states them."""
+    section, _, section_text = read_pin_table(interface)
+    where = f"section {section} of {interface}"
+    text = " ".join(section_text.split())
+    clearance = re.search(r"No pin lies within (\d+(?:\.\d+)?) um of the north-east corner on the north or "
+                          r"the east edge", text)
+    if not clearance:
+        raise CheckError(f"cannot parse {where}: no sentence 'No pin lies within ... um of the north-east corner'")
+    if not re.search(r"Lane b of ``src_`` and lane b of ``dst_`` sit at the same height", text):
+        raise CheckError(f"cannot parse {where}: no sentence 'Lane b of src_ and lane b of dst_ sit at the same "
+                         f"height'")
+
+    limit = float(clearance.group(1))
+    die_x = design.die[2] / design.dbu
+    die_y = design.die[3] / design.dbu
+    near = 0
+    for entry in entries:
+        if entry["edge"] == "North":
+            reach = die_x - (entry["x_um"] + entry["width_um"] / 2)
+        elif entry["edge"] == "East":
+            reach = die_y - (entry["y_um"] + entry["width_um"] / 2)
+        else:
+            continue
+        near += 1
+        if reach < limit:
+            faults.append(f"pin {entry['pin']} on the {entry['edge']} edge lies {reach:.3f} um from the north-east "
+                          f"corner, within the {limit:g} um clearance")
+
+    heights = {entry["pin"]: entry["y_um"] for entry in entries}
+    pairs = 0
+    for name, height in sorted(heights.items()):
+        if not name.startswith("src_") or name in ("src_tvalid", "src_tready", "src_tlast"):
+            continue
+        partner = "dst_" + name[len("src_"):]
+        if partner not in heights:
+            faults.append(f"pin {name} has no {partner} for its lane")
+            continue
+        pairs += 1
+        if round(abs(heights[partner] - height) * design.dbu) != 0:
+            faults.append(f"lane pins {name} and {partner} lie at y {height:.4f} and {heights[partner]:.4f} um, "
+                          f"not at the same height")
+    return limit, near, pairs
+
+
 def main():
     args = parse_args()
     faults = []
@@ -291,6 +340,7 @@ def main():
         entries = read_pin_file(args.pins)
         compared = check_layout(entries, design, faults)
         section, rows, checked = check_table(entries, design, args.interface, faults)
+        limit, near, pairs = check_rules(entries, design, args.interface, faults)
     except CheckError as error:
         print(f"check_pin_order: FAIL: {error}")
         return 1
@@ -303,6 +353,8 @@ def main():
     counts = Counter(entry["edge"] for entry in entries)
     print(f"table of section {section}: {', '.join(edge for edge, _ in rows)}; order checked for {checked} pins ("
           + ", ".join(f"{edge} {counts[edge]}" for edge, _ in rows) + ")")
+    print(f"rules of section {section}: {near} north and east pins at least {limit:g} um from the north-east corner, "
+          f"{pairs} source lane pins at the height of their destination pin")
     if faults:
         for fault in faults[:LISTED]:
             print(f"check_pin_order: FAIL: {fault}")
@@ -310,7 +362,8 @@ def main():
             print(f"check_pin_order: ... and {len(faults) - LISTED} more faults")
         print(f"check_pin_order: FAIL: {len(faults)} faults")
         return 1
-    print("check_pin_order: PASS: every pin once, as in the layout, on the edge and in the order of the table")
+    print("check_pin_order: PASS: every pin once, as in the layout, on the edge and in the order of the table, "
+          "clear of the keep-out, lanes level")
     return 0
 
 

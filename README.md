@@ -91,9 +91,6 @@ These stay open, each with its reason, and none of them is a sign-off item.
   both of its sides use the router's timer. Its case of a fast model with
   slow clock-to-output is built by splicing tables, because the router
   wrote the same fast model with both corners loaded.
-* The pin-order check does not check that lane b of both streams lies at
-  the same height, nor the 30 um clearance at the keep-out (the floorplan
-  check covers the pin sides).
 
 ## Status
 
