@@ -189,4 +189,5 @@ without driving cells on the inputs. Their setup and hold arcs include the
 block's derates, but their clock-to-output and clock-tree arcs do not, so the
 top must apply the same cell and net derates (5%) to the model's instance.
 ``make check-timing-model`` times the models in a wrapper that does so and
-compares them with the block's own port paths at both corners, within 2 ps.
+compares the worst setup and hold slack of every port with the block's own
+port paths at both corners, within 2 ps.

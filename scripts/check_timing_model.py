@@ -29,6 +29,7 @@ CORNER_POINTS = {"SS": (0.63, 100.0), "FF": (0.77, 0.0)}
 # A model with an arc 30 ps off, or with another corner's clock-to-output,
 # fails by far more.
 TOLERANCE = 2.0
+LISTED = 20
 
 
 class CheckError(Exception):
@@ -87,7 +88,8 @@ def run_session(args, side, mode, corner, command, environment):
 def read_result(path, side):
     if not path.is_file():
         raise CheckError(f"no result file {path}")
-    result = {"ports": {}, "slack": {}, "reference": {}, "bare_ports": None, "port_list": [], "done": False}
+    result = {"ports": {}, "slack": {}, "port_slack": {}, "reference": {}, "bare_ports": None, "port_list": [],
+              "done": False}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split()
         if not words:
@@ -102,6 +104,10 @@ def read_result(path, side):
                     result["slack"][(group, direction, check)] = None
                 else:
                     result["slack"][(group, direction, check)] = (float(words[4]), words[5], words[6])
+            elif key == "port_slack":
+                group, direction, check, port = words[1:5]
+                value = None if words[5] == "none" else float(words[5])
+                result["port_slack"][(port, check)] = (group, direction, value)
             elif key == "reference":
                 result["reference"][words[1]] = {"early": float(words[2]), "late": float(words[3]),
                                                  "mean": float(words[4]), "pin": words[5]}
@@ -237,6 +243,57 @@ def judge(blocks, models, tolerance):
     return rows, faults
 
 
+def judge_ports(blocks, models, tolerance):
+    """Worst setup and hold slack of every single port, model against block."""
+    rows = []
+    faults = []
+    for (mode, corner), block in sorted(blocks.items()):
+        model = models.get((mode, corner))
+        if model is None:
+            continue
+        summary = {}
+        for (port, check), (group, direction, block_slack) in sorted(block["port_slack"].items()):
+            label = f"{mode} {corner} {port} {check}"
+            if (port, check) not in model["port_slack"]:
+                faults.append(f"{label}: port missing from the wrapper's result")
+                continue
+            model_slack = model["port_slack"][(port, check)][2]
+            entry = summary.setdefault((group, direction, check), {"ports": 0, "unconstrained": 0, "worst": None})
+            if block_slack is None and model_slack is None:
+                entry["unconstrained"] += 1
+                continue
+            if block_slack is None or model_slack is None:
+                side = "block" if block_slack is None else "model"
+                faults.append(f"{label}: no constrained path in the {side}")
+                continue
+            offset = offset_to_mean(block["reference"][group_clock(group)], direction, check)
+            difference = model_slack - (block_slack + offset)
+            entry["ports"] += 1
+            if entry["worst"] is None or abs(difference) > abs(entry["worst"][1]):
+                entry["worst"] = (port, difference)
+            if abs(difference) > tolerance:
+                faults.append(f"{label}: model slack {model_slack:.1f} ps, block {block_slack + offset:.1f} ps "
+                              f"counted from the mean arrival, {difference:+.1f} ps apart")
+        missing = set(model["port_slack"]) - set(block["port_slack"])
+        for port, check in sorted(missing):
+            faults.append(f"{mode} {corner} {port} {check}: port missing from the block's result")
+        for (group, direction, check), entry in sorted(summary.items()):
+            rows.append((mode, corner, group, direction, check, entry))
+    return rows, faults
+
+
+def report_ports(rows, tolerance):
+    lines = ["", f"Every port (ps): ports compared, ports with no constrained path on either side, and the largest "
+                 f"difference of a port, model against block at the mean arrival (tolerance {tolerance:g} ps)."]
+    lines.append(f"{'mode':<6} {'corner':<6} {'group':<5} {'ports':<6} {'check':<5} {'compared':>8} {'none':>5} "
+                 f"{'largest':>8}  port")
+    for mode, corner, group, direction, check, entry in rows:
+        port, difference = entry["worst"] if entry["worst"] else ("-", 0.0)
+        lines.append(f"{mode:<6} {corner:<6} {group:<5} {direction + 's':<6} {check:<5} {entry['ports']:>8} "
+                     f"{entry['unconstrained']:>5} {difference:>+8.1f}  {port}")
+    return lines
+
+
 def report(rows, blocks, args):
     lines = [f"database: {args.database}", f"views:    {args.views}", ""]
     lines.append("Reference of the port budgets in the block (ps): the SDC's register near the mean, and the "
@@ -327,16 +384,25 @@ def main():
                               f"at {CORNER_POINTS[corner][0]} V and {CORNER_POINTS[corner][1]:g} C")
 
     rows, slack_faults = judge(blocks, models, args.tolerance)
-    faults = errors + faults + slack_faults
+    port_rows, port_faults = judge_ports(blocks, models, args.tolerance)
+    compared = sum(entry["ports"] for *_, entry in port_rows)
+    if blocks and models and not compared:
+        port_faults.append("no port slack was compared")
+    faults = errors + faults + slack_faults + port_faults[:LISTED]
+    if len(port_faults) > LISTED:
+        faults.append(f"... and {len(port_faults) - LISTED} more port faults")
     lines = report(rows, blocks, args) if rows else []
+    if port_rows:
+        lines += report_ports(port_rows, args.tolerance)
     lines.insert(min(len(lines), 2), f"models:   {', '.join(points)}")
     lines.append("")
     if faults:
         lines += [f"check_timing_model: {fault}" for fault in faults]
         lines.append(f"check_timing_model: FAIL: {len(faults)} faults (tolerance {args.tolerance:g} ps)")
     else:
-        lines.append(f"check_timing_model: PASS: {len(rows)} worst slacks of the models within "
-                     f"{args.tolerance:g} ps of the block, {len(modes)} modes x {len(CORNERS)} corners")
+        lines.append(f"check_timing_model: PASS: {len(rows)} worst slacks of the port groups and {compared} "
+                     f"of single ports within {args.tolerance:g} ps of the block, {len(modes)} modes x "
+                     f"{len(CORNERS)} corners")
     (args.work / "timing_model.rpt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 1 if faults else 0

@@ -170,5 +170,21 @@ foreach {group pattern} $::env(TIMING_GROUPS) {
         }
     }
 }
+
+# ============================================================================
+# Worst slack of each port
+# ============================================================================
+
+foreach {group pattern} $::env(TIMING_GROUPS) {
+    foreach {direction through} {input -from output -to} {
+        foreach port [get_ports -quiet $pattern -filter "direction == $direction"] {
+            foreach {check delay} {setup max hold min} {
+                set worst [worst_path $port $through $delay]
+                set slack [expr {[llength $worst] ? [format %.3f [lindex $worst 0]] : "none"}]
+                result port_slack $group $direction $check [get_full_name $port] $slack
+            }
+        }
+    }
+}
 result done
 close $out

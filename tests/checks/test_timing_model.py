@@ -125,6 +125,8 @@ def main():
         read(f"{DESIGN}_func_FF.lib"), read(f"{DESIGN}_func_SS.lib"))})
     late = views("late_setup_arc", {f"{DESIGN}_func_SS.lib": edit_pin(
         read(f"{DESIGN}_func_SS.lib"), "map_ready", lambda block: later_setup(block, 30.0))})
+    late_bit = views("late_setup_arc_one_bit", {f"{DESIGN}_func_SS.lib": edit_pin(
+        read(f"{DESIGN}_func_SS.lib"), "src_tdata[100]", lambda block: later_setup(block, 30.0))})
     bare = views("pin_without_arcs", {f"{DESIGN}_func_SS.lib": edit_pin(
         read(f"{DESIGN}_func_SS.lib"), "map_ready", without_arcs)})
     insertion = read(f"{DESIGN}_func.sdc")
@@ -148,6 +150,8 @@ def main():
          r"func FF \w+ output setup: model slack .* ps apart"),
         ("one setup arc 30 ps later (map_ready, func SS)", check(late),
          r"func SS map input setup: model slack .* -(29|30|31)\.\d ps apart"),
+        ("one setup arc 30 ps later on a bit that is not its group's worst (src_tdata[100], func SS)",
+         check(late_bit), r"func SS src_tdata\[100\] setup: model slack .* -(29|30|31)\.\d ps apart"),
         ("no arcs on map_ready (func SS)", check(bare),
          r"func SS map input setup: no constrained path in the model"),
         ("FF insertion delay of clk taken from SS (func SDC)", check(wrong),

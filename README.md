@@ -86,11 +86,11 @@ These stay open, each with its reason, and none of them is a sign-off item.
 * The kit's extraction rules hold one model, so the SS and FF parasitics
   are the same, and every figure on a macro path rests on a typical-only
   view and is an estimate.
-* The timing-model check compares the worst slack of each port group, so a
-  wrong arc on a port that is not the worst of its group goes unseen, and
-  both of its sides use the router's timer. Its case of a fast model with
-  slow clock-to-output is built by splicing tables, because the router
-  wrote the same fast model with both corners loaded.
+* The router's timer both writes the timing models and times the block for
+  their check, so an error of that timer that both share goes unseen. The
+  check's case of a fast model with the slow clock-to-output is built by
+  splicing tables, because the router wrote the same fast model with both
+  corners loaded.
 
 ## Status
 
