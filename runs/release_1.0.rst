@@ -68,3 +68,15 @@ setup slack +94.7 ps at SS, hold slack +5.8 ps at FF, static drop 1.66%,
 208.1 mW in the workload run, 61,490 placed instances on a die of
 49,674.6 um2. What stays open is listed in the README with its reason.
 Nothing of it is a sign-off item.
+
+After the release, two own checks were made stricter: the pin-order check
+also holds the pins to the keep-out clearance and equal lane heights
+(commit ``503b6b1``), and the timing-model check also compares every single
+port (commit ``5049655``). Both were run on the release layout, which the
+work tree holds byte for byte, and passed there. Their failure tests pass
+8 of 8 cases each.
+
+.. code-block:: text
+
+   check_pin_order: PASS: every pin once, as in the layout, on the edge and in the order of the table, clear of the keep-out, lanes level
+   check_timing_model: PASS: 48 worst slacks of the port groups and 5688 of single ports within 2 ps of the block, 2 modes x 2 corners

@@ -27,6 +27,9 @@ SIGNOFF_ARGS=--release` in a clean clone of that commit (21 minutes), ended
 **SIGNOFF PASS** under the release bars with 30 checks passed and nothing
 open, and the eight own checks passed. `runs/release_1.0.rst` records the
 run and the views with their sizes. Its figures equal those of run F6.
+Two own checks were made stricter after the release (pin clearance and lane
+heights, and the timing models port by port) and pass on the release
+layout, as the record says.
 
 ### Targets and results
 
