@@ -15,23 +15,23 @@ parasitics. Design area counts cells and macros.
 =====  =========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 Run    RTL        Flow        Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)  Record
 =====  =========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
-S1     f977fe4    bf531e9     synthesis         n/a       n/a       n/a       n/a       n/a    n/a         first_synthesis.rst
-P1     13:45 (1)  66ba632     global placement  -61.1     -212.4    n/a       0 (2)     n/a    22,199      first_placement.rst
-P2     f977fe4    66ba632     global placement  -181.8    -445.6    n/a       n/a       n/a    n/a         placed_timing.rst
-B1     f977fe4    n/a         testbench         n/a       n/a       n/a       n/a       n/a    n/a         mapping_bubble.rst
+S1     f977fe4    bf531e9     synthesis         n/a       n/a       n/a       n/a       n/a    n/a (5)     first_synthesis.rst
+P1     13:45 (1)  66ba632     global placement  -61.1     -212.4    n/a       0 (2)     n/a    22,199 (6)  first_placement.rst
+P2     f977fe4    66ba632     global placement  -181.8    -445.6    n/a       n/a       n/a    22,199      placed_timing.rst
+B1     f977fe4    n/a         testbench         n/a       n/a       n/a       n/a       n/a    n/a (5)     mapping_bubble.rst
 P3     4542717    66ba632     global placement  +44.9     0         n/a       n/a       n/a    22,511      placed_timing.rst
 R1     4542717    5bf1bed     ECO, GDS          +78.3     0         +10.5     0         0      23,517      first_route.rst
 F1     4542717    5bf1bed     sign-off          +91.0     0         +9.9      0         0      23,517      first_route.rst
-R2     4542717    343333e     ECO, GDS          +67.3     0         +10.3     0         0      n/a         grid_and_trunks.rst
-F2     4542717    343333e     sign-off          +74.8     0         +7.4      0         0      n/a         grid_and_trunks.rst
-F3     4542717    343333e     sign-off, PASS    +74.8     0         +7.4      0         0      n/a         grid_and_trunks.rst
-F4     4542717    326510c     make signoff      +74.8     0         +7.4      0         0      n/a         grid_and_trunks.rst
-R3     4542717    (3)         ECO, GDS          +103.8    0         +7.1      n/a       n/a    n/a         macro_clock_lead.rst
-R4     4542717    2bff39c     ECO, GDS          +85.4     0         +7.3      0         0      n/a         macro_clock_lead.rst
-R5     4542717    (3)         ECO, GDS          +92.6     0         +10.5     n/a       n/a    n/a         macro_clock_lead.rst
-F5     4542717    2bff39c     sign-off          +94.7     0         +5.8      0         0      n/a         macro_clock_lead.rst
-F6     4542717    d92c210     make signoff      +94.7     0         +5.8      0         0      n/a         macro_clock_lead.rst
-F7     4542717    fd9d546     release, PASS     +94.7     0         +5.8      0         0      n/a         release_1.0.rst
+R2     4542717    343333e     ECO, GDS          +67.3     0         +10.3     0         0      23,489      grid_and_trunks.rst
+F2     4542717    343333e     sign-off          +74.8     0         +7.4      0         0      23,489      grid_and_trunks.rst
+F3     4542717    343333e     sign-off, PASS    +74.8     0         +7.4      0         0      23,489      grid_and_trunks.rst
+F4     4542717    326510c     make signoff      +74.8     0         +7.4      0         0      23,489      grid_and_trunks.rst
+R3     4542717    (3)         ECO, GDS          +103.8    0         +7.1      n/a       n/a    n/a (4)     macro_clock_lead.rst
+R4     4542717    2bff39c     ECO, GDS          +85.4     0         +7.3      0         0      23,357      macro_clock_lead.rst
+R5     4542717    (3)         ECO, GDS          +92.6     0         +10.5     n/a       n/a    n/a (4)     macro_clock_lead.rst
+F5     4542717    2bff39c     sign-off          +94.7     0         +5.8      0         0      23,357      macro_clock_lead.rst
+F6     4542717    d92c210     make signoff      +94.7     0         +5.8      0         0      23,357      macro_clock_lead.rst
+F7     4542717    fd9d546     release, PASS     +94.7     0         +5.8      0         0      23,357      release_1.0.rst
 =====  =========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
 Runs F1 to F7 give the sign-off command's figures, with extracted parasitics
@@ -41,4 +41,11 @@ and the slack at SS and FF over both modes.
 ``66ba632`` less electrical repair. (2) A trial global route outside the
 flow. (3) Trial clock-tree scripts that were not committed, on the flow of
 commit ``c24ca4e``. R3's figures come from ``flow/hold_report.tcl`` on its
-routed database.
+routed database. (4) The databases of R3 and R5 were not kept, and their
+areas were not written down. (5) No layout. (6) P1's record gives no area.
+The figure equals P2's and could not be checked again.
+
+Areas are the flow's ``report_design_area`` at the stage reached, and a
+sign-off run has the area of the layout that it judged. R2's area was
+measured again on a rebuild of commit ``343333e``, whose layout gave R2's
+slacks (+67.3 ps setup at SS, +10.3 ps hold at FF).
