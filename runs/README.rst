@@ -32,6 +32,7 @@ R5     4542717    (3)         ECO, GDS          +92.6     0         +10.5     n/
 F5     4542717    2bff39c     sign-off          +94.7     0         +5.8      0         0      23,357      macro_clock_lead.rst
 F6     4542717    d92c210     make signoff      +94.7     0         +5.8      0         0      23,357      macro_clock_lead.rst
 F7     4542717    fd9d546     release, PASS     +94.7     0         +5.8      0         0      23,357      release_1.0.rst
+B2     4542717    n/a         testbench         n/a       n/a       n/a       n/a       n/a    n/a (5)     control_mutant.rst
 =====  =========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
 Runs F1 to F7 give the sign-off command's figures, with extracted parasitics
