@@ -376,7 +376,17 @@ Offset  Name           Access  Reset       Fields
 0x02C   CRC_ERRORS     RO      0           updates sent with bit 62 set
 0x030   LENGTH_ERRORS  RO      0           updates sent with bit 63 set
 0x034   OPEN_PAGE      RO      0           bits 19:0, number of the open page
+0x038   LAST_ERROR     RO      0           bits 11:0 SLOT, bit 12 CRC, bit 13
+                                           LENGTH, bit 14 PARITY, bit 31
+                                           VALID (added in release 1.1)
 ======  =============  ======  ==========  ==================================
+
+LAST_ERROR describes the latest update sent with bit 62 or 63 set, so that a
+failed unit can be read again from the victim without a search of the
+mapping stream. At the ``clk`` edge at which CRC_ERRORS or LENGTH_ERRORS
+counts such an update, SLOT, CRC, LENGTH and PARITY take its bits 11:0, 62,
+63 and 61, and VALID is set. Like the counters, LAST_ERROR is cleared only by
+the core reset, and the register reset alone leaves it.
 
 The STATUS bits mean the following.
 

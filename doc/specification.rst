@@ -235,6 +235,14 @@ domain, each as two 16-bit halves with the carry into the upper half taken
 from a flop, and the register domain reads them and the status levels
 directly, with no acknowledge.
 
+Release 1.1 adds LAST_ERROR beside the counters. The queue's output register
+can take the next entry at the edge that sends an update, so the queue keeps
+the slot and parity bits of each sent update in 13 flops for one more cycle,
+next to the error flags that feed the counters. At the following edge the 16
+flops of LAST_ERROR load them with the two error flags whenever either flag
+is set, at the edge at which the counters count the update. The change was
+made as an ECO on the routed release 1.0 database (section 12).
+
 3 Main sizes
 ============
 
