@@ -49,6 +49,22 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	    || { tail -n 30 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@grep -E 'FLOW-04[0-6]|PROOF-001' $(SYNTH_DIR)/synth.log || true
 
+# The patched copy of the ECO, with the same script
+ECO_SYNTH_DIR     := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/gcr_packer.v
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/synth.inputs: tools_always $(ECO_RTL_FILES)
+	$(call content_stamp,$@,$(SYNTH) --version,tools/synth.tcl $(ECO_RTL_FILES) $(SDC_FILES) /opt/signoff/sdc.tcl)
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/synth.inputs
+	@echo "synthesis: $(SYNTH) tools/synth.tcl on $(ECO_SRC_DIR), log in $(ECO_SYNTH_DIR)/synth.log"
+	@$(SYNTH) tools/synth.tcl $(ECO_SYNTH_DIR) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	@grep -E 'FLOW-04[0-6]|PROOF-001' $(ECO_SYNTH_DIR)/synth.log || true
+
 # The flow's SDC with the shared files written in place, because the layout
 # flow reads a copy of it from another folder.
 $(SYNTH_SDC): tools_always
