@@ -2,9 +2,34 @@
 # Makefile: gcr_packer synthesis and layout targets
 # ------------------------------------------------------------------------------
 
+include scripts/eco_source.mk
+
+# ------------------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------------------
+# base is the release 1.0 layout. last_error is the functional ECO on its
+# routed database (release 1.1), whose views are the ones handed off. Each
+# level has its own layout, view and check folders.
+LEVEL ?= base
+
+ifeq ($(LEVEL),base)
+LAYOUT_DIR     ?= build/layout
+HANDOFF_DIR    ?= build/handoff_1.0
+HANDOFF_WORK   ?= build/handoff_1.0_work
+CHECK_DIR      ?= build/checks
+else ifeq ($(LEVEL),last_error)
+LAYOUT_DIR     := $(ECO_DIR)/layout
+HANDOFF_DIR    := build/handoff
+HANDOFF_WORK   := build/handoff_work
+CHECK_DIR      := $(ECO_DIR)/checks
+CHECK_RTL      := $(ECO_RTL_FILES)
+CHECK_TB_DIR   := $(ECO_SRC_DIR)/tb
+else
+$(error LEVEL is base or last_error, not $(LEVEL))
+endif
+
 # The equivalence check proves the placed netlist, the last one of the flow
 # that runs on every landing.
-LAYOUT_DIR     ?= build/layout
 EQUIV_NETLIST  ?= $(LAYOUT_DIR)/7_place.v
 
 include tools/tools.mk
@@ -45,6 +70,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(LAYOUT_DIR)/logs/$(1).time
 endef
 
+ifeq ($(LEVEL),base)
 $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,flow/read_constraints.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC)))
 $(eval $(call layout_stage,2_scan,flow/scan_swap.tcl,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_macros,flow/macros.tcl,$(LAYOUT_DIR)/2_scan.odb))
@@ -75,7 +101,13 @@ $(LAYOUT_DIR)/8_1_stitch.v $(LAYOUT_DIR)/8_1_stitch.def: $(LAYOUT_DIR)/8_1_stitc
 # again from its own result, so they follow the ECO stage.
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/8_4_eco.odb
 
-.PHONY: floorplan place route eco layout-times check-floorplan test-check-floorplan
+else
+include scripts/last_error.mk
+
+layout: last-error-eco
+endif
+
+.PHONY: floorplan place route eco layout-times check-floorplan check-floorplan-final test-check-floorplan
 
 floorplan: $(LAYOUT_DIR)/6_tracks.odb
 
@@ -115,7 +147,7 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.gds.inputs
 	    || { tail -n 20 $(LAYOUT_DIR)/logs/gds.log; rm -f $@; exit 1; }; \
 	echo "gds $$(( $$(date +%s) - start )) s" > $(LAYOUT_DIR)/logs/gds.time
 
-$(LAYOUT_DIR)/reports/final.png: $(LAYOUT_DIR)/8_4_eco.odb flow/picture.tcl
+$(LAYOUT_DIR)/reports/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	@echo "layout: picture of the routed design"
 	@QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) DEF=$(LAYOUT_DIR)/final.def IMAGE=$@ \
 	    $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl \
@@ -163,15 +195,24 @@ SIGNOFF ?= signoff
 signoff-run: layout
 	$(SIGNOFF) run signoff/gcr_packer.toml
 
-# Everything from the RTL to the GDS and the hand-off views, then the
-# sign-off command and the own checks. Both run to their end, and either
-# failing fails the target. The skew check reads the parasitics that the
-# sign-off run extracted. SIGNOFF_ARGS passes --record or --release.
+# Both levels from the RTL to the GDS and the hand-off views, then the
+# sign-off command and the own checks on each. Everything runs to its end,
+# and any failure fails the target. The skew check reads the parasitics that
+# the level's sign-off run extracted. SIGNOFF_ARGS passes --record or
+# --release.
 .PHONY: signoff
-signoff: layout handoff
+
+signoff:
+	@$(MAKE) --no-print-directory LEVEL=base layout handoff-level
+	@$(MAKE) --no-print-directory LEVEL=last_error eco-synth layout handoff-level
 	@status=0; \
 	$(SIGNOFF) run signoff/gcr_packer.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks CHECK_SPEF=build/signoff/gcr_packer/parasitics/SS.spef || status=1; \
+	$(MAKE) --no-print-directory -k LEVEL=base checks \
+	    CHECK_SPEF=build/signoff/gcr_packer/parasitics/SS.spef || status=1; \
+	$(SIGNOFF) run signoff/gcr_packer_last_error.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k LEVEL=last_error checks \
+	    CHECK_SPEF=build/signoff/gcr_packer_last_error/parasitics/SS.spef || status=1; \
+	$(MAKE) --no-print-directory check-release-views || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -182,6 +223,10 @@ CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py \
 
 check-floorplan: $(LAYOUT_DIR)/7_place.odb
 	$(CHECK_FLOORPLAN) $(LAYOUT_DIR)/7_place.def
+
+# The same targets on the final layout of either level, but utilization
+check-floorplan-final:
+	$(CHECK_FLOORPLAN) --routed $(LAYOUT_DIR)/final.def
 
 test-check-floorplan: $(LAYOUT_DIR)/7_place.odb
 	$(PYTHON) tests/floorplan/broken_layouts.py $(LAYOUT_DIR)/7_place.def $(LAYOUT_DIR)/tests
@@ -212,15 +257,44 @@ include scripts/timing_views.mk
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# GDS, LEF abstract, netlist, SPEF, pin order, SDC and Liberty of the final
-# layout into build/handoff/. The committed copies in views/ are renewed by
-# make views, and sign-off proves them equal to a fresh build.
-.PHONY: handoff views
+# GDS, LEF abstract, netlist, SPEF, pin order, SDC and Liberty of a level's
+# final layout. The release's views are those of the ECO level, in
+# build/handoff/, and make views renews their committed copies in views/,
+# which sign-off proves equal to a fresh build. The base level's go to
+# build/handoff_1.0/.
+.PHONY: handoff views handoff-level views-level last-error
 
-handoff: $(HANDOFF_VIEWS)
+handoff-level: $(HANDOFF_VIEWS)
 
-views: views-physical views-timing
+views-level: views-physical views-timing
 
-checks: check-lef check-pin-order check-timing-model
+ifeq ($(LEVEL),base)
+last-error: layout
+	@$(MAKE) --no-print-directory LEVEL=last_error eco-synth layout
 
-test-checks: test-check-lef test-check-pin-order test-check-timing-model
+handoff views: last-error
+	@$(MAKE) --no-print-directory LEVEL=last_error $@-level
+else
+last-error: layout
+
+handoff: handoff-level
+
+views: views-level
+endif
+
+checks: check-floorplan-final check-lef check-pin-order check-timing-model
+
+test-checks: test-check-lef test-check-pin-order test-check-timing-model test-check-release-views
+
+# Release 1.1 keeps release 1.0's LEF pins and pin order, and its SDCs
+# differ only in the insertion delays.
+RELEASE_1_0_VIEWS := build/handoff_1.0
+RELEASE_VIEWS     := build/handoff
+
+.PHONY: check-release-views test-check-release-views
+
+check-release-views:
+	$(PYTHON) scripts/compare_release_views.py $(RELEASE_1_0_VIEWS) $(RELEASE_VIEWS)
+
+test-check-release-views:
+	$(PYTHON) tests/checks/test_release_views.py $(VIEWS_DIR) --work $(CHECK_DIR)/tests/release_views

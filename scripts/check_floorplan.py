@@ -277,7 +277,7 @@ def pin_centre(pin):
 # Checks
 # ============================================================================
 
-def check(design, masters, settings):
+def check(design, masters, settings, routed=False):
     faults = []
     notes = []
     dbu = design["dbu"]
@@ -305,7 +305,11 @@ def check(design, masters, settings):
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     notes.append(f"die {die_width:.2f} x {die_height:.2f} um, core aspect {aspect:.3f}, "
                  f"utilization {utilization:.2f} % (target {target:.0f} +- {UTILIZATION_TOLERANCE})")
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
+    # The start utilization is a target of the placed design. In a routed
+    # one, fill and repair buffers raise it, so it is only reported.
+    if routed:
+        notes.append("utilization not judged in a routed layout")
+    elif abs(utilization - target) > UTILIZATION_TOLERANCE:
         faults.append(f"utilization {utilization:.2f} % is not within {UTILIZATION_TOLERANCE} "
                       f"points of {target:.0f} %")
     if abs(aspect - float(settings["aspect_ratio"])) > ASPECT_TOLERANCE:
@@ -558,6 +562,7 @@ def main():
     parser.add_argument("def_file", type=Path)
     parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"))
     parser.add_argument("--platform", type=Path, required=True)
+    parser.add_argument("--routed", action="store_true", help="a routed layout: utilization is not judged")
     arguments = parser.parse_args()
     try:
         if not arguments.settings.is_file():
@@ -565,7 +570,7 @@ def main():
         settings = read_settings(arguments.settings)
         masters, vias = read_lefs(arguments.platform)
         design = read_def(arguments.def_file, vias)
-        faults, notes = check(design, masters, settings)
+        faults, notes = check(design, masters, settings, arguments.routed)
     except CheckError as error:
         print(f"check_floorplan: FAIL: {error}")
         return 1

@@ -15,6 +15,8 @@ CHECK_DEF      ?= $(LAYOUT_DIR)/final.def
 CHECK_NETLIST  ?= $(LAYOUT_DIR)/final.v
 CHECK_CHAINS   ?= $(LAYOUT_DIR)/scan_chains.txt
 CHECK_SPEF     ?= $(wildcard $(LAYOUT_DIR)/final.spef)
+CHECK_RTL      ?= $(RTL_FILES)
+CHECK_TB_DIR   ?= tb
 
 CHECK_MODES    := --mode func=constraints/gcr_packer_func.sdc --mode shift=constraints/gcr_packer_shift.sdc
 CHECK_SIM      := tools/sim_run.sh $(SIM)
@@ -48,7 +50,7 @@ check-scan: $(CELL_MODELS)
 	    --work $(CHECK_DIR)/scan
 
 check-xstate:
-	$(PYTHON) scripts/check_xstate.py $(RTL_FILES) $(SIM_MODELS) --bench tb/gcr_reset_xcheck_tb.sv \
+	$(PYTHON) scripts/check_xstate.py $(CHECK_RTL) $(SIM_MODELS) --bench $(CHECK_TB_DIR)/gcr_reset_xcheck_tb.sv \
 	    --simulator "$(CHECK_SIM)" --work $(CHECK_DIR)/xstate
 
 checks: check-skew check-slvt check-rules check-scan check-xstate

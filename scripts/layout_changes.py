@@ -1,0 +1,137 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# layout_changes.py: cells and wires that an ECO changed
+# ----------------------------------------------------------------------------
+
+import argparse
+import hashlib
+import re
+import sys
+from collections import Counter
+
+# Sections that an ECO must leave exactly as they were
+KEPT = ("DIEAREA", "ROW", "TRACKS", "PINS", "BLOCKAGES", "SPECIALNETS")
+
+
+def parse_args():
+    parser = argparse.ArgumentParser(description="Compares a routed DEF with the one it started from.")
+    parser.add_argument("start", help="DEF of the start layout")
+    parser.add_argument("final", help="DEF of the changed layout")
+    return parser.parse_args()
+
+
+def read_def(path):
+    """Components, the wiring of each net as a digest, and the text of the
+    kept sections."""
+    components = {}
+    wiring = {}
+    kept = {name: [] for name in KEPT}
+    section = None
+    statement = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] in ("DIEAREA", "ROW", "TRACKS"):
+                    kept[words[0]].append(line.strip())
+                    continue
+                if words[0] in ("COMPONENTS", "NETS", "PINS", "BLOCKAGES", "SPECIALNETS"):
+                    section = words[0]
+                    if section in kept:
+                        kept[section].append(line.strip())
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                if section in kept:
+                    kept[section].append(line.strip())
+                section = None
+                continue
+            if section in kept:
+                kept[section].append(line.strip())
+                continue
+            statement.append(line.strip())
+            if not line.rstrip().endswith(";"):
+                continue
+            text = " ".join(statement)
+            statement = []
+            if section == "COMPONENTS":
+                match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|LOCKED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text)
+                if not match:
+                    raise SystemExit(f"{path}: cannot read component {text[:80]}")
+                name, master, status, x, y, orient = match.groups()
+                components[name] = (master, int(x), int(y), orient, status)
+            elif section == "NETS":
+                name = text.split()[1]
+                route = text.split("+ ROUTED", 1)[1] if "+ ROUTED" in text else ""
+                pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split("+", 1)[0])
+                wiring[name] = (hashlib.sha1(route.encode()).hexdigest(), tuple(sorted(pins)))
+    return components, wiring, kept
+
+
+def kind(master):
+    if master.startswith(("FILLER", "DECAP")):
+        return "filler and decaps"
+    if master.startswith("TAPCELL"):
+        return "taps"
+    if master.startswith(("SDF", "DFF")):
+        return "flops"
+    if master.startswith(("BUF", "HB")):
+        return "buffers"
+    return "logic"
+
+
+def main():
+    args = parse_args()
+    start_cells, start_nets, start_kept = read_def(args.start)
+    final_cells, final_nets, final_kept = read_def(args.final)
+
+    added = [name for name in final_cells if name not in start_cells]
+    removed = [name for name in start_cells if name not in final_cells]
+    common = [name for name in final_cells if name in start_cells]
+    resized = [name for name in common if final_cells[name][0] != start_cells[name][0]]
+    moved = [name for name in common if final_cells[name][1:4] != start_cells[name][1:4]]
+
+    new_nets = [name for name in final_nets if name not in start_nets]
+    gone_nets = [name for name in start_nets if name not in final_nets]
+    rerouted = [name for name in final_nets if name in start_nets
+                and final_nets[name][0] != start_nets[name][0]]
+    reconnected = [name for name in final_nets if name in start_nets
+                   and final_nets[name][1] != start_nets[name][1]]
+
+    print(f"start  {args.start}")
+    print(f"final  {args.final}")
+    print()
+    print(f"{'figure':<28} {'count':>8}")
+    for label, items in (("cells added", added), ("cells removed", removed),
+                         ("start cells resized", resized), ("start cells moved", moved),
+                         ("nets added", new_nets), ("nets removed", gone_nets),
+                         ("nets with other pins", reconnected), ("nets rerouted", rerouted)):
+        print(f"{label:<28} {len(items):>8}")
+    print()
+    print(f"{'kind':<20} {'added':>8} {'removed':>8}")
+    added_kinds = Counter(kind(final_cells[name][0]) for name in added)
+    removed_kinds = Counter(kind(start_cells[name][0]) for name in removed)
+    for name in sorted(set(added_kinds) | set(removed_kinds)):
+        print(f"{name:<20} {added_kinds[name]:>8} {removed_kinds[name]:>8}")
+    print()
+
+    faults = []
+    for section in KEPT:
+        same = start_kept[section] == final_kept[section]
+        print(f"{section:<12} {'unchanged' if same else 'CHANGED'} ({len(final_kept[section])} lines)")
+        if not same:
+            faults.append(f"{section} changed")
+    for name in resized[:10]:
+        faults.append(f"{name} resized from {start_cells[name][0]} to {final_cells[name][0]}")
+    for name in moved[:10]:
+        faults.append(f"{name} moved from {start_cells[name][1:4]} to {final_cells[name][1:4]}")
+    if faults:
+        print()
+        print("\n".join(faults))
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
