@@ -13,3 +13,17 @@ gcr_packer,setup_slack_ns,0.094725
 gcr_packer,synth_cells,41013
 gcr_packer,timed_endpoints,50495
 gcr_packer,wire_length_um,516389
+gcr_packer_last_error,bench_bytes_per_cycle,64
+gcr_packer_last_error,cell_area_um2,8363.66
+gcr_packer_last_error,core_area_um2,47752.4
+gcr_packer_last_error,die_area_um2,49674.6
+gcr_packer_last_error,excepted_endpoints,472
+gcr_packer_last_error,exceptions,6
+gcr_packer_last_error,hold_slack_ns,0.005364
+gcr_packer_last_error,max_delays_ns,5.937
+gcr_packer_last_error,period_ns,0.937
+gcr_packer_last_error,power_mw,208.121
+gcr_packer_last_error,setup_slack_ns,0.05564
+gcr_packer_last_error,synth_cells,41173
+gcr_packer_last_error,timed_endpoints,50611
+gcr_packer_last_error,wire_length_um,521430

@@ -1,9 +1,8 @@
 # ------------------------------------------------------------------------------
 # gcr_packer.toml: sign-off configuration of the packer block
 # ------------------------------------------------------------------------------
-include = "signoff/gcr_packer.limits.toml"
+include = ["signoff/gcr_packer.limits.toml", "signoff/gcr_packer.common.toml"]
 design  = "design.json"
-related_clocks = [["clk", "reg_clk"]]
 
 [vars]
 layout = "build/layout"
@@ -14,98 +13,12 @@ def   = "$layout/final.def"
 gds   = "$layout/final.gds"
 
 # ------------------------------------------------------------------------------
-# Modes
+# Views of this layout
 # ------------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/gcr_packer_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/gcr_packer_shift.sdc"]
-
-# ------------------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------------------
-# make handoff builds them from the final layout, and views/ holds the
-# committed copies.
-[[rebuilt]]
-committed = "views/gcr_packer.lef"
-built     = "build/handoff/gcr_packer.lef"
-
+# views/ holds release 1.1's views, built from the ECO layout. The pin order
+# is release 1.0's too, and the other views differ in the LEF obstructions
+# and in the timing, so only this file is named here. make LEVEL=base
+# handoff-level builds this layout's views into build/handoff_1.0/.
 [[rebuilt]]
 committed = "views/gcr_packer_pins.csv"
-built     = "build/handoff/gcr_packer_pins.csv"
-
-[[rebuilt]]
-committed = "views/gcr_packer_*.sdc"
-built     = "build/handoff/gcr_packer_*.sdc"
-
-[[rebuilt]]
-committed = "views/gcr_packer_*.lib"
-built     = "build/handoff/gcr_packer_*.lib"
-
-# ------------------------------------------------------------------------------
-# Scan ports in the functional mode
-# ------------------------------------------------------------------------------
-# The limits budget the scan ports only in shift. In func scan_in is not
-# selected and scan_out shows the last flop of each chain, so both keep a
-# half-period budget against clk, as the functional SDC writes it.
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.468]
-output_ns = [0.0, 0.468]
-
-# ------------------------------------------------------------------------------
-# Macros with the project's own simulation models
-# ------------------------------------------------------------------------------
-[[macro]]
-name  = "fakeram_256x64"
-model = ["sim/fakeram_256x64.v"]
-
-[[macro]]
-name  = "fakeram7_128x64"
-model = ["sim/fakeram7_128x64.v"]
-
-# ------------------------------------------------------------------------------
-# Scan, added after synthesis
-# ------------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in and stitched after placement, so scan_out is tied low in the RTL"
-
-# ------------------------------------------------------------------------------
-# Crossings
-# ------------------------------------------------------------------------------
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["func"]
-reason = "each reset pin is asynchronous and enters its own two-flop reset synchronizer"
-
-# ------------------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------------------
-[power]
-workload = "test=workload"
-
-# ------------------------------------------------------------------------------
-# Structure
-# ------------------------------------------------------------------------------
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from reg_clk flops to clk flops"
-
-[[allow]]
-what   = "constant_output"
-names  = ["dst_tkeep", "axil_rresp"]
-reason = "a destination page is always 256 full beats, and every register read is answered OKAY"
-
-[[allow]]
-what   = "unread_input"
-names  = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
-reason = "registers are 32-bit words, so the byte address bits are ignored"
+built     = "build/handoff_1.0/gcr_packer_pins.csv"

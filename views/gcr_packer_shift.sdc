@@ -47,9 +47,9 @@ set_case_analysis 1 [get_ports scan_mode]
 # layout with its extracted parasitics, macros left out. Port budgets count
 # from it: an input delay adds it to the budget, an output delay takes it off.
 array set insertion {
-    SS,clk        245.7
-    SS,reg_clk    238.1
-    FF,clk        150.3
+    SS,clk        245.9
+    SS,reg_clk    238.0
+    FF,clk        150.5
     FF,reg_clk    134.6
 }
 

@@ -1,0 +1,80 @@
+# ------------------------------------------------------------------------------
+# gcr_packer.common.toml: sign-off settings shared by both levels
+# ------------------------------------------------------------------------------
+related_clocks = [["clk", "reg_clk"]]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/gcr_packer_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gcr_packer_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan ports in the functional mode
+# ------------------------------------------------------------------------------
+# The limits budget the scan ports only in shift. In func scan_in is not
+# selected and scan_out shows the last flop of each chain, so both keep a
+# half-period budget against clk, as the functional SDC writes it.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.468]
+output_ns = [0.0, 0.468]
+
+# ------------------------------------------------------------------------------
+# Macros with the project's own simulation models
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+# ------------------------------------------------------------------------------
+# Scan, added after synthesis
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after placement, so scan_out is tied low in the RTL"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "each reset pin is asynchronous and enters its own two-flop reset synchronizer"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from reg_clk flops to clk flops"
+
+[[allow]]
+what   = "constant_output"
+names  = ["dst_tkeep", "axil_rresp"]
+reason = "a destination page is always 256 full beats, and every register read is answered OKAY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits are ignored"
