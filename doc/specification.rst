@@ -686,3 +686,38 @@ per core cycle from the first beat of the second page to the last beat of the
 last full page, which must be 64.0. The failing cases found in the design
 review, and the runs that cover them, are listed in the gcr_packer design
 review.
+
+12 Release 1.1 ECO
+==================
+
+Release 1.1 adds LAST_ERROR (section 2.7) as a functional ECO on the routed
+database of release 1.0, which is already with the chip top. The floorplan,
+placement, clock tree, pins, macros, power grid and reserved tracks of 1.0
+stay as they are, and the release 1.0 RTL, scripts and database are rebuilt
+unchanged. The change itself is a patch of the RTL, the reference model and
+the testbench, which is applied to a copy and synthesized with the same
+script.
+
+No tool computes a functional patch, so the ECO compares the two synthesis
+netlists cone by cone. Synthesis of the patched copy restructures cones far
+from the change, so a cone that differs in structure is proved equal in
+function first, and then keeps its old logic. Only the cones that really
+changed are copied into the routed database, and a node of such a cone
+reuses an existing net wherever one is equal to it in structure or proved
+equal in function. Cells left without a load are removed.
+
+The new flops are scan flops on the nearest leaf buffers of the ``clk`` tree,
+and each is stitched into the nearest chain between two ``clk`` flops, so
+that no lockup latch is needed and the chains stay within 10% of each other.
+Every start cell is locked while the new cells are legalized, and only the
+filler that they need is taken out. The changed nets are routed again with
+incremental global and detailed routing. A timing round then repairs the
+ends under the flow's plain margins, without the extra hold margin of the
+macro pins, because the release signed those pins off as they stand.
+
+The ECO has its own sign-off configuration with the same limits. Its
+``[frozen]`` table holds the placement, pins, pin order, outline and clock
+tree of release 1.0, and excepts only the new flops as clock sinks and the
+removed cells. Its goals bound the cells added and removed and the nets
+rerouted at what the change needed, and allow no start cell to move or be
+resized. The figures are derived in the ECO's run record.

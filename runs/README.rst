@@ -33,10 +33,14 @@ F5     4542717    2bff39c     sign-off          +94.7     0         +5.8      0 
 F6     4542717    d92c210     make signoff      +94.7     0         +5.8      0         0      23,357      macro_clock_lead.rst
 F7     4542717    fd9d546     release, PASS     +94.7     0         +5.8      0         0      23,357      release_1.0.rst
 B2     4542717    n/a         testbench         n/a       n/a       n/a       n/a       n/a    n/a (5)     control_mutant.rst
+E1     4542717+   23dc26e     ECO, GDS          +30.8     0         +6.9      n/a (7)   0      23,375      last_error_eco.rst
+F8     4542717+   23dc26e     sign-off, PASS    +55.6     0         +5.4      n/a (7)   0      23,375      last_error_eco.rst
 =====  =========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
-Runs F1 to F7 give the sign-off command's figures, with extracted parasitics
-and the slack at SS and FF over both modes.
+Runs F1 to F8 give the sign-off command's figures, with extracted parasitics
+and the slack at SS and FF over both modes. The RTL ``4542717+`` is that
+commit with the LAST_ERROR patch of release 1.1, and E1 is the functional
+ECO on the routed database of R4.
 
 (1) The RTL of 13:45, before its first commit, with the flow of commit
 ``66ba632`` less electrical repair. (2) A trial global route outside the
@@ -44,7 +48,9 @@ flow. (3) Trial clock-tree scripts that were not committed, on the flow of
 commit ``c24ca4e``. R3's figures come from ``flow/hold_report.tcl`` on its
 routed database. (4) The databases of R3 and R5 were not kept, and their
 areas were not written down. (5) No layout. (6) P1's record gives no area.
-The figure equals P2's and could not be checked again.
+The figure equals P2's and could not be checked again. (7) The ECO's
+incremental global routes print no overflow figure. Its detailed route ended
+with 0 violations.
 
 Areas are the flow's ``report_design_area`` at the stage reached, and a
 sign-off run has the area of the layout that it judged. R2's area was

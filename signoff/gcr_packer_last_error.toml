@@ -64,7 +64,7 @@ except = [
 # Derived in the ECO record. Cells added: 29 flops, the 161 cone cells that
 # no existing net could stand for, and 36 hold buffers. Cells removed: the
 # 108 that the patch leaves without a load. Nets rerouted: the patch's own
-# 567 nets and the neighbours that the router moved to fit them.
+# 567 nets and 436 others that the router rewired around them.
 [[goal]]
 figure = "cells_added"
 max    = 226
