@@ -162,16 +162,136 @@ build/last_error/src.
  
    localparam logic [31:0] IdValue         = 32'h4743_5201;
    localparam logic [31:0] CommandStart    = 32'h1;
-@@ -317,7 +318,7 @@
+@@ -307,6 +308,62 @@
+   end
+ 
+   // ---------------------------------------------------------------------------
++  // Page-end stalls
++  // ---------------------------------------------------------------------------
++
++  // While end_stalls_on is set, dst_tready is held low for EndHoldCycles
++  // cycles of dst_tvalid with beat 253 or 254 (by turns, page after page)
++  // waiting, so the output queue holds the page end through a stall. A page
++  // counts only if the whole hold was seen and the beats after it came back
++  // to back up to tlast. The ready driver counts the beats itself, because
++  // the monitor updates dst_beat at the same edge.
++  localparam int EndHoldCycles = 8;
++
++  bit          end_stalls_on = 0;
++  int unsigned end_beat = 0;
++  int unsigned end_target = PageBeats - 3;
++  int unsigned end_hold_left = 0;
++  bit          end_aimed = 0;
++  bit          end_gapless = 0;
++  int unsigned end_placed [2] = '{0, 0};
++
++  function automatic bit page_end_hold();
++    if (core_held || !core_judged) begin
++      end_beat = 0;
++      end_hold_left = 0;
++      end_aimed = 0;
++      return 0;
++    end
++
++    if (end_aimed && dst_tvalid && !dst_tready && end_hold_left > 0)
++      end_hold_left--;
++    else if (end_aimed && end_hold_left == 0 && dst_tready && !dst_tvalid)
++      end_gapless = 0;
++
++    if (dst_tvalid && dst_tready) begin
++      if (end_aimed && dst_tlast !== (end_beat == PageBeats - 1))
++        fail($sformatf("page-end stall at beat %0d: beat %0d taken with dst_tlast %b",
++                       end_target, end_beat, dst_tlast));
++      end_beat = (end_beat + 1) % PageBeats;
++
++      // page end, count it and pick the next target
++      if (end_beat == 0) begin
++        if (end_aimed && end_hold_left == 0 && end_gapless)
++          end_placed[end_target - (PageBeats - 3)]++;
++        end_aimed = 0;
++        end_target = (end_target == PageBeats - 3) ? PageBeats - 2 : PageBeats - 3;
++      end
++
++      if (end_stalls_on && end_beat == end_target) begin
++        end_aimed = 1;
++        end_gapless = 1;
++        end_hold_left = EndHoldCycles;
++      end
++    end
++    return end_aimed && end_hold_left > 0;
++  endfunction
++
++  // ---------------------------------------------------------------------------
+   // Destination and mapping ready
+   // ---------------------------------------------------------------------------
+ 
+@@ -316,8 +373,10 @@
+   bit          map_hold = 0;
  
    always @(posedge clk) begin
-     dst_tready <= core_offer || (!dst_hold && !chance(dst_stall));
+-    dst_tready <= core_offer || (!dst_hold && !chance(dst_stall));
 -    map_ready <= core_offer || (!map_hold && !chance(map_stall));
++    bit end_hold;
++    end_hold = page_end_hold();
++    dst_tready <= core_offer || (!dst_hold && !chance(dst_stall) && !end_hold);
 +    map_ready <= core_offer || (!map_hold && !chance(map_stall) && !error_holding());
    end
  
    // ---------------------------------------------------------------------------
-@@ -422,6 +423,7 @@
+@@ -401,6 +460,52 @@
+   end
+ 
+   // ---------------------------------------------------------------------------
++  // Row 0 behind a short flushed page
++  // ---------------------------------------------------------------------------
++
++  // Row 0 bytes 16 to 63 of each page buffer are flops that only the next
++  // page of the same buffer rewrites, and pages take the two buffers by turns
++  // from a core reset on. A flushed page whose payload ends at or before page
++  // byte 51 must send zero there while the flops still hold byte 51 of the
++  // last longer page of its buffer. A page counts only when that old byte was
++  // seen on the port and is not zero. The tracker reads beat 0 from the port,
++  // which the monitor checks against the model.
++  localparam int unsigned StaleByte = 51;
++
++  int unsigned stale_beat = 0;
++  bit          stale_buffer = 0;
++  bit          stale_known [2] = '{0, 0};
++  logic [7:0]  stale_value [2];
++  int unsigned stale_pages [2] = '{0, 0};
++
++  always @(posedge clk) begin
++    int unsigned payload;
++    if (core_held) begin
++      stale_beat = 0;
++      stale_buffer = 0;
++      stale_known = '{0, 0};
++    end else if (core_judged && dst_tvalid && dst_tready) begin
++      if (stale_beat == 0) begin
++        payload = dst_tdata[63:48];
++        if (HeaderBytes + payload > StaleByte) begin
++          stale_known[stale_buffer] = 1;
++          stale_value[stale_buffer] = dst_tdata[8*StaleByte +: 8];
++        end else if (dst_tdata[4]) begin
++          if (stale_known[stale_buffer] && stale_value[stale_buffer] != 8'h00)
++            stale_pages[stale_buffer]++;
++          if (dst_tdata[8*StaleByte +: 8] !== 8'h00)
++            fail($sformatf("flushed page %05h, buffer %s: byte %0d past the payload end (%0d bytes) is %02h, expected 00",
++                           dst_tdata[83:64], stale_buffer ? "B" : "A", StaleByte, payload,
++                           dst_tdata[8*StaleByte +: 8]));
++        end
++      end
++      if (stale_beat == PageBeats - 1)
++        stale_buffer = !stale_buffer;
++      stale_beat = (stale_beat + 1) % PageBeats;
++    end
++  end
++
++  // ---------------------------------------------------------------------------
+   // Mapping monitor
+   // ---------------------------------------------------------------------------
+ 
+@@ -422,6 +527,7 @@
            fail($sformatf("unexpected mapping update: %s", show_update(map_data)));
          else begin
            map_expected = model.updates.pop_front();
@@ -179,7 +299,7 @@ build/last_error/src.
            if (map_data !== map_expected)
              fail($sformatf("mapping update: %s, expected %s", show_update(map_data),
                             show_update(map_expected)));
-@@ -1364,8 +1366,10 @@
+@@ -1364,8 +1470,10 @@
      dense_next.flushes[SegmentWindows] = 1;
      segments.push_back(dense_next);
  
@@ -190,7 +310,7 @@ build/last_error/src.
      check_counters();
    endtask
  
-@@ -1429,8 +1433,10 @@
+@@ -1429,8 +1537,10 @@
      units_16k.flushes[SegmentWindows] = 1;
      segments.push_back(units_16k);
  
@@ -201,7 +321,82 @@ build/last_error/src.
      check_counters();
    endtask
  
-@@ -1789,7 +1795,7 @@
+@@ -1438,6 +1548,7 @@
+     gcr_segment segments[$];
+     gcr_segment dense = random_header_segment(0);
+     int unsigned first_window;
++    int unsigned first_page;
+ 
+     set_stalls(20, 20, 30, 30);
+     segments.push_back(random_segment(0, 40));
+@@ -1509,6 +1620,25 @@
+     issue_command(CommandFlush);
+     wait_drained();
+     check_counters();
++
++    // stalls at page ends
++    segments.delete();
++    segments.push_back(random_segment(0, 30));
++    segments.push_back(random_segment(0, 30));
++    segments[$].flushes[SegmentWindows] = 1;
++    first_page = pages_seen;
++    end_stalls_on = 1;
++    run_segments(segments);
++    wait_drained();
++    end_stalls_on = 0;
++    check_counters();
++    $display("RESULT page-end stalls of %0d cycles: %0d pages, %0d at beat 253, %0d at beat 254",
++             EndHoldCycles, pages_seen - first_page, end_placed[0], end_placed[1]);
++    if (end_placed[0] + end_placed[1] != pages_seen - first_page || end_placed[0] < 2 ||
++        end_placed[1] < 2)
++      fail($sformatf("page-end stalls placed on %0d of %0d pages (%0d at beat 253, %0d at beat 254)",
++                     end_placed[0] + end_placed[1], pages_seen - first_page, end_placed[0],
++                     end_placed[1]));
+   endtask
+ 
+   task automatic test_flush();
+@@ -1646,6 +1776,40 @@
+     run_segments(segments);
+     wait_drained();
+     check_counters();
++
++    // Short flushed page on each buffer
++    begin
++      int unsigned pages_before [2];
++      int unsigned first;
++      pages_before = stale_pages;
++      segments.delete();
++      segment = random_header_segment(0);
++      segment.flushes[0] = 1;
++      build_slot = 0;
++      build_space = PayloadBytes;
++      for (int n = 0; n < 2; n++) begin
++        first = build_slot;
++        fill_to(segment, 0);
++        while (segment.units[first].beats[0].data[8*(StaleByte - HeaderBytes) +: 8] == 8'h00)
++          add_unit(segment, first, segment.lengths[first]);
++      end
++      for (int n = 0; n < 2; n++) begin
++        window = (build_slot + WindowSlots - 1) / WindowSlots;
++        skip_to_window(window);
++        put(segment, pick(4, StaleByte - HeaderBytes));
++        segment.flushes[window + 1] = 1;
++        build_space = PayloadBytes;
++      end
++      segments.push_back(segment);
++      run_segments(segments);
++      wait_drained();
++      check_counters();
++      $display("RESULT short flushed pages behind old row 0 data: %0d in buffer A, %0d in buffer B",
++               stale_pages[0] - pages_before[0], stale_pages[1] - pages_before[1]);
++      if (stale_pages[0] == pages_before[0] || stale_pages[1] == pages_before[1])
++        fail($sformatf("short flushed pages behind old row 0 data: %0d in buffer A, %0d in buffer B, expected one in each",
++                       stale_pages[0] - pages_before[0], stale_pages[1] - pages_before[1]));
++    end
+   endtask
+ 
+   task automatic test_segments();
+@@ -1789,7 +1953,7 @@
      logic [31:0] old_value;
      int response, write_edge, read_edge;
      int coincident = 0;
@@ -210,7 +405,7 @@ build/last_error/src.
  
      // reset values
      reg_expect(RegId, IdValue, '1, "ID");
-@@ -1800,6 +1806,7 @@
+@@ -1800,6 +1964,7 @@
      reg_expect(RegSegmentId, 0, '1, "SEGMENT_ID");
      for (logic [11:0] address = RegSegmentsDone; address <= RegOpenPage; address += 4)
        reg_expect(address, 0, '1, "counter");
@@ -218,7 +413,7 @@ build/last_error/src.
      foreach (unmapped[i])
        reg_expect(unmapped[i], 0, '1, "unmapped");
  
-@@ -1828,6 +1835,8 @@
+@@ -1828,6 +1993,8 @@
        reg_write(address, 32'hFFFF_FFFF);
        reg_expect(address, 0, '1, "counter after write");
      end
@@ -227,7 +422,7 @@ build/last_error/src.
      foreach (unmapped[i]) begin
        reg_write(unmapped[i], 32'hFFFF_FFFF);
        reg_expect(unmapped[i], 0, '1, "unmapped after write");
-@@ -1871,6 +1880,7 @@
+@@ -1871,6 +2038,7 @@
      rst_n <= 0;
      wait_cycles(30);
      reg_expect(RegStatus, 32'h304, 32'h307, "in core reset");
@@ -235,7 +430,7 @@ build/last_error/src.
      issue_command(CommandStart, RespSlverr);
      issue_command(CommandFlush, RespSlverr);
      issue_command(32'h0, RespOkay);
-@@ -2126,6 +2136,313 @@
+@@ -2126,6 +2294,313 @@
      start_checked();
      start_segment(segments[1]);
      finish_segments();
@@ -549,7 +744,7 @@ build/last_error/src.
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -2162,6 +2479,7 @@
+@@ -2162,6 +2637,7 @@
        "random_mixed":  test_random_mixed();
        default:         fail($sformatf("no run named %s", test_name));
      endcase

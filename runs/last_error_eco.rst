@@ -37,7 +37,53 @@ compared with the new synthesis netlist again: of its 25,433 endpoints,
 differs. The sign-off equivalence check then proved the final netlist
 against the patched synthesis.
 
-2 Placement, clock and scan
+2 Testbench and mutants
+=======================
+
+The patch adds LAST_ERROR to the reference model and checks it in the
+testbench, whose bench list stays at the 12 runs that sign-off allows. In
+the CRC and length runs ``map_ready`` is held after each errored update
+until a LAST_ERROR read taken two or more edges after the transfer has
+matched the model, and a read one edge after must still show the old value.
+The resets run checks the value across the register reset alone, at 0
+while CORE_IN_RESET reads 1, and at 0 with VALID 0 after a core reset. The
+registers run reads 0x038 after reset, after a write and in reset.
+
+.. code-block:: text
+
+   crc_errors     RESULT LAST_ERROR: 190 errored updates, 190 checked
+   length_errors  RESULT LAST_ERROR: 22 errored updates, 22 checked
+   resets         RESULT LAST_ERROR beside core resets: 45 reads in reset, 3 before, 2 at offset 4
+
+On the release 1.0 RTL the same testbench fails 617 LAST_ERROR checks in
+five runs and no other check. Fourteen hand-made mutants of the new logic
+were all caught.
+
+The ``map_ready`` holds moved the timing of the CRC run, so control mutant
+93 (``gcr_page_assembler.sv:597``, the last flag of a kept output entry
+shifting while ``dst_tready`` is low) was no longer caught by chance. The
+backpressure run gained a check that holds ``dst_tready`` low with beat 253
+or 254 at the head on ten pages and requires ``dst_tlast`` on beat 255 alone.
+That moved the random stream, and mutant 24 (``issued_keep[51]`` stuck at 1
+on buffer A) then survived. The flush run gained a step that sends short
+flushed pages behind full pages with a non-zero byte 51 in row 0, and checks
+that byte 51 of each short page reads 0. Each check fails on its hand-made
+mutant with its own message, and each counts its placements and fails when
+they did not happen. The mutant results on the patched design are given in
+the following table.
+
+===============================  ========  ============  ==========
+Testbench                        All (30)  Control (20)  Survivors
+===============================  ========  ============  ==========
+LAST_ERROR checks (run F8)       30        18            93, 108
+with the page-end stall check    29        19            24, 108
+with the short-page check        30        19            108
+===============================  ========  ============  ==========
+
+Mutant 108 is the survivor of release 1.0 that run B2 settles
+(``runs/control_mutant.rst``).
+
+3 Placement, clock and scan
 ===========================
 
 Stage 9_1 placed the 190 cells at the centre of the pins they connect and
@@ -55,7 +101,7 @@ added. The chain lengths are given below.
 The longest chain (734) is 2.4% longer than the shortest (717), within the
 10% of the specification.
 
-3 Routing and the timing round
+4 Routing and the timing round
 ==============================
 
 Stage 9_2 routed the changed nets with incremental global and detailed
@@ -102,7 +148,7 @@ those nets. They stand by name under ``except`` in the ``[frozen]`` table,
 with the 29 new flops as new clock sinks. Pins, pin order, outline, rows,
 tracks, the reserved tracks, the power grid and the macros are unchanged.
 
-4 Before and after
+5 Before and after
 ==================
 
 The figures before the ECO are those of release 1.0 (runs F5 to F7, one
@@ -133,7 +179,7 @@ the cone reused and which now drives 12 loads, and a new OR3 with 15 loads,
 into ``u_registers.rdata_q[19]``. It meets the limit, and the flow's margin
 of 5 ps, so the round did not repair it.
 
-5 Run time
+6 Run time
 ==========
 
 The stage times of E1 are set against the full layout of release 1.0
@@ -155,7 +201,7 @@ half for the full layout. On this flow the full layout is already fast, so
 the ECO saves little time. What it saves is the placement and clock tree of
 release 1.0, which the chip top has already timed.
 
-6 Unchecked and weak
+7 Unchecked and weak
 ====================
 
 * The cone comparison treats register outputs as free inputs. A difference
@@ -169,5 +215,5 @@ release 1.0, which the chip top has already timed.
   and recreates those cells although the DEF shows no change.
 * Chains take the new flops by nearness, not by length: chain 9 took 16 of
   the 29.
-* The setup slack at SS fell to +55.6 ps on the new cone, as section 4
+* The setup slack at SS fell to +55.6 ps on the new cone, as section 5
   says.

@@ -31,6 +31,11 @@ step() {
 step function signoff run signoff/gcr_packer.toml --only lock,design,bench,coverage,mutants \
     --out "$ci_dir/signoff_function" -j 8
 
+# The same on the patched copy of the LAST_ERROR ECO
+step eco_source make eco-source
+step function_last_error signoff run signoff/gcr_packer_last_error.toml \
+    --only lock,design,bench,coverage,mutants --out "$ci_dir/signoff_function_last_error" -j 8
+
 # Synthesis and layout through global placement and scan stitching, with
 # the flow's own checks
 step flow make place build/layout/8_1_stitch.odb
