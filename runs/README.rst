@@ -35,9 +35,10 @@ F7     4542717    fd9d546     release, PASS     +94.7     0         +5.8      0 
 B2     4542717    n/a         testbench         n/a       n/a       n/a       n/a       n/a    n/a (5)     control_mutant.rst
 E1     4542717+   23dc26e     ECO, GDS          +30.8     0         +6.9      n/a (7)   0      23,375      last_error_eco.rst
 F8     4542717+   23dc26e     sign-off, PASS    +55.6     0         +5.4      n/a (7)   0      23,375      last_error_eco.rst
+F9     4542717+   a99d54b     release, PASS     +55.6     0         +5.4      n/a (7)   0      23,375      release_1.1.rst
 =====  =========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
-Runs F1 to F8 give the sign-off command's figures, with extracted parasitics
+Runs F1 to F9 give the sign-off command's figures, with extracted parasitics
 and the slack at SS and FF over both modes. The RTL ``4542717+`` is that
 commit with the LAST_ERROR patch of release 1.1, and E1 is the functional
 ECO on the routed database of R4.

@@ -80,8 +80,11 @@ with the page-end stall check    29        19            24, 108
 with the short-page check        30        19            108
 ===============================  ========  ============  ==========
 
-Mutant 108 is the survivor of release 1.0 that run B2 settles
-(``runs/control_mutant.rst``).
+The second and third rows come from the sign-off command's design, bench,
+coverage and mutant checks on working copies of the patch. Run F9 ran the
+committed patch and gave the third row again (30 of 30, 19 of 20, lines
+99.5% and branches 98.0% covered). Mutant 108 is the survivor of release
+1.0 that run B2 settles (``runs/control_mutant.rst``).
 
 3 Placement, clock and scan
 ===========================

@@ -5,20 +5,128 @@ controller. It reads the 4,096 unit lengths of a victim zone segment, plans
 where every live compressed unit lands, checks each unit's CRC-32, rotates
 and merges the 512-bit source beats into 16 KiB flash pages with a 16-byte
 header, and sends one mapping update per unit. It runs at 1.067 GHz in
-ASAP7, with 22 SRAM macros and 61,490 placed instances (53,095 standard
-cells besides taps and end caps), at 64 bytes a cycle. The design is described in `doc/specification.rst`, what
-is seen at its ports and registers in `doc/interface.rst`, what the chip
-top provides and may assume in `doc/integration.rst`, and the review
-findings and their tests in `doc/design_review.rst`.
+ASAP7, with 22 SRAM macros and 61,608 placed instances (53,213 standard
+cells besides taps and end caps), at 64 bytes a cycle. The design is
+described in `doc/specification.rst`, what is seen at its ports and
+registers in `doc/interface.rst`, what the chip top provides and may assume
+in `doc/integration.rst`, and the review findings and their tests in
+`doc/design_review.rst`.
 
 ![Routed layout](doc/images/gcr_packer_layout.png)
 
-The routed layout of run R4, drawn by `flow/picture_units.py` (`make
-picture`) without wiring or filler: standard cells coloured by unit, macros
-by group, the fuse keep-out hatched at the north-east corner, and the pins
-of each interface in the colour of the unit they feed. Data runs from the
-source pins on the west edge to the destination pins on the east edge. A
-larger copy is `doc/images/gcr_packer_layout_large.png`.
+The routed layout of release 1.1 (run E1), drawn by `flow/picture_units.py`
+(`make LEVEL=last_error picture`) without wiring or filler: standard cells
+coloured by unit, macros by group, the fuse keep-out hatched at the
+north-east corner, and the pins of each interface in the colour of the unit
+they feed. Data runs from the source pins on the west edge to the
+destination pins on the east edge. A larger copy is
+`doc/images/gcr_packer_layout_large.png`.
+
+## Release 1.1
+
+Release 1.1 adds the read-only register LAST_ERROR (0x038), which holds the
+slot and the error bits of the latest mapping update sent with a CRC or
+length error. It was made as a functional ECO on the routed database of
+release 1.0, which the chip top already has: pins, pin order, outline,
+placement, clock tree, macros, power grid and reserved tracks are
+unchanged. The frozen RTL, model and testbench stay as release 1.0 left
+them, and the change is the patch `eco/last_error.patch`, which make
+applies to a copy under `build/last_error/src`. The ECO is the scripted
+stages 9_0 to 9_2 on `build/layout/final.odb` (`make LEVEL=last_error
+layout`), signed off with `signoff/gcr_packer_last_error.toml`, whose
+`[frozen]` table starts from release 1.0's DEF. `runs/last_error_eco.rst`
+records the patch, the cells and nets it changed and the figures before
+and after.
+
+Release 1.1 is commit `a99d54b`. Run F9, `make signoff
+SIGNOFF_ARGS=--release` in a clean clone of that commit (40 minutes),
+rebuilt release 1.0's layout byte for byte and the ECO on it, and ended
+**SIGNOFF PASS** at both levels under the release bars with nothing open:
+31 checks passed for the ECO and 30 for release 1.0's layout. The nine own
+checks passed on both layouts, and release 1.1's views passed the
+comparison with release 1.0's. `runs/release_1.1.rst` records the run and
+the views with their sizes.
+
+### Targets and results
+
+Figures come from sign-off run F9 of the ECO layout (E1, equal to F8) and the own
+checks on it, unless a row says otherwise.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Setup at SS, 0.937 ns and 1.874 ns | slack >= 0 | +55.6 ps (release 1.0: +94.7) | sign-off slack |
+| Hold at SS and FF | slack >= 0 | +5.4 ps at FF, +19.3 ps at SS | sign-off slack |
+| Uncertainty, derates | 28 / 8 ps, 5% OCV, macros +40% / -25% | as required | sign-off sdc |
+| Clock skew | at most 80 ps | 47.1 ps over every sink with the macros' clock pins (SS) | own skew check |
+| Port registers near the mean arrival | 5% of the period | 8.0 ps | sign-off clocks |
+| Port budgets (src, dst, len, map, axil) | 470, 420, 330, 375, 940 ps | met | sign-off sdc, slack |
+| Throughput at one live 64-byte unit per window | 64.0 bytes a cycle | 64.0 | bench workload, sign-off goals |
+| Static IR drop per rail | at most 2.5% | 1.66% (11.6 mV) on the worse rail | sign-off ir |
+| SLVT share | at most 32% | 2.03% | own SLVT check |
+| Die area (goal) | at most 50,000 um2 | 49,674.6 um2 | sign-off goals |
+| Signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | sign-off routing |
+| Manufacturability rules | 0 violations | (a) 0, (b) 0, (c) 0 | own rule report |
+| Scan | 16 chains within 10% | 717 to 734 flops, all shift | own scan check |
+| DRC, LVS | clean | 0 violations, LVS passes | sign-off drc, lvs |
+| Frozen release 1.0 layout | placement, pins, pin order, outline, clock tree | unchanged but the 29 new clock sinks and 108 removed cells | sign-off frozen |
+| ECO goals | cells added 226, removed 108, resized 0, moved 0, nets rerouted 1,003 | 226, 108, 0, 0, 1,003 | sign-off goals |
+| Equivalence | ECO netlist = patched synthesis | proved | sign-off equiv |
+| Size | about 50,000 placed instances (estimate) | 61,608 placed: 53,213 standard cells, 8,373 taps and end caps, 22 macros | `scripts/count_instances.py`, run E1 |
+| Power (workload, typical corner) | none | 208.1 mW | sign-off power |
+| Coverage | 90% of lines and branches | 99.5% and 98.0% | sign-off coverage |
+| Mutants | 85% and 70% | 100% (30 of 30) and 95% (19 of 20) | sign-off mutants |
+| Hand-off views | equal to a fresh build | 8 of 8; LEF pins and pin order equal release 1.0's, SDCs differ in the insertion delays only | sign-off rebuilt, own release-view check |
+
+These excerpts of the sign-off report of run F9 show the verdict.
+
+```text
+PASS  lock         1 of 1 items passed
+PASS  rebuilt      8 of 8 items passed
+PASS  slack        36 of 36 items passed
+PASS  frozen       6 of 6 items passed
+PASS  equiv        6 of 6 items passed
+PASS  drc          3 of 3 items passed
+PASS  goals        7 of 7 items passed
+PASS  record       16 of 16 items passed
+SIGNOFF PASS gcr_packer_last_error: 31 passed; not applicable: antenna, levels, faults
+SIGNOFF PASS gcr_packer: 30 passed; not applicable: frozen, antenna, levels, faults
+```
+
+### Open items
+
+These stay open, each with its reason, and none of them is a sign-off item.
+
+* Setup slack at SS fell from +94.7 to +55.6 ps on the new read-mux cone,
+  which reuses the inverter that drives `control_reset` to the old mux
+  (`runs/last_error_eco.rst`, section 5). It meets the limit and the flow's
+  margin, so the ECO's timing round left it.
+* 436 of the 1,003 rerouted nets kept their pins and were rewired by the
+  router around the new wires. The router offers no way to hold them.
+* The ECO took about two minutes, against two and a half for the whole
+  layout, so it saves little time on this flow.
+* Mutant 108 (`gcr_page_assembler.sv:175`, open_row byte 47) survives on
+  both releases. It changes `dst_tdata` only while `dst_tvalid` is low,
+  which the interface leaves undefined: run B2 in
+  `runs/control_mutant.rst` shows this over 328,641 compared cycles and
+  explains why no valid beat can carry the stale byte.
+* A probe of run B2 found that a fill writing a page buffer in every cycle
+  keeps that buffer's drain from reading, for up to 275 cycles in a row
+  after back-pressure. The data stay correct, but the drain of one row a
+  cycle that the specification assumes does not hold then. It was not
+  changed in this release.
+* In the sign-off rtl check, 266 of the compare points (the CRC state) rest
+  on 20,000 random cycles, not on proof. The final netlist is proved against
+  synthesis.
+* 6,176 hold buffers remain (10% of the instances). The macro clock lead
+  reaches about half of its 40 ps target, and the input ports and scan
+  paths keep theirs (`runs/macro_clock_lead.rst`).
+* The kit's extraction rules hold one model, so the SS and FF parasitics
+  are the same, and every figure on a macro path rests on a typical-only
+  view and is an estimate.
+* The router's timer both writes the timing models and times the block for
+  their check, so an error of that timer that both share goes unseen. The
+  check's case of a fast model with the slow clock-to-output is built by
+  splicing tables.
 
 ## Release 1.0
 
@@ -31,7 +139,7 @@ Two own checks were made stricter after the release (pin clearance and lane
 heights, and the timing models port by port) and pass on the release
 layout, as the record says.
 
-### Targets and results
+### Targets and results of release 1.0
 
 Figures come from sign-off runs F6 and F7 (release 1.0, equal figures) and
 the own checks on their layout, unless a row says otherwise.
@@ -74,12 +182,14 @@ PASS  record       16 of 16 items passed
 SIGNOFF PASS gcr_packer: 30 passed; not applicable: frozen, antenna, levels, faults
 ```
 
-### Open items
+### Open items of release 1.0
 
 These stay open, each with its reason, and none of them is a sign-off item.
 
-* One control mutant survives. It changes `dst_tdata` only while
-  `dst_tvalid` is low, which the interface leaves undefined.
+* One control mutant survives (`gcr_page_assembler.sv:175`, open_row byte
+  47). It changes `dst_tdata` only while `dst_tvalid` is low, which the
+  interface leaves undefined, as run B2 in `runs/control_mutant.rst` shows
+  and explains.
 * In the sign-off rtl check, 266 of 36,780 compare points (the
   CRC state) rest on 20,000 random cycles, not on proof. The final netlist
   is proved against synthesis.
@@ -97,41 +207,50 @@ These stay open, each with its reason, and none of them is a sign-off item.
 
 ## Status
 
-The block is **signed off** on the layout of run R4 (flow of commit
-`2bff39c`, RTL of commit `4542717`, frozen). Sign-off run F5 on that layout
-passed every check but the record, because setup slack had moved by
-19.9 ps with the new clock schedule of the macros. Run F6 was `make signoff`
-as one command in a clean clone of commit `d92c210`, with `--record`. It
-rebuilt the same layout byte for byte and the hand-off views equal to the
-committed ones, ended **SIGNOFF PASS** (28 passed), and all eight own checks
-passed on its layout. Its figures are in `runs/signoff.csv`, and the runs
-are recorded in `runs/macro_clock_lead.rst`.
+Release 1.1 is **signed off** on the ECO layout of run E1 (flow of commit
+`23dc26e` on release 1.0's layout R4, RTL of commit `4542717` with the
+LAST_ERROR patch). Run F8 was the sign-off command on it with `--record`,
+whose figures are in `runs/signoff.csv`, and run F9 repeated it under the
+release bars from a clean clone with equal figures. Release 1.0's layout
+stays signed off in the same run. The ECO is recorded in
+`runs/last_error_eco.rst`.
 
 Closed: the specification, interface and integration notes, the reference
 model, the RTL and its twelve-run testbench, the constraints by mode, the
-flow from synthesis to GDS with a scripted ECO stage, the hand-off views
-(`make handoff`) and their committed copies in `views/`, the sign-off
-configuration, the eight own checks with their failure tests, and the
-landing checks (`make ci`).
+flow from synthesis to GDS with a scripted ECO stage, the functional ECO of
+release 1.1 with its own sign-off configuration, the hand-off views of
+release 1.1 (`make handoff`) and their committed copies in `views/`, the
+nine own checks and the release-view comparison with their failure tests,
+and the landing checks (`make ci`).
 
 ## Building and testing
 
-The landing test is `make ci` (run by `.ci/run`). It runs the testbench
-and the mutation check, synthesis and the layout through global placement
-with the flow's own checks, the equivalence of the placed netlist with the
-RTL, the early sign-off run on the placed layout and the floorplan check.
+The landing test is `make ci` (run by `.ci/run`). It runs the testbench,
+coverage and the mutation check on release 1.0's sources and on the
+patched copy of release 1.1, synthesis and the layout through global
+placement with the flow's own checks, the equivalence of the placed netlist
+with the RTL, the early sign-off run on the placed layout and the floorplan
+check.
+
+The Makefile has two levels. `LEVEL=base` (the default) is release 1.0's
+layout in `build/layout/`, and `LEVEL=last_error` is the ECO on it in
+`build/last_error/layout/`.
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, scan swap, macros, pins, power grid, reserved tracks, padding and global placement |
-| `make layout` | the rest of the flow to `build/layout/final.def` and `final.gds` |
-| `make handoff` | the hand-off views of the final layout into `build/handoff/` |
+| `make layout` | the rest of the flow to `build/layout/final.def` and `final.gds` (release 1.0) |
+| `make eco-source`, `make eco-synth` | the patched copy of the sources under `build/last_error/src/`, and its synthesis |
+| `make last-error` | release 1.0's layout, then the ECO stages to `build/last_error/layout/final.def` and `final.gds` |
+| `make handoff` | the hand-off views of release 1.1 into `build/handoff/` |
 | `make views` | copies the committed views from `build/handoff/` to `views/` |
-| `make picture` | the layout pictures in `doc/images/` |
-| `make checks` | the project's own sign-off scripts on the final layout and its views |
+| `make LEVEL=base handoff-level` | release 1.0's views into `build/handoff_1.0/` |
+| `make picture` | the layout pictures in `doc/images/` (`LEVEL=last_error` for release 1.1) |
+| `make checks` | the project's own sign-off scripts on a level's final layout and views |
+| `make check-release-views` | release 1.1's views against release 1.0's |
 | `make test-checks` | each own check on bad inputs, where it must fail |
-| `make signoff` | everything from a clean checkout to the views, then the sign-off command and the own checks (`SIGNOFF_ARGS=--release` for the release bars) |
+| `make signoff` | both levels from a clean checkout to the views, then the sign-off command and the own checks on each (`SIGNOFF_ARGS=--release` for the release bars) |
 | `make ci` | the landing checks |
 
 `build/` may be a link to a cache folder. Every result rebuilds from the
@@ -140,12 +259,15 @@ committed files.
 ## Tools
 
 The project needs the sign-off command `signoff` (configured in
-`signoff/gcr_packer.toml`, with the locked limits in
+`signoff/gcr_packer.toml` for release 1.0's layout and
+`signoff/gcr_packer_last_error.toml` for the ECO, with the shared settings
+in `signoff/gcr_packer.common.toml` and the locked limits in
 `signoff/gcr_packer.limits.toml`), the team's synthesis, place-and-route,
 simulation and equivalence tools (versions and the step each runs are in
 `tools/README.rst`), OpenROAD for the hand-off parasitics and OpenSTA for
-the timing-model check, KLayout for pictures and the GDS merge, Verilator,
-and Python 3 with tkinter. The ASAP7 platform is read in place from
+the timing-model check, Yosys's ABC for the ECO's cone proofs, KLayout for
+pictures and the GDS merge, Verilator, GNU patch, and Python 3 with
+tkinter. The ASAP7 platform is read in place from
 `$FLOW_HOME/platforms/asap7`.
 
 ## Repository
@@ -162,6 +284,7 @@ and Python 3 with tkinter. The ASAP7 platform is read in place from
 | `signoff/` | sign-off configuration and locked limits |
 | `views/` | committed hand-off views: LEF abstract, Liberty models, SDC, pin order |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `tests/` | inputs written by the project and the failure tests of the own checks |
+| `eco/` | the LAST_ERROR patch of release 1.1 and the design file of its patched copy |
+| `tests/` | inputs written by the project, the failure tests of the own checks and the bench patch of run B2 |
 | `tools/` | everything that names the team's tools |
 | `doc/` | specification, interface, integration notes and design review |
