@@ -720,4 +720,6 @@ The ECO has its own sign-off configuration with the same limits. Its
 tree of release 1.0, and excepts only the new flops as clock sinks and the
 removed cells. Its goals bound the cells added and removed and the nets
 rerouted at what the change needed, and allow no start cell to move or be
-resized. The figures are derived in the ECO's run record.
+resized. The figures are derived in the ECO's run record. The ECO added
+226 cells (29 flops, 161 cone cells and 36 hold buffers) and removed 108,
+so release 1.1 has 61,608 placed instances against 61,490 in section 10.
