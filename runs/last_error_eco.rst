@@ -55,8 +55,8 @@ registers run reads 0x038 after reset, after a write and in reset.
    length_errors  RESULT LAST_ERROR: 22 errored updates, 22 checked
    resets         RESULT LAST_ERROR beside core resets: 45 reads in reset, 3 before, 2 at offset 4
 
-On the release 1.0 RTL the same testbench fails 617 LAST_ERROR checks in
-five runs and no other check. Fourteen hand-made mutants of the new logic
+On the release 1.0 RTL this testbench, before the two mutant checks below
+were added, failed 617 LAST_ERROR checks in five runs and no other check. Fourteen hand-made mutants of the new logic
 were all caught.
 
 The ``map_ready`` holds moved the timing of the CRC run, so control mutant
