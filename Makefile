@@ -2,30 +2,65 @@
 # Makefile: gcr_packer synthesis and layout targets
 # ------------------------------------------------------------------------------
 
-include scripts/eco_source.mk
-
 # ------------------------------------------------------------------------------
 # Levels
 # ------------------------------------------------------------------------------
-# base is the release 1.0 layout. last_error is the functional ECO on its
-# routed database (release 1.1), whose views are the ones handed off. Each
-# level has its own layout, view and check folders.
+# base is the release 1.0 layout. last_error (release 1.1) and drain (release
+# 1.2) are functional ECOs, each on the routed database of the level before
+# it, and drain's views are the ones handed off. Each level has its own
+# layout, view and check folders.
 LEVEL ?= base
 
 ifeq ($(LEVEL),base)
-LAYOUT_DIR     ?= build/layout
-HANDOFF_DIR    ?= build/handoff_1.0
-HANDOFF_WORK   ?= build/handoff_1.0_work
-CHECK_DIR      ?= build/checks
+LAYOUT_DIR          ?= build/layout
+HANDOFF_DIR         ?= build/handoff_1.0
+HANDOFF_WORK        ?= build/handoff_1.0_work
+CHECK_DIR           ?= build/checks
+# make eco-source on this level copies the sources of release 1.1, which CI
+# tests.
+ECO_NAME            := last_error
+ECO_PATCHES         := eco/last_error.patch
+
 else ifeq ($(LEVEL),last_error)
-LAYOUT_DIR     := $(ECO_DIR)/layout
-HANDOFF_DIR    := build/handoff
-HANDOFF_WORK   := build/handoff_work
-CHECK_DIR      := $(ECO_DIR)/checks
-CHECK_RTL      := $(ECO_RTL_FILES)
-CHECK_TB_DIR   := $(ECO_SRC_DIR)/tb
+ECO_NAME            := last_error
+ECO_PATCHES         := eco/last_error.patch
+ECO_START_DIR       := build/layout
+ECO_OLD_NETLIST     := build/synth/gcr_packer.v
+ECO_PREFIX          := eco_
+HANDOFF_DIR         := build/handoff_1.1
+HANDOFF_WORK        := build/handoff_1.1_work
+
+else ifeq ($(LEVEL),drain)
+ECO_NAME            := drain
+ECO_PATCHES         := eco/last_error.patch eco/drain_priority.patch
+ECO_START_DIR       := build/last_error/layout
+ECO_OLD_NETLIST     := build/last_error/synth/gcr_packer.v
+ECO_PREFIX          := drain_
+# A new flop joins the shortest of the nearest chains whose stitch adds at
+# most this much scan wire (um), to keep release 1.1's longest chain (734
+# flops) from growing.
+ECO_CHAIN_CHOICE    := shortest
+ECO_CHAIN_REACH     := 10
+# Release 1.1's read mux of LAST_ERROR overloads start cells on its worst
+# paths. Their spare loads go to new buffers until the read data registers
+# meet the target, a slack at SS by the flow's extraction (ps), which reads
+# 20 to 25 ps below sign-off's on these paths.
+ECO_SETUP_ENDPOINTS := u_registers.rdata_q*
+ECO_SETUP_TARGET    := 70
+HANDOFF_DIR         := build/handoff
+HANDOFF_WORK        := build/handoff_work
+
 else
-$(error LEVEL is base or last_error, not $(LEVEL))
+$(error LEVEL is base, last_error or drain, not $(LEVEL))
+endif
+
+include scripts/eco_source.mk
+
+ifneq ($(LEVEL),base)
+LAYOUT_DIR          := $(ECO_DIR)/layout
+CHECK_DIR           := $(ECO_DIR)/checks
+CHECK_RTL           := $(ECO_RTL_FILES)
+CHECK_TB_DIR        := $(ECO_SRC_DIR)/tb
 endif
 
 # The equivalence check proves the placed netlist, the last one of the flow
@@ -102,9 +137,9 @@ $(LAYOUT_DIR)/8_1_stitch.v $(LAYOUT_DIR)/8_1_stitch.def: $(LAYOUT_DIR)/8_1_stitc
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/8_4_eco.odb
 
 else
-include scripts/last_error.mk
+include scripts/eco.mk
 
-layout: last-error-eco
+layout: eco-layout
 endif
 
 .PHONY: floorplan place route eco layout-times check-floorplan check-floorplan-final test-check-floorplan
@@ -195,7 +230,7 @@ SIGNOFF ?= signoff
 signoff-run: layout
 	$(SIGNOFF) run signoff/gcr_packer.toml
 
-# Both levels from the RTL to the GDS and the hand-off views, then the
+# Every level from the RTL to the GDS and the hand-off views, then the
 # sign-off command and the own checks on each. Everything runs to its end,
 # and any failure fails the target. The skew check reads the parasitics that
 # the level's sign-off run extracted. SIGNOFF_ARGS passes --record or
@@ -205,6 +240,7 @@ signoff-run: layout
 signoff:
 	@$(MAKE) --no-print-directory LEVEL=base layout handoff-level
 	@$(MAKE) --no-print-directory LEVEL=last_error eco-synth layout handoff-level
+	@$(MAKE) --no-print-directory LEVEL=drain eco-synth layout handoff-level
 	@status=0; \
 	$(SIGNOFF) run signoff/gcr_packer.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k LEVEL=base checks \
@@ -212,6 +248,9 @@ signoff:
 	$(SIGNOFF) run signoff/gcr_packer_last_error.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k LEVEL=last_error checks \
 	    CHECK_SPEF=build/signoff/gcr_packer_last_error/parasitics/SS.spef || status=1; \
+	$(SIGNOFF) run signoff/gcr_packer_drain.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k LEVEL=drain checks \
+	    CHECK_SPEF=build/signoff/gcr_packer_drain/parasitics/SS.spef || status=1; \
 	$(MAKE) --no-print-directory check-release-views || status=1; \
 	exit $$status
 
@@ -258,11 +297,11 @@ include scripts/timing_views.mk
 # Hand-off views
 # ------------------------------------------------------------------------------
 # GDS, LEF abstract, netlist, SPEF, pin order, SDC and Liberty of a level's
-# final layout. The release's views are those of the ECO level, in
+# final layout. The release's views are those of the drain level, in
 # build/handoff/, and make views renews their committed copies in views/,
-# which sign-off proves equal to a fresh build. The base level's go to
-# build/handoff_1.0/.
-.PHONY: handoff views handoff-level views-level last-error
+# which sign-off proves equal to a fresh build. The views of releases 1.0 and
+# 1.1 go to build/handoff_1.0/ and build/handoff_1.1/.
+.PHONY: handoff views handoff-level views-level last-error drain
 
 handoff-level: $(HANDOFF_VIEWS)
 
@@ -272,11 +311,12 @@ ifeq ($(LEVEL),base)
 last-error: layout
 	@$(MAKE) --no-print-directory LEVEL=last_error eco-synth layout
 
-handoff views: last-error
-	@$(MAKE) --no-print-directory LEVEL=last_error $@-level
-else
-last-error: layout
+drain: last-error
+	@$(MAKE) --no-print-directory LEVEL=drain eco-synth layout
 
+handoff views: drain
+	@$(MAKE) --no-print-directory LEVEL=drain $@-level
+else
 handoff: handoff-level
 
 views: views-level
@@ -284,10 +324,18 @@ endif
 
 checks: check-floorplan-final check-lef check-pin-order check-timing-model
 
-test-checks: test-check-lef test-check-pin-order test-check-timing-model test-check-release-views
+test-checks: test-check-lef test-check-pin-order test-check-timing-model test-check-release-views \
+             test-check-cone-proofs
 
-# Release 1.1 keeps release 1.0's LEF pins and pin order, and its SDCs
-# differ only in the insertion delays.
+# The ECO's cone proofs on small netlists: a restructured cone, a planted
+# difference and every failure of the prover
+.PHONY: test-check-cone-proofs
+
+test-check-cone-proofs:
+	$(PYTHON) tests/checks/test_cone_proofs.py --platform $(PLATFORM_DIR) --work $(CHECK_DIR)/tests/cone_proofs
+
+# The handed-off release keeps release 1.0's LEF pins and pin order, and its
+# SDCs differ only in the insertion delays.
 RELEASE_1_0_VIEWS := build/handoff_1.0
 RELEASE_VIEWS     := build/handoff
 

@@ -5,8 +5,11 @@
 
 import argparse
 import gzip
+import os
 import random
 import re
+import shlex
+import signal
 import subprocess
 import sys
 import tempfile
@@ -31,7 +34,9 @@ def parse_args():
     parser.add_argument("--check", metavar="NETLIST",
                         help="patched netlist to compare with the new one instead of writing an edit")
     parser.add_argument("--prefix", default="eco_", help="start of new instance and net names")
-    parser.add_argument("--abc", default="yosys-abc", help="command of the equivalence checker")
+    parser.add_argument("--prover", default=str(Path(__file__).resolve().parents[1] / "tools" / "cone_proofs.py"),
+                        help="command that proves cone pairs: it takes the two sides and a work folder, "
+                             "and prints the outputs that differ")
     return parser.parse_args()
 
 
@@ -601,12 +606,11 @@ def simulate(signatures, roots, width=16384, seed=1):
     return values
 
 
-def prove_equal(signatures, pairs, abc):
+def prove_equal(signatures, pairs, prover):
     """{pair: True or False} for pairs of ids. Random patterns tell most
-    different cones apart. The rest go into one network with an output for
-    each side of each pair, which functional reduction (SAT sweeping) merges
-    wherever two nodes are proved equal with the leaves left free. A pair is
-    equal if both of its outputs end on the same node in the same phase."""
+    different cones apart. The rest are written as two modules over one list
+    of leaves, output p<k> of each holding one side of pair k, and the prover
+    names the outputs that differ."""
     if not pairs:
         return {}
     values = simulate(signatures, [node for pair in pairs for node in pair])
@@ -614,79 +618,96 @@ def prove_equal(signatures, pairs, abc):
     open_pairs = [pair for pair in pairs if pair not in results]
     if not open_pairs:
         return results
-    outputs = {}
-    for index, (left, right) in enumerate(open_pairs):
-        outputs.setdefault(left, []).append(f"a{index}")
-        outputs.setdefault(right, []).append(f"b{index}")
-    leaves, _ = signatures.leaves(list(outputs))
+    leaves, _ = signatures.leaves([node for pair in open_pairs for node in pair])
     with tempfile.TemporaryDirectory() as folder:
-        source = Path(folder) / "pairs.blif"
-        reduced = Path(folder) / "reduced.blif"
-        write_side(source, signatures, outputs, leaves)
-        run = subprocess.run([abc, "-c", f"read_blif {source}; strash; &get -n; &fraig; &put; write_blif {reduced}"],
-                             capture_output=True, text=True,
-                             env={"TMPDIR": "/tmp", "PATH": "/usr/local/bin:/usr/bin:/bin"})
-        if run.returncode != 0 or not reduced.is_file():
-            raise PatchError("functional reduction failed:\n" + (run.stdout + run.stderr)[-3000:])
-        text = reduced.read_text().replace("\\\n", " ").split("\n")
-
-    # Single-input covers are buffers (1 1) or inverters (0 1) of another
-    # signal, a cover without inputs is a constant.
-    alias = {}
-    for index, line in enumerate(text):
-        single = re.match(r"\.names (\S+) (\S+)$", line)
-        if single:
-            alias[single.group(2)] = (single.group(1), 0 if text[index + 1].strip() == "1 1" else 1)
-        constant = re.match(r"\.names (\S+)$", line)
-        if constant:
-            value = 1 if index + 1 < len(text) and text[index + 1].strip() == "1" else 0
-            alias[constant.group(1)] = ("", value)
-
-    def resolve(name):
-        phase = 0
-        while name in alias and alias[name][0] != "":
-            name, flip = alias[name]
-            phase ^= flip
-        if name in alias:
-            return ("", alias[name][1] ^ phase)
-        return (name, phase)
-
+        sides = [Path(folder) / "side_a.v", Path(folder) / "side_b.v"]
+        for path, roots in zip(sides, zip(*open_pairs)):
+            write_side(path, signatures, roots, leaves)
+        unequal = run_prover(prover, sides, Path(folder) / "work", len(open_pairs))
     for index, pair in enumerate(open_pairs):
-        results[pair] = resolve(f"a{index}") == resolve(f"b{index}")
+        results[pair] = f"p{index}" not in unequal
     return results
 
 
-def write_side(path, signatures, outputs, leaves):
-    """One network with the outputs named for each id, over the given leaves,
-    which both sides of a check share."""
-    _, nodes = signatures.leaves(list(outputs))
-    constants = [leaf for leaf in sorted(leaves) if signatures.keys[leaf][0] == "const"]
-    lines = [".model cones",
-             ".inputs " + " ".join(f"l{leaf}" for leaf in sorted(leaves) if leaf not in constants),
-             ".outputs " + " ".join(name for names in outputs.values() for name in names)]
+PROVER_TIMEOUT = 3600
 
-    def signal(node):
-        return f"n{node}" if signatures.keys[node][0] == "f" else f"l{node}"
 
-    for leaf in constants:
-        lines.append(f".names l{leaf}")
-        if signatures.keys[leaf][1]:
-            lines.append("1")
+def run_prover(prover, sides, work, count):
+    """Outputs named unequal by the prover. Only a run that exits 0 and
+    closes with a summary of all count outputs is taken."""
+    command = shlex.split(prover) + [str(side) for side in sides] + [str(work)]
+    try:
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.PIPE,
+                                   text=True, start_new_session=True)
+    except OSError as error:
+        raise PatchError(f"cone proofs: {prover} does not start ({error})")
+    try:
+        stdout, stderr = process.communicate(timeout=PROVER_TIMEOUT)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.communicate()
+        raise PatchError(f"cone proofs: {prover} did not finish in {PROVER_TIMEOUT} s")
+    sys.stderr.write(stderr)
+    if process.returncode != 0:
+        raise PatchError(f"cone proofs failed (exit {process.returncode}):\n"
+                         + (stdout + stderr)[-3000:])
+
+    names = {f"p{index}" for index in range(count)}
+    unequal = set()
+    summary = None
+    for line in stdout.splitlines():
+        found = re.fullmatch(r"unequal (p\d+)", line)
+        closing = re.fullmatch(r"outputs (\d+), unequal (\d+)", line)
+        if found and found.group(1) in names and summary is None:
+            unequal.add(found.group(1))
+        elif closing and summary is None:
+            summary = (int(closing.group(1)), int(closing.group(2)))
+        else:
+            raise PatchError(f"cone proofs: cannot read {line!r}")
+    if summary != (count, len(unequal)):
+        raise PatchError(f"cone proofs: the summary {summary} does not match {count} outputs "
+                         f"and {len(unequal)} named unequal")
+    return unequal
+
+
+def expression(tree, inputs):
+    kind = tree[0]
+    if kind == "var":
+        return inputs[tree[1]]
+    if kind == "const":
+        return f"1'b{tree[1]}"
+    if kind == "not":
+        return "~" + expression(tree[1], inputs)
+    operator = {"and": "&", "or": "|", "xor": "^"}[kind]
+    return f"({expression(tree[1], inputs)} {operator} {expression(tree[2], inputs)})"
+
+
+def write_side(path, signatures, roots, leaves):
+    """Module cones with output p<k> for roots[k], as assignments of the
+    cells' Liberty functions over the given leaves, which both sides of a
+    check share."""
+    keys = signatures.keys
+    _, nodes = signatures.leaves(roots)
+    constants = [leaf for leaf in sorted(leaves) if keys[leaf][0] == "const"]
+    inputs = [f"l{leaf}" for leaf in sorted(leaves) if leaf not in constants]
+    outputs = [f"p{index}" for index in range(len(roots))]
+
+    def signal_of(node):
+        return f"n{node}" if keys[node][0] == "f" else f"l{node}"
+
+    lines = [f"module cones({', '.join(inputs + outputs)});"]
+    lines += [f"  input {name};" for name in inputs]
+    lines += [f"  output {name};" for name in outputs]
+    lines += [f"  wire l{leaf};" for leaf in constants]
+    lines += [f"  wire n{node};" for node in sorted(nodes)]
+    lines += [f"  assign l{leaf} = 1'b{keys[leaf][1]};" for leaf in constants]
     for node in sorted(nodes):
-        key = signatures.keys[node]
-        _, table, count, _, _ = key
-        inputs = [signal(child) for child in node_inputs(key)]
-        ones = [row for row in range(1 << count) if (table >> row) & 1]
-        zeros = [row for row in range(1 << count) if not (table >> row) & 1]
-        cover, value = (ones, "1") if len(ones) <= len(zeros) else (zeros, "0")
-        lines.append(".names " + " ".join(inputs) + f" n{node}")
-        for row in cover:
-            lines.append("".join(str((row >> index) & 1) for index in range(count)) + " " + value)
-    for node, names in outputs.items():
-        for name in names:
-            lines.append(f".names {signal(node)} {name}")
-            lines.append("1 1")
-    lines.append(".end")
+        _, table, count, _, _ = keys[node]
+        inputs_of = [signal_of(child) for child in node_inputs(keys[node])]
+        lines.append(f"  assign n{node} = {expression(TABLE_TREES[(table, count)], inputs_of)};")
+    for name, root in zip(outputs, roots):
+        lines.append(f"  assign {name} = {signal_of(root)};")
+    lines.append("endmodule")
     Path(path).write_text("\n".join(lines) + "\n")
 
 
@@ -694,7 +715,7 @@ def write_side(path, signatures, outputs, leaves):
 # Comparison of the synthesis netlists
 # ============================================================================
 
-def compare(old, new, signatures, old_sig, new_sig, abc, report, details):
+def compare(old, new, signatures, old_sig, new_sig, prover, report, details):
     old_ends = endpoints(old, old_sig)
     new_ends = endpoints(new, new_sig)
     old_registers = old.registers()
@@ -733,7 +754,7 @@ def compare(old, new, signatures, old_sig, new_sig, abc, report, details):
     pairs = sorted({(old_ends[endpoint], new_ends[endpoint]) for endpoint in differing
                     if endpoint in old_ends and old_ends[endpoint] is not None
                     and new_ends[endpoint] is not None})
-    proofs = prove_equal(signatures, pairs, abc)
+    proofs = prove_equal(signatures, pairs, prover)
     changed = []
     equal = []
     for endpoint in differing:
@@ -838,7 +859,7 @@ class Patch:
         self.equivalent = {}      # id: routed net proved to compute it
         self.reused_by_function = set()
 
-    def match_functions(self, roots, abc):
+    def match_functions(self, roots, prover):
         """Routed nets that compute a cone node of the new netlist which has
         no structural match. Random patterns over the shared leaves propose
         up to three nets a node, best ranked first, and a proof decides."""
@@ -864,7 +885,7 @@ class Patch:
         for node in unmatched:
             for rank, candidate, net in sorted(by_value.get(values[node], []))[:3]:
                 pairs.append((node, candidate))
-        proofs = prove_equal(self.signatures, pairs, abc)
+        proofs = prove_equal(self.signatures, pairs, prover)
         for node, candidate in pairs:
             if proofs[(node, candidate)] and node not in self.equivalent:
                 self.equivalent[node] = self.candidates[candidate][1]
@@ -1084,7 +1105,7 @@ def write_edit(path, patch, removed, report_lines):
 # Check of a patched netlist
 # ============================================================================
 
-def check_patched(patched, new, old, signatures, patched_sig, new_sig, old_sig, abc, report):
+def check_patched(patched, new, old, signatures, patched_sig, new_sig, old_sig, prover, report):
     """Every endpoint of the patched netlist must have the structure of the
     new netlist, or that of the old one where the two were proved equal."""
     # The chains drive scan_out in the layout, which synthesis ties low.
@@ -1107,7 +1128,7 @@ def check_patched(patched, new, old, signatures, patched_sig, new_sig, old_sig, 
             pairs.add((old_ends[endpoint], node))
             continue
         pairs.add((patched_ends[endpoint], node))
-    proofs = prove_equal(signatures, sorted(pairs), abc)
+    proofs = prove_equal(signatures, sorted(pairs), prover)
     proved = 0
     for endpoint, node in new_ends.items():
         if endpoint not in patched_ends or patched_ends[endpoint] == node:
@@ -1149,7 +1170,7 @@ def main():
         patched = Netlist(args.check, masters)
         patched_sig, _ = signatures.of_netlist(patched)
         faults = check_patched(patched, new, old, signatures, patched_sig, new_sig, old_sig,
-                               args.abc, report)
+                               args.prover, report)
         print("\n".join(report))
         if args.report:
             Path(args.report).write_text("\n".join(report) + "\n")
@@ -1157,7 +1178,7 @@ def main():
 
     details = []
     added, changed, equal, new_ends, old_ends = compare(old, new, signatures, old_sig, new_sig,
-                                                         args.abc, report, details)
+                                                         args.prover, report, details)
 
     routed = Netlist(args.routed, masters)
     routed_sig, routed_depth = signatures.of_netlist(routed)
@@ -1178,7 +1199,7 @@ def main():
     patch = Patch(routed, new, signatures, routed_sig, routed_depth, new_sig, args.prefix)
     roots = [new_sig[new.instances[name][1]["D"]] for name in added]
     roots += [new_ends[endpoint] for endpoint in changed]
-    patch.match_functions(roots, args.abc)
+    patch.match_functions(roots, args.prover)
     for name in added:
         patch.add_register(name)
     for entry in patch.registers:

@@ -1,13 +1,13 @@
 # ----------------------------------------------------------------------------
-# last_error_patch.tcl: functional patch of the released routed database
+# eco_patch.tcl: functional patch of a routed database
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] padding.tcl]
-source [file join [file dirname [info script]] last_error_room.tcl]
+source [file join [file dirname [info script]] eco_room.tcl]
 
-set base_dir $::env(BASE_LAYOUT_DIR)
-read_db $base_dir/final.odb
+set start_dir $::env(START_LAYOUT_DIR)
+read_db $start_dir/final.odb
 source [file join [file dirname [info script]] read_libraries.tcl]
 
 set db      [ord::get_db]
@@ -212,7 +212,7 @@ foreach name $eco_new_registers {
 
 # Chains of the release, as lists of {clock output cell}
 set chains {}
-set fh [open $base_dir/scan_chains.txt]
+set fh [open $start_dir/scan_chains.txt]
 gets $fh
 while {[gets $fh line] >= 0} {
     lassign $line chain position clock output cell
@@ -229,17 +229,29 @@ dict for {index records} $chains {
     }
 }
 
-# Each new flop goes between the two neighbouring clk flops of a chain that
-# lengthen it least, so no lockup latch is needed.
+# Each new flop goes between the two neighbouring clk flops of a chain, so
+# no lockup latch is needed, at the place of each chain that lengthens it
+# least. The nearest choice takes the chain of the shortest stitch. The
+# shortest choice takes the shortest of the nearest chain_candidates chains
+# whose stitch adds no more than chain_reach, so that the longest chain
+# grows only where no other chain is near.
+set chain_choice     $::env(ECO_CHAIN_CHOICE)
+set chain_reach      [expr {round($::env(ECO_CHAIN_REACH) * $dbu)}]
+set chain_candidates 4
+if {$chain_choice ni {nearest shortest}} {
+    error "chain choice is nearest or shortest, not $chain_choice"
+}
+
 set shortest [tcl::mathfunc::min {*}$lengths_before]
 foreach name $eco_new_registers {
     set flop [$block findInst $name]
     set here [centre $flop]
-    set best ""
+    set options {}
     dict for {index records} $chains {
         if {[llength $records] + 1 > 1.1 * $shortest} {
             continue
         }
+        set best ""
         for {set position 0} {$position < [llength $records] - 1} {incr position} {
             lassign [lindex $records $position] clock_before output_before before
             lassign [lindex $records $position+1] clock_after output_after after
@@ -254,9 +266,28 @@ foreach name $eco_new_registers {
                 set best [list $cost $index $position]
             }
         }
+        if {$best ne ""} {
+            lappend options $best
+        }
     }
-    if {$best eq ""} {
+    if {![llength $options]} {
         error "no chain can take $name"
+    }
+
+    # The sort is stable, so chains of equal cost keep their order.
+    set options [lsort -integer -index 0 $options]
+    set best [lindex $options 0]
+    if {$chain_choice eq "shortest"} {
+        puts "scan: chains near $name: [lmap option [lrange $options 0 [expr {$chain_candidates - 1}]] {
+            format "%d (%d flops, %.1f um)" [lindex $option 1] [llength [dict get $chains [lindex $option 1]]] \
+                [expr {double([lindex $option 0]) / $dbu}]
+        }]"
+        foreach option [lrange $options 0 [expr {$chain_candidates - 1}]] {
+            set length [llength [dict get $chains [lindex $option 1]]]
+            if {[lindex $option 0] <= $chain_reach && $length < [llength [dict get $chains [lindex $best 1]]]} {
+                set best $option
+            }
+        }
     }
     lassign $best cost index position
     set records [dict get $chains $index]
@@ -270,8 +301,8 @@ foreach name $eco_new_registers {
     [$after findITerm SI] connect [[$flop findITerm QN] getNet]
     dict set chains $index [linsert $records $position+1 [list clk QN [string map {\\ {}} $name]]]
     dict set chain_points [string map {\\ {}} $name] $here
-    puts [format "scan: %s into chain %d at %d, %.1f um longer" $name $index [expr {$position + 1}] \
-        [expr {double($cost) / $dbu}]]
+    puts [format "scan: %s into chain %d at %d, %.1f um longer, %d flops" $name $index [expr {$position + 1}] \
+        [expr {double($cost) / $dbu}] [llength [dict get $chains $index]]]
 }
 set lengths_after [lmap index [dict keys $chains] {llength [dict get $chains $index]}]
 puts "chain lengths before: $lengths_before"

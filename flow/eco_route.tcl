@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------------
-# last_error_route.tcl: route, repair and check the patched database
+# eco_route.tcl: route, repair and check the patched database
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] padding.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
-source [file join [file dirname [info script]] last_error_room.tcl]
+source [file join [file dirname [info script]] eco_room.tcl]
 
 read_db $layout_dir/9_1_patch.odb
 source [file join [file dirname [info script]] read_corners.tcl]
@@ -66,7 +66,7 @@ proc destroy_wires {nets} {
 # there since the release and have it placed again under new names.
 proc fill_gaps {round} {
     set padded [apply_padding]
-    set prefix eco_decap_${round}_
+    set prefix $::env(ECO_PREFIX)decap_${round}_
     filler_placement -prefix $prefix [concat $::decap_masters $::fill_masters]
 
     set rows {}
@@ -99,7 +99,7 @@ proc fill_gaps {round} {
         odb::dbInst_destroy $inst
     }
     puts "new decaps taken out of padding sites: [dict size $cleared]"
-    filler_placement -prefix eco_fill_${round}_ $::fill_masters
+    filler_placement -prefix $::env(ECO_PREFIX)fill_${round}_ $::fill_masters
     global_connect
 }
 
@@ -196,11 +196,120 @@ puts "patch: [llength $patch_nets] nets routed again"
 fill_gaps 1
 route_block 1
 
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+# ============================================================================
+# Load split of the named cone
+# ============================================================================
+
+# The driver of the cone's worst path with the slowest transition above the
+# limit that has two or more loads to spare, and those loads. A load is
+# spare when every path through it keeps the target. Clock nets are left
+# out.
+proc split_choice {path_end slew target} {
+    set clock_nets [clock_network]
+    set drivers {}
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {![dict exists $clock_nets [$net getName]] && [get_property $pin slew_max] > $slew} {
+            lappend drivers [list [get_property $pin slew_max] $pin]
+        }
+    }
+    foreach driver [lsort -real -decreasing -index 0 $drivers] {
+        set pin [lindex $driver 1]
+        set moved {}
+        foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            if {[get_property $load slack_max] >= $target} {
+                lappend moved [sta::sta_to_db_pin $load]
+            }
+        }
+        if {[llength $moved] >= 2} {
+            return [list $pin $moved]
+        }
+    }
+    return ""
+}
+
+# The moved loads go to a new buffer, whose target is their centre.
+proc split_loads {pin moved master name} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set kept [expr {[llength [$net getITerms]] - 1 - [llength $moved]}]
+    set x 0
+    set y 0
+    foreach iterm $moved {
+        lassign [centre [$iterm getInst]] load_x load_y
+        incr x $load_x
+        incr y $load_y
+    }
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    set buffer_net [odb::dbNet_create $::block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $buffer_net
+    }
+    puts [format "split: %s keeps %d loads, %d go to %s" [get_full_name $pin] $kept [llength $moved] $name]
+    list $buffer [list [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]]
+}
+
+# Each round gives the spare loads of one driver on the cone's worst path to
+# a new buffer, and routes and extracts again, until the cone meets the
+# target. The driver keeps its size and place, which the ECO may not change.
+# A driver is overloaded above split_slew (ps at SS).
+set split_endpoints $::env(ECO_SETUP_ENDPOINTS)
+set split_target    $::env(ECO_SETUP_TARGET)
+set split_slew      100
+set split_rounds    4
+set split_master    BUFx4f_ASAP7_75t_R
+
+if {[llength $split_endpoints]} {
+    report_stage_timing 9_2_route_before_split $reports
+    set split_ends [get_cells -quiet $split_endpoints]
+    if {![llength $split_ends]} {
+        error "no cell matches $split_endpoints"
+    }
+    for {set round 1} {1} {incr round} {
+        set path_end [lindex [find_timing_paths -to $split_ends -path_delay max -sort_by_slack \
+                                  -group_path_count 1 -endpoint_path_count 1] 0]
+        set slack [get_property $path_end slack]
+        puts [format "split: worst slack of the cone %.1f ps, target %.1f ps" $slack $split_target]
+        if {$slack >= $split_target || $round > $split_rounds} {
+            break
+        }
+        set choice [split_choice $path_end $split_slew $split_target]
+        if {$choice eq ""} {
+            puts "split: no driver of the worst path has loads to spare"
+            break
+        }
+
+        set nets_before [net_snapshot]
+        global_route -start_incremental
+        set name $::env(ECO_PREFIX)split_$round
+        lassign [split_loads {*}$choice $split_master $name] buffer target
+        room_map [dict create $name 1]
+        room_place_all [list $buffer] [dict create $name $target] [apply_padding]
+        puts "split: [llength $room_removed] filler and decap cells removed"
+        legalize_new [dict create $name 1]
+        global_connect
+        set split_nets [changed_nets $nets_before]
+        destroy_wires $split_nets
+        global_route -end_incremental
+
+        fill_gaps split_$round
+        route_block split_$round
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    }
+}
+
 # ============================================================================
 # Violations on extracted wires
 # ============================================================================
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_stage_timing 9_2_route_patch $reports
 
 set misses 0

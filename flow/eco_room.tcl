@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# last_error_room.tcl: room for new cells in filled rows
+# eco_room.tcl: room for new cells in filled rows
 # ----------------------------------------------------------------------------
 
 proc centre {inst} {
