@@ -36,6 +36,11 @@ step eco_source make eco-source
 step function_last_error signoff run signoff/gcr_packer_last_error.toml \
     --only lock,design,bench,coverage,mutants --out "$ci_dir/signoff_function_last_error" -j 8
 
+# The same on the patched copy of the drain priority ECO
+step eco_source_drain make LEVEL=drain eco-source
+step function_drain signoff run signoff/gcr_packer_drain.toml \
+    --only lock,design,bench,coverage,mutants --out "$ci_dir/signoff_function_drain" -j 8
+
 # Synthesis and layout through global placement and scan stitching, with
 # the flow's own checks
 step flow make place build/layout/8_1_stitch.odb
