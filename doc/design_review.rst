@@ -152,3 +152,81 @@ with the run records.
 |     | the queue, so the RTL and the testbench  |          | reset stops the block.             |                          |
 |     | could not agree on it.                   |          |                                    |                          |
 +-----+------------------------------------------+----------+------------------------------------+--------------------------+
+
+2 Release 1.2 drain priority
+============================
+
+The change of release 1.2 to the page assembler's arbitration (specification,
+section 13) was reviewed in the same way, by a reviewer who had only the
+requirements, the specification and the planned change. The reviewer worked
+the cases of the following table through it cycle by cycle and reported
+three possible faults (D3 to D5), each of which the design already avoids,
+as the table says. D1 is the fault that the change fixes. The runs were made
+on the patched copy of release 1.2, and the figures are from the testbench's
+drain wait and drain hold results.
+
++-----+------------------------------------------+----------+------------------------------------+----------------------------------+
+| ID  | Failing case                             | Severity | Fix, or reason for none            | Covered by                       |
++=====+==========================================+==========+====================================+==================================+
+| D1  | Back-pressure falls while the drain      | serious  | The rows close again when a fill   | drain wait bound in every run,   |
+|     | reads the last six rows of a page, and   |          | write takes the cycle of a read    | drain holds in                   |
+|     | the fill writes a row of the next page   |          | that has room in the output queue, | ``+test=backpressure``, goal     |
+|     | into the same buffer in every cycle. A   |          | and stay closed until the drain's  | ``bench_max_drain_wait_cycles``  |
+|     | drain read needs a cycle without such a  |          | last read (specification, section  |                                  |
+|     | write, so the drain waits until the fill |          | 13). The wait is at most 8 cycles. |                                  |
+|     | stops at its row limit. Release 1.1      |          |                                    |                                  |
+|     | waited 255 cycles with dst_tready high.  |          |                                    |                                  |
++-----+------------------------------------------+----------+------------------------------------+----------------------------------+
+| D2  | Back-pressure of 1, 100 and 300 cycles   | none     | No fault. Short stalls wait 7 or 8 | ``+test=backpressure``, 72 holds |
+|     | starts at each of the drain's last six   |          | cycles, stalls of 100 cycles 8     |                                  |
+|     | reads while the fill streams, in 4 KiB   |          | (the queue is full when dst_tready |                                  |
+|     | and 16 KiB units. A short stall leaves   |          | rises), and stalls of 300 cycles   |                                  |
+|     | the fill writing when dst_tready rises,  |          | none.                              |                                  |
+|     | a long one lets the fill reach its limit |          |                                    |                                  |
+|     | first.                                   |          |                                    |                                  |
++-----+------------------------------------------+----------+------------------------------------+----------------------------------+
+| D3  | The last beat accepted before the rows   | none     | No fault. The busy flag of the     | assertion                        |
+|     | close can leave a boundary lane word     |          | merge register is set in the       | ``read_meets_no_write``, edge-6  |
+|     | that is written one cycle after the      |          | word's own cycle too, and the      | assertions, drain holds with     |
+|     | rest. If only the main write held off    |          | bound counts that cycle. A new     | units 4 bytes short of full size |
+|     | the drain, the first read after it would |          | assertion checks that no drain     |                                  |
+|     | meet that word in one macro.             |          | read and fill write of one buffer  |                                  |
+|     |                                          |          | share a cycle.                     |                                  |
++-----+------------------------------------------+----------+------------------------------------+----------------------------------+
+| D4  | The held flag could be set after the     | none     | No fault. The term needs a drain   | ``+test=workload`` (64.0 bytes a |
+|     | drain's last read, when the first fill   |          | row of 250 or more in a closed     | cycle, no wait)                  |
+|     | write follows it with no spare cycle,    |          | page, and the row counter returns  |                                  |
+|     | and keep the next page's rows closed,    |          | to 0 at the last read, which also  |                                  |
+|     | which would cost the rate.               |          | clears the flag.                   |                                  |
++-----+------------------------------------------+----------+------------------------------------+----------------------------------+
+| D5  | Beats that fill only row 0 of the next   | none     | No fault. Row 0 is kept in flops,  | ``+test=page_splits``,           |
+|     | page, such as units of a few bytes,      |          | and the busy flag counts macro     | ``+test=random_mixed``           |
+|     | could count as fill writes and block the |          | writes only.                       |                                  |
+|     | drain while a limit of 1 still lets them |          |                                    |                                  |
+|     | in.                                      |          |                                    |                                  |
++-----+------------------------------------------+----------+------------------------------------+----------------------------------+
+| D6  | A FLUSH whose marker reaches the buffer  | none     | No fault. The marker needs the     | ``+test=flush`` (not aimed at    |
+|     | that drains while its rows are closed.   |          | full limit of 256, which comes     | the closed rows)                 |
+|     |                                          |          | only after the drain's last read,  |                                  |
+|     |                                          |          | as in release 1.1.                 |                                  |
++-----+------------------------------------------+----------+------------------------------------+----------------------------------+
+| D7  | A page that ends on a split unit writes  | none     | No fault. The beat waits for row 1 | ``+test=page_splits``,           |
+|     | the last row of one page and rows 0 and  |          | of the other buffer like any other | ``+test=random_16k``             |
+|     | 1 of the next, so it needs the other     |          | beat while those rows are closed.  |                                  |
+|     | buffer's limit as well.                  |          |                                    |                                  |
++-----+------------------------------------------+----------+------------------------------------+----------------------------------+
+| D8  | A core reset in mid-drain, with the held | none     | No fault. The core reset clears    | ``+test=resets`` (not aimed at a |
+|     | flag set.                                |          | the flag with the limits and the   | set flag)                        |
+|     |                                          |          | drain.                             |                                  |
++-----+------------------------------------------+----------+------------------------------------+----------------------------------+
+| D9  | The 6-edge bound from acceptance to the  | none     | No fault. A limit governs beats    | edge-6 assertions in every run   |
+|     | packing buffer when a limit falls below  |          | accepted two edges after it, beats |                                  |
+|     | rows that beats in flight already write. |          | accepted earlier write only rows   |                                  |
+|     |                                          |          | already read, and a fill write     |                                  |
+|     |                                          |          | always goes first.                 |                                  |
++-----+------------------------------------------+----------+------------------------------------+----------------------------------+
+| D10 | One live 64-byte unit per window with    | none     | No fault. The drain finishes       | ``+test=workload``, 64.0 bytes a |
+|     | dst_tready high, in 4 KiB and 16 KiB     |          | before the first fill write lands, | cycle                            |
+|     | units.                                   |          | so the rows never close again.     |                                  |
++-----+------------------------------------------+----------+------------------------------------+----------------------------------+
+

@@ -497,6 +497,12 @@ early ``tlast``, while the planner waits for lengths or for ``map_ready``,
 while the fill of a page has caught up with the drain of the same buffer, and
 while a FLUSH waits for the previous page of its buffer to be sent.
 
+After ``dst_tready`` has been low in the last six beats of a page, the next
+beat can follow up to 8 cycles after ``dst_tready`` is high again, and
+``src_tready`` drops until the page's last beat has been read (release 1.2,
+specification section 13). In release 1.1 that wait could last until the
+fill of the next page stopped by itself, up to about 250 cycles.
+
 10 Requests that meet
 =====================
 
@@ -513,11 +519,12 @@ address or resource.
 +------------------------------------+------------------------------------------------------+
 | Fill and drain of the page buffers | ``src_tready`` drops while the fill of a buffer      |
 | at a page turn                     | waits for the drain of the page before in the same   |
-|                                    | buffer (specification, section 2.5). If              |
-|                                    | ``dst_tready`` falls after a beat is accepted, the   |
-|                                    | beat's write goes first and the drain waits a cycle. |
-|                                    | No byte is lost or reordered, and with               |
+|                                    | buffer (specification, section 2.5). A fill write    |
+|                                    | goes first and a drain read waits for a cycle        |
+|                                    | without one. No byte is lost or reordered, and with  |
 |                                    | ``dst_tready`` held high the drain never waits.      |
+|                                    | After back-pressure the drain waits at most 8        |
+|                                    | cycles, and the fill waits for the drain instead.    |
 +------------------------------------+------------------------------------------------------+
 | FLUSH and the drain of the page    | The flushed page closes only after the page before   |
 | before in the same buffer          | it in that buffer has been sent.                     |

@@ -199,11 +199,17 @@ that buffer's row 0 flops once the drain has read beat 0. It may write rows
 beyond row 0 only when the drain has at most six reads left, and then only
 rows that the drain has already read. A limit governs beats from two edges
 after it is registered, and their macro writes land five edges later still,
-by when a drain that reads one row a cycle has finished. If ``dst_tready``
-falls after such a beat is accepted, the write goes first and the drain's
-read waits a cycle, which keeps the 6-edge bound. With ``dst_tready`` held
-high the drain never waits, and a fill that catches up with the drain stalls
-only the source.
+by when a drain that reads one row a cycle has finished. With ``dst_tready``
+held high the drain never waits, and a fill that catches up with the drain
+stalls only the source.
+
+A fill write always goes first, which keeps the 6-edge bound, and a drain
+read waits for a cycle without a write to its buffer. If ``dst_tready``
+falls after those rows have opened, the fill goes on writing them. From
+release 1.2 the rows close again as soon as a fill write takes the cycle of
+a read that has room in the output queue, and they stay closed until the
+drain's last read. After back-pressure the destination then waits at most
+8 cycles with ``dst_tready`` high, and the source waits instead (section 13).
 
 A flush marker waits until the previous page of its buffer has fully
 drained, because that drain still uses the page's length and flush flag.
@@ -723,3 +729,53 @@ rerouted at what the change needed, and allow no start cell to move or be
 resized. The figures are derived in the ECO's run record. The ECO added
 226 cells (29 flops, 161 cone cells and 36 hold buffers) and removed 108,
 so release 1.1 has 61,608 placed instances against 61,490 in section 10.
+
+13 Release 1.2 ECO
+==================
+
+Release 1.2 changes the arbitration of section 2.5 between the fill and the
+drain of one page buffer. In release 1.1, back-pressure that stopped the
+drain in its last six reads let the fill write a row of the next page in
+every cycle, and a drain read needs a cycle without such a write. When
+``dst_tready`` rose again, the drain waited until the fill stopped by itself
+at its row limit or for want of source beats. The testbench saw up to 255
+cycles in a row with ``dst_tready`` high and no beat sent.
+
+The page assembler now closes the rows again when the drain is starved,
+that is when its buffer's page is closed, the drain has at most six reads
+left, the output queue and the reads in flight leave room for a read, and a
+fill write takes the cycle. A flop holds this until the drain's last read,
+and the buffer's row limit is 1 (row 0 flops only) meanwhile. While
+``dst_tready`` stays low the queue is full, so the fill goes on using the
+rows that the drain has read. The term is made from flops alone, so
+``dst_tready`` stays off the path of the row limits.
+
+The bound on the wait follows from the pipeline. Let ``dst_tready`` rise in
+cycle y with the output queue full. The queue sends beats in cycles y, y + 1
+and y + 2, and it has room for a read from cycle y + 1, so a blocked read
+closes the rows at edge y + 2. Beats accepted up to edge y + 3 still enter,
+and the last of them takes the write stage in cycles y + 6 and y + 7, the
+second for its boundary word (section 2.3). The drain reads in cycle y + 8,
+and its beat leaves in cycle y + 11, after the issue, macro and output
+registers. Cycles y + 3 to y + 10 send no beat, so with ``dst_tready`` high
+a page under way waits at most 8 cycles in a row for its next beat. With
+``dst_tready`` held high throughout the drain never waits, as before.
+
+The cost falls on the source. ``src_tready`` stays low from the edge after
+the rows close until a few edges after the drain's last read, that is about
+one cycle for each read left, the 8 cycles of the bound and any further
+time with ``dst_tready`` low. In the testbench's drain hold case the source
+waited less in all than in release 1.1, because the drain no longer falls
+behind. The 6-edge bound of section 2.3, the rate of 64 bytes a cycle at one
+live 64-byte unit per window and the data on every port are unchanged.
+
+The change was made as a second functional ECO, on the routed database of
+release 1.1, by the same stages as release 1.1's (section 12), which are
+now one set of scripts for both changes. The new flop joins the shortest of
+the nearby chains, within 10 um of added scan wire. The timing round also
+moves 18 loads of the flop that drives release 1.1's read-mux inverter to a
+new buffer, because those loads set the worst setup path of release 1.1.
+Its own sign-off configuration keeps the placement, pins, pin order,
+outline and clock tree of release 1.1, and bounds the drain wait of the
+testbench at 8 cycles. The ECO added 23 cells (the flop, 21 cone cells and
+the buffer) and removed 11, so release 1.2 has 61,620 placed instances.
