@@ -9,11 +9,13 @@ gcr_packer integration notes
 ``gcr_packer`` is a hard block of 252.72 x 196.56 um with 22 fakeram macros,
 routed on M1 to M7 with its supply mesh on M8 and M9. It is placed unmirrored
 and unrotated, with its origin on the chip's 0.256 um grid, so that its
-reserved tracks line up with the chip's. These notes describe release 1.1,
-the functional ECO of run E1 on the routed layout of release 1.0 (run R4),
-which adds the LAST_ERROR register and keeps release 1.0's pins, outline,
-placement and clock tree. The figures below come from E1 and its sign-off
-run F8 unless a line says otherwise.
+reserved tracks line up with the chip's. These notes describe release 1.2,
+the functional ECO of run E2 on the routed layout of release 1.1 (run E1),
+which bounds the destination's wait after back-pressure (gcr_packer
+specification, section 13). Release 1.1 was itself an ECO on release 1.0
+(run R4) that added the LAST_ERROR register. Both keep release 1.0's pins,
+outline, placement and clock tree. The figures below come from E2 and its
+sign-off run F10 unless a line says otherwise.
 Figures on macro paths rest on the macros' typical views and are estimates.
 
 1 Clocks
@@ -101,9 +103,10 @@ those tracks.
 ======
 
 The block has 16 scan chains of 717 to 734 flops each, stitched by location
-after placement. Release 1.1 added its 29 flops to the nearest chains, so
-chain lengths differ from release 1.0 (scan test patterns must be generated
-again), while the chains' ports are unchanged. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The
+after placement. Release 1.1 added its 29 flops to the nearest chains, and
+release 1.2 its one flop to chain 11 (719 flops), so chain lengths differ
+from release 1.0 (scan test patterns must be generated again for each
+release), while the chains' ports are unchanged. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The
 flops are ASAP7 ``SDFH`` cells, whose only output is ``QN``, so every chain
 inverts between neighbours. Two lockup latches sit where a chain passes from
 ``reg_clk`` flops to ``clk`` flops. ``scan_en`` = 1 selects shift, and
@@ -120,7 +123,7 @@ each net has a stripe every 20.48 um (12 of each). The top's grid joins them
 from M9 straps or bumps that overlap the stripes, or from a top-level M9 mesh
 laid on the same pitch. The block's own static drop at the typical corner
 (0.7 V), fed over its M9 pins, is 1.66% (11.6 mV) on the worse rail in
-sign-off run F8. The drops of the block and the top add, so the top's grid
+sign-off run F10. The drops of the block and the top add, so the top's grid
 to the block's pins may drop at most the remaining 0.84% (5.9 mV) of the
 2.5% budget of each rail. The analysis takes 5 mW for each 256x64 macro and
 3 mW for each 128x64, and the block draws 208 mW in the workload run at the
@@ -160,15 +163,16 @@ The page header is given in the gcr_packer interface, section 5.2, and the
 page format and numbering in sections 5.1 and 5.3. The mapping update is
 given in section 6. The pin order is in section 2.3.
 
-The views below are built from the ECO layout by ``make handoff`` into
-``build/handoff/``. The LEF abstract, the pin order, the SDC files and the
-Liberty models are also committed in ``views/``, and the sign-off run proves
-the committed copies equal to a fresh build. Against release 1.0, the LEF
-pins and the pin order are the same, the SDC files differ only in the
-insertion delays (``clk`` 0.2 ps later at SS and FF, ``reg_clk`` 0.1 ps
+The views below are built from release 1.2's layout by ``make handoff``
+into ``build/handoff/``. The LEF abstract, the pin order, the SDC files and
+the Liberty models are also committed in ``views/``, and the sign-off run
+proves the committed copies equal to a fresh build. Against release 1.0,
+the LEF pins and the pin order are the same, the SDC files differ only in
+the insertion delays (``clk`` 0.2 ps later at SS and FF, ``reg_clk`` 0.1 ps
 earlier at SS), and the LEF obstructions and the Liberty models follow the
-ECO's wiring and timing. ``make check-release-views`` compares the two
-releases' views.
+ECOs' wiring and timing. The SDC files and the pin order equal release
+1.1's. ``make check-release-views`` compares release 1.2's views with
+release 1.0's.
 
 ================================  ==========================================
 File                              Contents

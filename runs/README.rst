@@ -36,12 +36,18 @@ B2     4542717    n/a         testbench         n/a       n/a       n/a       n/
 E1     4542717+   23dc26e     ECO, GDS          +30.8     0         +6.9      n/a (7)   0      23,375      last_error_eco.rst
 F8     4542717+   23dc26e     sign-off, PASS    +55.6     0         +5.4      n/a (7)   0      23,375      last_error_eco.rst
 F9     4542717+   a99d54b     release, PASS     +55.6     0         +5.4      n/a (7)   0      23,375      release_1.1.rst
+B3     4542717++  n/a         testbench         n/a       n/a       n/a       n/a       n/a    n/a (5)     drain_eco.rst
+E2     4542717++  9d157f4     ECO, GDS          +82.8     0         +6.9      n/a (7)   0      23,376      drain_eco.rst
+F10    4542717++  510f7ac     sign-off, PASS    +90.5     0         +5.4      n/a (7)   0      23,376      drain_eco.rst
 =====  =========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
-Runs F1 to F9 give the sign-off command's figures, with extracted parasitics
-and the slack at SS and FF over both modes. The RTL ``4542717+`` is that
-commit with the LAST_ERROR patch of release 1.1, and E1 is the functional
-ECO on the routed database of R4.
+Runs F1 to F10 give the sign-off command's figures, with extracted
+parasitics and the slack at SS and FF over both modes. The RTL ``4542717+``
+is that commit with the LAST_ERROR patch of release 1.1, and E1 is the
+functional ECO on the routed database of R4. The RTL ``4542717++`` adds the
+drain priority patch of release 1.2, and E2 is the functional ECO on the
+routed database of E1. B3 ran the testbench of that patch on the RTL of
+releases 1.1 and 1.2.
 
 (1) The RTL of 13:45, before its first commit, with the flow of commit
 ``66ba632`` less electrical repair. (2) A trial global route outside the

@@ -13,6 +13,21 @@ gcr_packer,setup_slack_ns,0.094725
 gcr_packer,synth_cells,41013
 gcr_packer,timed_endpoints,50495
 gcr_packer,wire_length_um,516389
+gcr_packer_drain,bench_bytes_per_cycle,64
+gcr_packer_drain,bench_drain_wait_cycles,0
+gcr_packer_drain,cell_area_um2,8365.01
+gcr_packer_drain,core_area_um2,47752.4
+gcr_packer_drain,die_area_um2,49674.6
+gcr_packer_drain,excepted_endpoints,472
+gcr_packer_drain,exceptions,6
+gcr_packer_drain,hold_slack_ns,0.00536
+gcr_packer_drain,max_delays_ns,5.937
+gcr_packer_drain,period_ns,0.937
+gcr_packer_drain,power_mw,208.124
+gcr_packer_drain,setup_slack_ns,0.090548
+gcr_packer_drain,synth_cells,41065
+gcr_packer_drain,timed_endpoints,50615
+gcr_packer_drain,wire_length_um,521875
 gcr_packer_last_error,bench_bytes_per_cycle,64
 gcr_packer_last_error,cell_area_um2,8363.66
 gcr_packer_last_error,core_area_um2,47752.4

@@ -14,13 +14,127 @@ in `doc/integration.rst`, and the review findings and their tests in
 
 ![Routed layout](doc/images/gcr_packer_layout.png)
 
-The routed layout of release 1.1 (run E1), drawn by `flow/picture_units.py`
-(`make LEVEL=last_error picture`) without wiring or filler: standard cells
+The routed layout of release 1.2 (run E2), drawn by `flow/picture_units.py`
+(`make LEVEL=drain picture`) without wiring or filler: standard cells
 coloured by unit, macros by group, the fuse keep-out hatched at the
 north-east corner, and the pins of each interface in the colour of the unit
 they feed. Data runs from the source pins on the west edge to the
 destination pins on the east edge. A larger copy is
 `doc/images/gcr_packer_layout_large.png`.
+
+## Release 1.2
+
+Release 1.2 bounds the destination's wait after back-pressure. In release
+1.1, when `dst_tready` fell while the drain read the last six rows of a
+page, the fill could write the next page into the same buffer in every
+cycle, and the drain then waited up to 255 cycles with `dst_tready` high.
+The page assembler now closes those rows again as soon as a fill write
+blocks a drain read that has room in the output queue, until the drain's
+last read. With `dst_tready` high a page under way now waits at most 8
+cycles for its next beat (specification, section 13), and the source waits
+instead. The destination carried 63.05 to 63.85 bytes a cycle over its
+ready cycles in the runs with back-pressure, against 50.55 to 61.80 in
+release 1.1 (run B3), and the workload keeps 64.0.
+
+The change was made as a second functional ECO, on the routed database of
+release 1.1, which keeps release 1.0's pins, pin order, outline, placement,
+clock tree, macros, power grid and reserved tracks. The patch
+`eco/drain_priority.patch` goes onto a copy under `build/drain/src` after
+`eco/last_error.patch`. The ECO is stages 9_0 to 9_2 on
+`build/last_error/layout/final.odb` (`make LEVEL=drain layout`), the same
+scripts that now also build release 1.1, and it is signed off with
+`signoff/gcr_packer_drain.toml`, whose `[frozen]` table starts from release
+1.1's DEF. `runs/drain_eco.rst` records the cause, the fix, the drain wait
+of every run before and after, the cells and nets changed and the layout
+figures, and `doc/design_review.rst` (section 2) the review of the change.
+
+Run F10, the whole sign-off command on the ECO layout E2 with `--record`,
+ended **SIGNOFF PASS** with 31 checks passed, among them the planted fault
+of release 1.1's row limit, which the testbench's bound catches. The nine
+own checks pass on the layout, and release 1.2's views pass the comparison
+with release 1.0's.
+
+### Targets and results
+
+Figures come from sign-off run F10 of the ECO layout (E2) and the own
+checks on it, unless a row says otherwise.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Setup at SS, 0.937 ns and 1.874 ns | slack >= 0 | +90.5 ps (release 1.1: +55.6) | sign-off slack |
+| Hold at SS and FF | slack >= 0 | +5.4 ps at FF, +19.3 ps at SS | sign-off slack |
+| Uncertainty, derates | 28 / 8 ps, 5% OCV, macros +40% / -25% | as required | sign-off sdc |
+| Clock skew | at most 80 ps | 47.2 ps over every sink with the macros' clock pins (SS) | own skew check |
+| Port registers near the mean arrival | 5% of the period | 9.7 ps | sign-off clocks |
+| Port budgets (src, dst, len, map, axil) | 470, 420, 330, 375, 940 ps | met | sign-off sdc, slack |
+| Throughput at one live 64-byte unit per window | 64.0 bytes a cycle | 64.0 | bench workload, sign-off goals |
+| Drain wait with `dst_tready` high (goal of the ECO) | at most 8 cycles | 8 (release 1.1: 255) | bench, sign-off goals |
+| Static IR drop per rail | at most 2.5% | 1.66% (11.6 mV) on the worse rail | sign-off ir |
+| SLVT share | at most 32% | 2.03% | own SLVT check |
+| Die area (goal) | at most 50,000 um2 | 49,674.6 um2 | sign-off goals |
+| Signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | sign-off routing |
+| Manufacturability rules | 0 violations | (a) 0, (b) 0, (c) 0 | own rule report |
+| Scan | 16 chains within 10% | 717 to 733 flops, all shift | own scan check |
+| DRC, LVS | clean | 0 violations, LVS passes | sign-off drc, lvs |
+| Frozen release 1.1 layout | placement, pins, pin order, outline, clock tree | unchanged but the new clock sink and 11 removed cells | sign-off frozen |
+| ECO goals | cells added 23, removed 11, resized 0, moved 0, nets rerouted 65 | 23, 11, 0, 0, 65 | sign-off goals |
+| Equivalence | ECO netlist = patched synthesis | proved | sign-off equiv |
+| Size | about 50,000 placed instances (estimate) | 61,620 placed: 53,225 standard cells, 8,373 taps and end caps, 22 macros | `scripts/count_instances.py`, run E2 |
+| Power (workload, typical corner) | none | 208.1 mW | sign-off power |
+| Coverage | 90% of lines and branches | 99.5% and 99.0% | sign-off coverage |
+| Mutants | 85% and 70% | 100% (30 of 30) and 95% (19 of 20) | sign-off mutants |
+| Hand-off views | equal to a fresh build | 8 of 8; LEF pins and pin order equal release 1.0's, SDCs differ in the insertion delays only | sign-off rebuilt, own release-view check |
+
+These excerpts of the sign-off report of run F10 show the verdict.
+
+```text
+PASS  rebuilt      8 of 8 items passed
+PASS  slack        36 of 36 items passed
+PASS  frozen       6 of 6 items passed
+PASS  equiv        6 of 6 items passed
+PASS  bench        16 of 16 items passed
+PASS  drc          3 of 3 items passed
+PASS  goals        8 of 8 items passed
+PASS  faults       1 of 1 items passed
+SIGNOFF PASS gcr_packer_drain: 31 passed; not applicable: antenna, levels, record
+```
+
+### Open items
+
+These stay open, each with its reason, and none of them is a sign-off item.
+
+* After back-pressure in a page's last six drain reads, the source now
+  waits until the drain's last read, a few cycles for each read left plus
+  any further time with `dst_tready` low. The drain hold case measures it
+  over the whole case (5,152 cycles of source wait in 24,399, against
+  7,528 in 26,775 on release 1.1), not for each hold.
+* The drain hold case aims no FLUSH and no core reset at the cycles in which
+  the rows are closed (design review rows D6 and D8). Those rest on the
+  random timing of the flush and resets runs.
+* Mutant 108 (`gcr_page_assembler.sv:175`, open_row byte 47) survives on
+  every release. It changes `dst_tdata` only while `dst_tvalid` is low,
+  which the interface leaves undefined: run B2 in `runs/control_mutant.rst`
+  shows this and explains why no valid beat can carry the stale byte.
+* Each ECO's incremental routing rewires a few nets that kept their pins
+  (2 in release 1.2, 436 in release 1.1), and the router offers no way to
+  hold them.
+* The timing round of each ECO lifts the filler near its cells and puts it
+  back under the same names, so the database deletes and recreates those
+  cells.
+* In the sign-off rtl check, 266 of the compare points (the CRC state) rest
+  on 20,000 random cycles, not on proof. The final netlist is proved against
+  synthesis.
+* 6,176 hold buffers remain (10% of the instances). The macro clock lead
+  reaches about half of its 40 ps target, and the input ports and scan
+  paths keep theirs (`runs/macro_clock_lead.rst`).
+* The kit's extraction rules hold one model, so the SS and FF parasitics
+  are the same, and every figure on a macro path rests on a typical-only
+  view and is an estimate.
+* The router's timer both writes the timing models and times the block for
+  their check, so an error of that timer that both share goes unseen.
+* CI runs the early sign-off check on release 1.0's placed layout only. The
+  ECO levels start from routed databases and are judged by their whole
+  sign-off runs.
 
 ## Release 1.1
 
@@ -47,7 +161,7 @@ checks passed on both layouts, and release 1.1's views passed the
 comparison with release 1.0's. `runs/release_1.1.rst` records the run and
 the views with their sizes.
 
-### Targets and results
+### Targets and results of release 1.1
 
 Figures come from sign-off run F9 of the ECO layout (E1, equal to F8) and the own
 checks on it, unless a row says otherwise.
@@ -66,7 +180,7 @@ checks on it, unless a row says otherwise.
 | Die area (goal) | at most 50,000 um2 | 49,674.6 um2 | sign-off goals |
 | Signal layers | M1 to M7 | M2 to M7, nothing on M8 or M9 | sign-off routing |
 | Manufacturability rules | 0 violations | (a) 0, (b) 0, (c) 0 | own rule report |
-| Scan | 16 chains within 10% | 717 to 734 flops, all shift | own scan check |
+| Scan | 16 chains within 10% | 717 to 733 flops (734 with the lockup latch of chain 9), all shift | own scan check |
 | DRC, LVS | clean | 0 violations, LVS passes | sign-off drc, lvs |
 | Frozen release 1.0 layout | placement, pins, pin order, outline, clock tree | unchanged but the 29 new clock sinks and 108 removed cells | sign-off frozen |
 | ECO goals | cells added 226, removed 108, resized 0, moved 0, nets rerouted 1,003 | 226, 108, 0, 0, 1,003 | sign-off goals |
@@ -92,7 +206,7 @@ SIGNOFF PASS gcr_packer_last_error: 31 passed; not applicable: antenna, levels, 
 SIGNOFF PASS gcr_packer: 30 passed; not applicable: frozen, antenna, levels, faults
 ```
 
-### Open items
+### Open items of release 1.1
 
 These stay open, each with its reason, and none of them is a sign-off item.
 
@@ -112,8 +226,9 @@ These stay open, each with its reason, and none of them is a sign-off item.
 * A probe of run B2 found that a fill writing a page buffer in every cycle
   keeps that buffer's drain from reading, for up to 275 cycles in a row
   after back-pressure. The data stay correct, but the drain of one row a
-  cycle that the specification assumes does not hold then. It was not
-  changed in this release.
+  cycle that the specification assumes does not hold then. Release 1.2
+  closes it: the wait with `dst_tready` high was 255 cycles on release 1.1
+  and is at most 8 (run B3).
 * In the sign-off rtl check, 266 of the compare points (the CRC state) rest
   on 20,000 random cycles, not on proof. The final netlist is proved against
   synthesis.
@@ -207,50 +322,52 @@ These stay open, each with its reason, and none of them is a sign-off item.
 
 ## Status
 
-Release 1.1 is **signed off** on the ECO layout of run E1 (flow of commit
-`23dc26e` on release 1.0's layout R4, RTL of commit `4542717` with the
-LAST_ERROR patch). Run F8 was the sign-off command on it with `--record`,
-whose figures are in `runs/signoff.csv`, and run F9 repeated it under the
-release bars from a clean clone with equal figures. Release 1.0's layout
-stays signed off in the same run. The ECO is recorded in
-`runs/last_error_eco.rst`.
+Release 1.2 is **signed off** on the ECO layout of run E2 (the shared ECO
+stages of commit `9d157f4` on release 1.1's layout E1, RTL of commit
+`4542717` with the LAST_ERROR and drain priority patches). Run F10 was the
+sign-off command on it with `--record`, whose figures are in
+`runs/signoff.csv`. Releases 1.0 and 1.1 stay signed off on their layouts,
+which rebuild byte for byte. The ECO is recorded in `runs/drain_eco.rst`.
 
 Closed: the specification, interface and integration notes, the reference
 model, the RTL and its twelve-run testbench, the constraints by mode, the
-flow from synthesis to GDS with a scripted ECO stage, the functional ECO of
-release 1.1 with its own sign-off configuration, the hand-off views of
-release 1.1 (`make handoff`) and their committed copies in `views/`, the
-nine own checks and the release-view comparison with their failure tests,
-and the landing checks (`make ci`).
+flow from synthesis to GDS with a scripted ECO stage, the functional ECOs
+of releases 1.1 and 1.2 with one set of ECO stages and a sign-off
+configuration each, the hand-off views of release 1.2 (`make handoff`) and
+their committed copies in `views/`, the nine own checks, the release-view
+comparison and the ECO's cone proofs with their failure tests, and the
+landing checks (`make ci`).
 
 ## Building and testing
 
 The landing test is `make ci` (run by `.ci/run`). It runs the testbench,
 coverage and the mutation check on release 1.0's sources and on the
-patched copy of release 1.1, synthesis and the layout through global
-placement with the flow's own checks, the equivalence of the placed netlist
-with the RTL, the early sign-off run on the placed layout and the floorplan
-check.
+patched copies of releases 1.1 and 1.2, synthesis and the layout through
+global placement with the flow's own checks, the equivalence of the placed
+netlist with the RTL, the early sign-off run on the placed layout and the
+floorplan check.
 
-The Makefile has two levels. `LEVEL=base` (the default) is release 1.0's
-layout in `build/layout/`, and `LEVEL=last_error` is the ECO on it in
-`build/last_error/layout/`.
+The Makefile has three levels. `LEVEL=base` (the default) is release 1.0's
+layout in `build/layout/`, `LEVEL=last_error` is the ECO of release 1.1 on
+it in `build/last_error/layout/`, and `LEVEL=drain` is the ECO of release
+1.2 on release 1.1's layout in `build/drain/layout/`. Both ECO levels run
+the same stages (`scripts/eco.mk`), set up per level in the Makefile.
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, scan swap, macros, pins, power grid, reserved tracks, padding and global placement |
 | `make layout` | the rest of the flow to `build/layout/final.def` and `final.gds` (release 1.0) |
-| `make eco-source`, `make eco-synth` | the patched copy of the sources under `build/last_error/src/`, and its synthesis |
-| `make last-error` | release 1.0's layout, then the ECO stages to `build/last_error/layout/final.def` and `final.gds` |
-| `make handoff` | the hand-off views of release 1.1 into `build/handoff/` |
+| `make LEVEL=... eco-source`, `make LEVEL=... eco-synth` | the patched copy of an ECO level's sources under `build/last_error/src/` or `build/drain/src/`, and its synthesis |
+| `make last-error`, `make drain` | the layouts up to release 1.1's or release 1.2's ECO, each with the levels before it |
+| `make handoff` | the hand-off views of release 1.2 into `build/handoff/` |
 | `make views` | copies the committed views from `build/handoff/` to `views/` |
-| `make LEVEL=base handoff-level` | release 1.0's views into `build/handoff_1.0/` |
-| `make picture` | the layout pictures in `doc/images/` (`LEVEL=last_error` for release 1.1) |
+| `make LEVEL=base handoff-level`, `make LEVEL=last_error handoff-level` | release 1.0's views into `build/handoff_1.0/`, release 1.1's into `build/handoff_1.1/` |
+| `make picture` | the layout pictures in `doc/images/` (`LEVEL=drain` for release 1.2) |
 | `make checks` | the project's own sign-off scripts on a level's final layout and views |
-| `make check-release-views` | release 1.1's views against release 1.0's |
-| `make test-checks` | each own check on bad inputs, where it must fail |
-| `make signoff` | both levels from a clean checkout to the views, then the sign-off command and the own checks on each (`SIGNOFF_ARGS=--release` for the release bars) |
+| `make check-release-views` | release 1.2's views against release 1.0's |
+| `make test-checks` | each own check on bad inputs, where it must fail, and the ECO's cone proofs on small netlists |
+| `make signoff` | every level from a clean checkout to the views, then the sign-off command and the own checks on each (`SIGNOFF_ARGS=--release` for the release bars) |
 | `make ci` | the landing checks |
 
 `build/` may be a link to a cache folder. Every result rebuilds from the
@@ -259,15 +376,16 @@ committed files.
 ## Tools
 
 The project needs the sign-off command `signoff` (configured in
-`signoff/gcr_packer.toml` for release 1.0's layout and
-`signoff/gcr_packer_last_error.toml` for the ECO, with the shared settings
-in `signoff/gcr_packer.common.toml` and the locked limits in
+`signoff/gcr_packer.toml` for release 1.0's layout,
+`signoff/gcr_packer_last_error.toml` for the ECO of release 1.1 and
+`signoff/gcr_packer_drain.toml` for the ECO of release 1.2, with the shared
+settings in `signoff/gcr_packer.common.toml` and the locked limits in
 `signoff/gcr_packer.limits.toml`), the team's synthesis, place-and-route,
 simulation and equivalence tools (versions and the step each runs are in
-`tools/README.rst`), OpenROAD for the hand-off parasitics and OpenSTA for
-the timing-model check, Yosys's ABC for the ECO's cone proofs, KLayout for
-pictures and the GDS merge, Verilator, GNU patch, and Python 3 with
-tkinter. The ASAP7 platform is read in place from
+`tools/README.rst`; the equivalence tool also proves the ECOs' cones),
+OpenROAD for the hand-off parasitics and OpenSTA for the timing-model
+check, Yosys for the cell models of the scan check, KLayout for pictures
+and the GDS merge, Verilator, GNU patch, and Python 3 with tkinter. The ASAP7 platform is read in place from
 `$FLOW_HOME/platforms/asap7`.
 
 ## Repository
@@ -284,7 +402,7 @@ tkinter. The ASAP7 platform is read in place from
 | `signoff/` | sign-off configuration and locked limits |
 | `views/` | committed hand-off views: LEF abstract, Liberty models, SDC, pin order |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `eco/` | the LAST_ERROR patch of release 1.1 and the design file of its patched copy |
-| `tests/` | inputs written by the project, the failure tests of the own checks and the bench patch of run B2 |
+| `eco/` | the patches of releases 1.1 (LAST_ERROR) and 1.2 (drain priority) and the design files of their patched copies |
+| `tests/` | inputs written by the project, the failure tests of the own checks, the bench patch of run B2 and the planted fault of the drain ECO's sign-off |
 | `tools/` | everything that names the team's tools |
 | `doc/` | specification, interface, integration notes and design review |
