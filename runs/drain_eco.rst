@@ -61,7 +61,8 @@ are 4 bytes short of full size and follow back to back, so the fill
 streams, and the row boundary moves within the lanes. The case checks that
 a source beat was taken in at least 6 of the 8 cycles before each hold and
 that every hold was placed. Port beats 247 to 252 meet drain rows 250 to
-255, since a read reaches the port three cycles after it is made.
+255, since a read reaches the port three cycles after it is made. The
+reference model has no timing, so the patch leaves it as it is.
 
 .. code-block:: text
 
