@@ -39,9 +39,10 @@ F9     4542717+   a99d54b     release, PASS     +55.6     0         +5.4      n/
 B3     4542717++  n/a         testbench         n/a       n/a       n/a       n/a       n/a    n/a (5)     drain_eco.rst
 E2     4542717++  9d157f4     ECO, GDS          +82.8     0         +6.9      n/a (7)   0      23,376      drain_eco.rst
 F10    4542717++  510f7ac     sign-off, PASS    +90.5     0         +5.4      n/a (7)   0      23,376      drain_eco.rst
+F11    4542717++  3e74908     release, PASS     +90.5     0         +5.4      n/a (7)   0      23,376      release_1.2.rst
 =====  =========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
-Runs F1 to F10 give the sign-off command's figures, with extracted
+Runs F1 to F11 give the sign-off command's figures, with extracted
 parasitics and the slack at SS and FF over both modes. The RTL ``4542717+``
 is that commit with the LAST_ERROR patch of release 1.1, and E1 is the
 functional ECO on the routed database of R4. The RTL ``4542717++`` adds the

@@ -48,16 +48,22 @@ scripts that now also build release 1.1, and it is signed off with
 of every run before and after, the cells and nets changed and the layout
 figures, and `doc/design_review.rst` (section 2) the review of the change.
 
-Run F10, the whole sign-off command on the ECO layout E2 with `--record`,
-ended **SIGNOFF PASS** with 31 checks passed, among them the planted fault
-of release 1.1's row limit, which the testbench's bound catches. The nine
-own checks pass on the layout, and release 1.2's views pass the comparison
-with release 1.0's.
+Release 1.2 is commit `3e74908`. Run F11, `make signoff
+SIGNOFF_ARGS=--release` in a clean clone of that commit (80 minutes),
+rebuilt the layouts of releases 1.0, 1.1 and 1.2 byte for byte and ended
+**SIGNOFF PASS** at all three levels under the release bars with nothing
+open: 32 checks passed for release 1.2, among them the planted fault of
+release 1.1's row limit, which the testbench's bound catches, 31 for
+release 1.1 and 30 for release 1.0. The nine own checks passed on all
+three layouts, and release 1.2's views passed the comparison with release
+1.0's. Its figures equal those of run F10, the sign-off command with
+`--record` in the work tree. `runs/release_1.2.rst` records the run and
+the views with their sizes.
 
 ### Targets and results
 
-Figures come from sign-off run F10 of the ECO layout (E2) and the own
-checks on it, unless a row says otherwise.
+Figures come from sign-off run F11 of the ECO layout (E2, equal to F10)
+and the own checks on it, unless a row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -85,18 +91,21 @@ checks on it, unless a row says otherwise.
 | Mutants | 85% and 70% | 100% (30 of 30) and 95% (19 of 20) | sign-off mutants |
 | Hand-off views | equal to a fresh build | 8 of 8; LEF pins and pin order equal release 1.0's, SDCs differ in the insertion delays only | sign-off rebuilt, own release-view check |
 
-These excerpts of the sign-off report of run F10 show the verdict.
+These excerpts of the sign-off report of run F11 show the verdict.
 
 ```text
+PASS  lock         1 of 1 items passed
 PASS  rebuilt      8 of 8 items passed
+PASS  bench        16 of 16 items passed
 PASS  slack        36 of 36 items passed
 PASS  frozen       6 of 6 items passed
 PASS  equiv        6 of 6 items passed
-PASS  bench        16 of 16 items passed
-PASS  drc          3 of 3 items passed
 PASS  goals        8 of 8 items passed
 PASS  faults       1 of 1 items passed
-SIGNOFF PASS gcr_packer_drain: 31 passed; not applicable: antenna, levels, record
+PASS  record       17 of 17 items passed
+SIGNOFF PASS gcr_packer_drain: 32 passed; not applicable: antenna, levels
+SIGNOFF PASS gcr_packer_last_error: 31 passed; not applicable: antenna, levels, faults
+SIGNOFF PASS gcr_packer: 30 passed; not applicable: frozen, antenna, levels, faults
 ```
 
 ### Open items
@@ -326,8 +335,10 @@ Release 1.2 is **signed off** on the ECO layout of run E2 (the shared ECO
 stages of commit `9d157f4` on release 1.1's layout E1, RTL of commit
 `4542717` with the LAST_ERROR and drain priority patches). Run F10 was the
 sign-off command on it with `--record`, whose figures are in
-`runs/signoff.csv`. Releases 1.0 and 1.1 stay signed off on their layouts,
-which rebuild byte for byte. The ECO is recorded in `runs/drain_eco.rst`.
+`runs/signoff.csv`, and run F11 repeated it under the release bars from a
+clean clone of release commit `3e74908` with equal figures. Releases 1.0
+and 1.1 stay signed off in the same run, on layouts that rebuild byte for
+byte. The ECO is recorded in `runs/drain_eco.rst`.
 
 Closed: the specification, interface and integration notes, the reference
 model, the RTL and its twelve-run testbench, the constraints by mode, the
