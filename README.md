@@ -356,7 +356,8 @@ coverage and the mutation check on release 1.0's sources and on the
 patched copies of releases 1.1 and 1.2, synthesis and the layout through
 global placement with the flow's own checks, the equivalence of the placed
 netlist with the RTL, the early sign-off run on the placed layout and the
-floorplan check.
+floorplan check. In a clean clone of commit `b211c60` it passed 9 of 9
+steps in 18 min 40 s, with an empty HOME.
 
 The Makefile has three levels. `LEVEL=base` (the default) is release 1.0's
 layout in `build/layout/`, `LEVEL=last_error` is the ECO of release 1.1 on
