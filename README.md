@@ -5,7 +5,7 @@ controller. It reads the 4,096 unit lengths of a victim zone segment, plans
 where every live compressed unit lands, checks each unit's CRC-32, rotates
 and merges the 512-bit source beats into 16 KiB flash pages with a 16-byte
 header, and sends one mapping update per unit. It runs at 1.067 GHz in
-ASAP7, with 22 SRAM macros and 61,608 placed instances (53,213 standard
+ASAP7, with 22 SRAM macros and 61,620 placed instances (53,225 standard
 cells besides taps and end caps), at 64 bytes a cycle. The design is
 described in `doc/specification.rst`, what is seen at its ports and
 registers in `doc/interface.rst`, what the chip top provides and may assume
