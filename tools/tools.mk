@@ -79,14 +79,18 @@ $(SYNTH_SDC): tools_always
 # Equivalence
 # ------------------------------------------------------------------------------
 # A failed result file is removed, so that the next call runs the check again.
+# A level that lays out a patched copy proves it against that copy's RTL,
+# with the hints of its own synthesis.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR     ?= build/equiv
+EQUIV_RTL     ?= $(RTL_FILES)
+EQUIV_SYNTH   ?= $(SYNTH_NETLIST)
 
 .PHONY: equiv
 equiv: $(EQUIV_DIR)/result.txt
 
 $(EQUIV_DIR)/equiv.inputs: tools_always
-	$(call content_stamp,$@,$(EQUIV) --version,tools/equiv.sh $(EQUIV_NETLIST) $(RTL_FILES))
+	$(call content_stamp,$@,$(EQUIV) --version,tools/equiv.sh $(EQUIV_NETLIST) $(EQUIV_RTL))
 
-$(EQUIV_DIR)/result.txt: $(EQUIV_DIR)/equiv.inputs $(SYNTH_NETLIST)
-	tools/equiv.sh $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(RTL_FILES) || { rm -f $@; exit 1; }
+$(EQUIV_DIR)/result.txt: $(EQUIV_DIR)/equiv.inputs $(EQUIV_SYNTH)
+	tools/equiv.sh $(EQUIV_NETLIST) $(dir $(EQUIV_SYNTH))stages $(EQUIV_DIR) $(EQUIV_RTL) || { rm -f $@; exit 1; }
