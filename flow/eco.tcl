@@ -2,7 +2,12 @@
 # eco.tcl: timing ECO on the routed database
 # ----------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] settings.tcl]
+# A level may bring settings of its own, which source these.
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+    source $::env(LAYOUT_SETTINGS)
+} else {
+    source [file join [file dirname [info script]] settings.tcl]
+}
 source [file join [file dirname [info script]] padding.tcl]
 source [file join [file dirname [info script]] timing_report.tcl]
 
@@ -63,7 +68,13 @@ if {$misses == 0} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin
     macro_hold_margin $macro_hold_margin
-    repair_timing -hold -hold_margin $hold_margin
+    if {[llength $hold_cells]} {
+        unset_dont_use $hold_cells
+    }
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+    if {[llength $hold_cells]} {
+        set_dont_use $hold_cells
+    }
     macro_hold_margin 0
 
     # Cells that were there and kept their master are locked, so that only

@@ -45,7 +45,7 @@ proc port_interface {name} {
 }
 
 proc is_hold_buffer {inst} {
-    regexp {^hold[0-9]+$} [$inst getName]
+    regexp {^hold(_port_)?[0-9]+$} [$inst getName]
 }
 
 # Class of a timing endpoint, given the startpoints of the hold buffer
@@ -100,6 +100,16 @@ foreach inst [$block getInsts] {
 }
 
 puts $out "Hold buffers in $database: $hold_count"
+
+# Input port buffers that hold repair gave a delay cell's master add no cell,
+# and are counted apart.
+set resized_ports 0
+foreach inst [$block getInsts] {
+    if {[regexp {^input[0-9]+$} [$inst getName]] && [regexp {^HB} [[$inst getMaster] getName]]} {
+        incr resized_ports
+    }
+}
+puts $out "Input port buffers sized as delay cells: $resized_ports"
 puts $out ""
 puts $out [format "%-44s %8s %7s" "endpoint class" "buffers" "share"]
 foreach {class count} [lsort -stride 2 -index 1 -integer -decreasing $by_class] {

@@ -199,6 +199,9 @@ set setup_margin            5
 set hold_margin             5
 # Extra hold aimed for at the macro inputs, on top of hold_margin
 set macro_hold_margin       20
+# Cells released to hold repair alone, none here
+set hold_cells              {}
+set hold_repair_options     {}
 
 # ============================================================================
 # Routing

@@ -70,25 +70,15 @@ figure = "bench_max_drain_wait_cycles"
 max    = 8
 
 # ------------------------------------------------------------------------------
-# Hand-off views of release 1.2
+# Views of this layout
 # ------------------------------------------------------------------------------
-# make handoff builds them from the ECO layout, and views/ holds the
-# committed copies.
-[[rebuilt]]
-committed = "views/gcr_packer.lef"
-built     = "build/handoff/gcr_packer.lef"
-
+# views/ holds release 1.3's views. Release 1.2 keeps release 1.0's pin order,
+# and its other views differ in the LEF obstructions and the timing, so only
+# that file is named here. make LEVEL=drain handoff-level builds this
+# layout's views into build/handoff_1.2/.
 [[rebuilt]]
 committed = "views/gcr_packer_pins.csv"
-built     = "build/handoff/gcr_packer_pins.csv"
-
-[[rebuilt]]
-committed = "views/gcr_packer_*.sdc"
-built     = "build/handoff/gcr_packer_*.sdc"
-
-[[rebuilt]]
-committed = "views/gcr_packer_*.lib"
-built     = "build/handoff/gcr_packer_*.lib"
+built     = "build/handoff_1.2/gcr_packer_pins.csv"
 
 # ------------------------------------------------------------------------------
 # Faults

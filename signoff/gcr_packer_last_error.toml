@@ -88,15 +88,12 @@ max    = 1003
 # ------------------------------------------------------------------------------
 # Hand-off views of release 1.1
 # ------------------------------------------------------------------------------
-# views/ holds release 1.2's views. make LEVEL=last_error handoff builds
-# release 1.1's in build/handoff_1.1, and its pin order and SDCs are still
-# equal to the committed ones. Its LEF and Liberty models are not, because
-# release 1.2 changed the routing under the abstract and the paths of the
-# models.
+# views/ holds release 1.3's views. make LEVEL=last_error handoff-level builds
+# release 1.1's in build/handoff_1.1, and its pin order is still equal to the
+# committed one. Its other views are not, because release 1.3 has its own
+# routing under the abstract, paths of the models and insertion delays in
+# the SDCs.
 [[rebuilt]]
 committed = "views/gcr_packer_pins.csv"
 built     = "build/handoff_1.1/gcr_packer_pins.csv"
 
-[[rebuilt]]
-committed = "views/gcr_packer_*.sdc"
-built     = "build/handoff_1.1/gcr_packer_*.sdc"
