@@ -7,8 +7,9 @@
 # ------------------------------------------------------------------------------
 # base is the release 1.0 layout. last_error (release 1.1) and drain (release
 # 1.2) are functional ECOs, each on the routed database of the level before
-# it, and drain's views are the ones handed off. Each level has its own
-# layout, view and check folders.
+# it. recovery (release 1.3) lays out release 1.2's function anew, and its
+# views are the ones handed off. Each level has its own layout, view and
+# check folders.
 LEVEL ?= base
 
 ifeq ($(LEVEL),base)
@@ -47,18 +48,31 @@ ECO_CHAIN_REACH     := 10
 # 20 to 25 ps below sign-off's on these paths.
 ECO_SETUP_ENDPOINTS := u_registers.rdata_q*
 ECO_SETUP_TARGET    := 70
+HANDOFF_DIR         := build/handoff_1.2
+HANDOFF_WORK        := build/handoff_1.2_work
+
+else ifeq ($(LEVEL),recovery)
+# Release 1.3 lays out release 1.2's function anew, from the drain level's
+# patched sources and netlist, with its own clock tree, chain order and
+# repair stages.
+ECO_NAME            := drain
+ECO_PATCHES         := eco/last_error.patch eco/drain_priority.patch
+LAYOUT_DIR          := build/recovery/layout
+CHECK_DIR           := build/recovery/checks
 HANDOFF_DIR         := build/handoff
 HANDOFF_WORK        := build/handoff_work
 
 else
-$(error LEVEL is base, last_error or drain, not $(LEVEL))
+$(error LEVEL is base, last_error, drain or recovery, not $(LEVEL))
 endif
 
 include scripts/eco_source.mk
 
-ifneq ($(LEVEL),base)
+ifneq ($(filter last_error drain,$(LEVEL)),)
 LAYOUT_DIR          := $(ECO_DIR)/layout
 CHECK_DIR           := $(ECO_DIR)/checks
+endif
+ifneq ($(LEVEL),base)
 CHECK_RTL           := $(ECO_RTL_FILES)
 CHECK_TB_DIR        := $(ECO_SRC_DIR)/tb
 endif
@@ -67,6 +81,11 @@ endif
 # that runs on every landing.
 EQUIV_NETLIST  ?= $(LAYOUT_DIR)/7_place.v
 
+ifeq ($(LEVEL),recovery)
+EQUIV_RTL       = $(ECO_RTL_FILES)
+EQUIV_SYNTH     = $(ECO_SYNTH_NETLIST)
+endif
+
 include tools/tools.mk
 
 .DEFAULT_GOAL := place
@@ -74,6 +93,9 @@ include tools/tools.mk
 # ------------------------------------------------------------------------------
 # Layout settings
 # ------------------------------------------------------------------------------
+ifeq ($(LEVEL),recovery)
+LAYOUT_NETLIST ?= $(ECO_SYNTH_NETLIST)
+endif
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC     ?= $(SYNTH_SDC)
 LAYOUT_THREADS ?= $(TOOL_THREADS)
@@ -105,7 +127,8 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(LAYOUT_DIR)/logs/$(1).time
 endef
 
-ifeq ($(LEVEL),base)
+# Release 1.0 and release 1.3 share the stages up to the scan stitching.
+ifneq ($(filter base recovery,$(LEVEL)),)
 $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,flow/read_constraints.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC)))
 $(eval $(call layout_stage,2_scan,flow/scan_swap.tcl,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_macros,flow/macros.tcl,$(LAYOUT_DIR)/2_scan.odb))
@@ -114,9 +137,16 @@ $(eval $(call layout_stage,5_pdn,flow/pdn.tcl,$(LAYOUT_DIR)/4_pins.odb))
 $(eval $(call layout_stage,6_tracks,flow/tracks.tcl,$(LAYOUT_DIR)/5_pdn.odb))
 $(eval $(call layout_stage,7_place,flow/place.tcl,flow/read_constraints.tcl $(LAYOUT_DIR)/6_tracks.odb $(LAYOUT_SDC)))
 $(eval $(call layout_stage,8_1_stitch,flow/stitch.tcl,flow/padding.tcl flow/read_constraints.tcl $(LAYOUT_DIR)/7_place.odb $(LAYOUT_SDC)))
+endif
+
+ifeq ($(LEVEL),base)
 $(eval $(call layout_stage,8_2_cts,flow/cts.tcl,tools/hooks/trunk_layers.tcl flow/padding.tcl flow/timing_report.tcl flow/repair_bounds.tcl flow/read_corners.tcl flow/read_constraints.tcl $(LAYOUT_DIR)/8_1_stitch.odb $(LAYOUT_SDC)))
 $(eval $(call layout_stage,8_3_route,flow/route.tcl,flow/padding.tcl flow/timing_report.tcl flow/repair_bounds.tcl flow/read_corners.tcl flow/read_constraints.tcl $(LAYOUT_DIR)/8_2_cts.odb $(LAYOUT_SDC)))
 $(eval $(call layout_stage,8_4_eco,flow/eco.tcl,flow/padding.tcl flow/timing_report.tcl flow/repair_bounds.tcl flow/read_corners.tcl flow/read_constraints.tcl $(LAYOUT_DIR)/8_3_route.odb $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_SDC)))
+$(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/8_1_stitch.odb
+endif
+
+ifneq ($(filter base recovery,$(LEVEL)),)
 
 # The picture is drawn by the open OpenROAD from the DEF, since the router
 # writes a database that it can't read.
@@ -129,14 +159,16 @@ $(LAYOUT_DIR)/reports/7_place.png: $(LAYOUT_DIR)/7_place.odb flow/picture.tcl
 
 $(EQUIV_DIR)/equiv.inputs: $(EQUIV_NETLIST)
 $(LAYOUT_DIR)/7_place.v: $(LAYOUT_DIR)/7_place.odb
-$(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/8_1_stitch.odb
 $(LAYOUT_DIR)/8_1_stitch.v $(LAYOUT_DIR)/8_1_stitch.def: $(LAYOUT_DIR)/8_1_stitch.odb
 
 # The routing stage writes the final files, and the ECO stage writes them
 # again from its own result, so they follow the ECO stage.
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/8_4_eco.odb
+endif
 
-else
+ifeq ($(LEVEL),recovery)
+include scripts/recovery.mk
+else ifneq ($(LEVEL),base)
 include scripts/eco.mk
 
 layout: eco-layout
@@ -241,6 +273,7 @@ signoff:
 	@$(MAKE) --no-print-directory LEVEL=base layout handoff-level
 	@$(MAKE) --no-print-directory LEVEL=last_error eco-synth layout handoff-level
 	@$(MAKE) --no-print-directory LEVEL=drain eco-synth layout handoff-level
+	@$(MAKE) --no-print-directory LEVEL=recovery eco-synth layout handoff-level
 	@status=0; \
 	$(SIGNOFF) run signoff/gcr_packer.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k LEVEL=base checks \
@@ -251,6 +284,9 @@ signoff:
 	$(SIGNOFF) run signoff/gcr_packer_drain.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k LEVEL=drain checks \
 	    CHECK_SPEF=build/signoff/gcr_packer_drain/parasitics/SS.spef || status=1; \
+	$(SIGNOFF) run signoff/gcr_packer_recovery.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k LEVEL=recovery checks \
+	    CHECK_SPEF=build/signoff/gcr_packer_recovery/parasitics/SS.spef || status=1; \
 	$(MAKE) --no-print-directory check-release-views || status=1; \
 	exit $$status
 
@@ -297,11 +333,12 @@ include scripts/timing_views.mk
 # Hand-off views
 # ------------------------------------------------------------------------------
 # GDS, LEF abstract, netlist, SPEF, pin order, SDC and Liberty of a level's
-# final layout. The release's views are those of the drain level, in
+# final layout. The release's views are those of the recovery level, in
 # build/handoff/, and make views renews their committed copies in views/,
-# which sign-off proves equal to a fresh build. The views of releases 1.0 and
-# 1.1 go to build/handoff_1.0/ and build/handoff_1.1/.
-.PHONY: handoff views handoff-level views-level last-error drain
+# which sign-off proves equal to a fresh build. The views of releases 1.0,
+# 1.1 and 1.2 go to build/handoff_1.0/, build/handoff_1.1/ and
+# build/handoff_1.2/.
+.PHONY: handoff views handoff-level views-level last-error drain recovery
 
 handoff-level: $(HANDOFF_VIEWS)
 
@@ -314,8 +351,11 @@ last-error: layout
 drain: last-error
 	@$(MAKE) --no-print-directory LEVEL=drain eco-synth layout
 
-handoff views: drain
-	@$(MAKE) --no-print-directory LEVEL=drain $@-level
+recovery: drain
+	@$(MAKE) --no-print-directory LEVEL=recovery eco-synth layout
+
+handoff views: recovery
+	@$(MAKE) --no-print-directory LEVEL=recovery $@-level
 else
 handoff: handoff-level
 

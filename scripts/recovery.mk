@@ -1,0 +1,44 @@
+# ------------------------------------------------------------------------------
+# recovery.mk: clock tree, chain order and repair stages of release 1.3
+# ------------------------------------------------------------------------------
+
+# The shared routing and timing ECO scripts read this level's settings.
+LAYOUT_ENV += LAYOUT_SETTINGS=flow/recovery_settings.tcl
+RECOVERY_COMMON := flow/recovery_settings.tcl tools/hooks/hold_repair.tcl flow/padding.tcl flow/timing_report.tcl \
+                   flow/read_corners.tcl flow/read_constraints.tcl $(LAYOUT_SDC)
+
+$(eval $(call layout_stage,8_2_1_tree,flow/recovery_tree.tcl,tools/hooks/trunk_layers.tcl $(RECOVERY_COMMON) $(LAYOUT_DIR)/8_1_stitch.odb))
+$(eval $(call layout_stage,8_2_2_restitch,flow/recovery_stitch.tcl,$(RECOVERY_COMMON) $(LAYOUT_DIR)/8_2_1_tree.odb))
+$(eval $(call layout_stage,8_2_cts,flow/recovery_repair.tcl,flow/repair_bounds.tcl $(RECOVERY_COMMON) $(LAYOUT_DIR)/8_2_2_restitch.odb))
+$(eval $(call layout_stage,8_3_route,flow/route.tcl,flow/repair_bounds.tcl $(RECOVERY_COMMON) $(LAYOUT_DIR)/8_2_cts.odb))
+$(eval $(call layout_stage,8_4_eco,flow/eco.tcl,flow/repair_bounds.tcl $(RECOVERY_COMMON) $(LAYOUT_DIR)/8_3_route.odb $(LAYOUT_DIR)/scan_chains.txt))
+
+# The chains are ordered again behind the tree, and the routing and ECO
+# stages hold that order.
+$(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/8_2_2_restitch.odb
+
+# ------------------------------------------------------------------------------
+# Hold buffers
+# ------------------------------------------------------------------------------
+# The release's target on the hold report's count
+HOLD_BUFFER_LIMIT := 2000
+HOLD_REPORT       := $(CHECK_DIR)/hold/hold_report.rpt
+
+.PHONY: hold-report check-hold-buffers test-check-hold-buffers
+
+$(HOLD_REPORT): $(LAYOUT_DIR)/final.odb flow/hold_report.tcl
+	@mkdir -p $(@D)
+	@echo "layout: hold buffers by endpoint class"
+	@$(LAYOUT_ENV) HOLD_REPORT=$@ $(PNR) -no_init -threads $(LAYOUT_THREADS) -exit flow/hold_report.tcl \
+	    > $(@D)/hold_report.log 2>&1 || { tail -n 20 $(@D)/hold_report.log; rm -f $@; exit 1; }
+
+hold-report: $(HOLD_REPORT)
+	@cat $<
+
+check-hold-buffers: $(HOLD_REPORT)
+	$(PYTHON) scripts/check_hold_buffers.py $(HOLD_REPORT) --limit $(HOLD_BUFFER_LIMIT)
+
+test-check-hold-buffers: $(HOLD_REPORT)
+	$(PYTHON) tests/checks/test_hold_buffers.py $(HOLD_REPORT) --work $(CHECK_DIR)/tests/hold_buffers
+
+checks: check-hold-buffers
