@@ -7,53 +7,108 @@ cd "$(dirname "$0")/.."
 
 ci_dir=build/ci
 mkdir -p "$ci_dir"
+rm -f "$ci_dir"/*.status
 passed=0
 failed=0
 failures=()
 
-step() {
-    local name=$1
-    shift
+report() {
+    local name=$1 status=$2 seconds=$3
     local log=$ci_dir/$name.log
-    local start=$SECONDS
-    if "$@" > "$log" 2>&1; then
+    if ((status == 0)); then
         passed=$((passed + 1))
-        echo "PASS  $name ($((SECONDS - start)) s)"
+        echo "PASS  $name ($seconds s)"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+        echo "FAIL  $name ($seconds s), last lines of $log:"
         tail -n 25 "$log" | sed 's/^/      /'
     fi
 }
 
-# Testbench, coverage and mutants on the RTL
-step function signoff run signoff/gcr_packer.toml --only lock,design,bench,coverage,mutants \
-    --out "$ci_dir/signoff_function" -j 8
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS status=0
+    "$@" > "$ci_dir/$name.log" 2>&1 || status=$?
+    report "$name" "$status" $((SECONDS - start))
+}
 
-# The same on the patched copy of the LAST_ERROR ECO
+# A background step leaves its exit code and run time beside its log.
+background() {
+    local name=$1
+    shift
+    (
+        start=$SECONDS
+        status=0
+        "$@" > "$ci_dir/$name.log" 2>&1 || status=$?
+        echo "$status $((SECONDS - start))" > "$ci_dir/$name.status"
+    ) &
+}
+
+collect() {
+    local name
+    for name in "$@"; do
+        if [[ -f $ci_dir/$name.status ]]; then
+            read -r status seconds < "$ci_dir/$name.status"
+            report "$name" "$status" "$seconds"
+        else
+            echo "missing status" >> "$ci_dir/$name.log"
+            report "$name" 1 0
+        fi
+    done
+}
+
+function_run() {
+    signoff run "$1" --only lock,design,bench,coverage,mutants --out "$2" -j 3
+}
+
+# ------------------------------------------------------------------------------
+# Patched copies of the ECO levels, which release 1.3 lays out too
+# ------------------------------------------------------------------------------
 step eco_source make eco-source
-step function_last_error signoff run signoff/gcr_packer_last_error.toml \
-    --only lock,design,bench,coverage,mutants --out "$ci_dir/signoff_function_last_error" -j 8
-
-# The same on the patched copy of the drain priority ECO
 step eco_source_drain make LEVEL=drain eco-source
-step function_drain signoff run signoff/gcr_packer_drain.toml \
-    --only lock,design,bench,coverage,mutants --out "$ci_dir/signoff_function_drain" -j 8
 
-# Synthesis and layout through global placement and scan stitching, with
-# the flow's own checks
+# ------------------------------------------------------------------------------
+# Testbench, coverage and mutants on every configuration, in the background
+# ------------------------------------------------------------------------------
+background function function_run signoff/gcr_packer.toml "$ci_dir/signoff_function"
+background function_last_error function_run signoff/gcr_packer_last_error.toml \
+    "$ci_dir/signoff_function_last_error"
+background function_drain function_run signoff/gcr_packer_drain.toml "$ci_dir/signoff_function_drain"
+background function_recovery function_run signoff/gcr_packer_recovery.toml "$ci_dir/signoff_function_recovery"
+
+# ------------------------------------------------------------------------------
+# Release 1.0: flow through global placement and stitching, equivalence,
+# constraints and taps, and the floorplan targets
+# ------------------------------------------------------------------------------
 step flow make place build/layout/8_1_stitch.odb
-
-# Placed and stitched netlist against the RTL
 step equivalence make equiv EQUIV_NETLIST=build/layout/8_1_stitch.v EQUIV_DIR=build/ci/equiv
-
-# Constraints and taps on the placed layout
 step early signoff run signoff/gcr_packer.toml --early build/layout/8_1_stitch.def \
-    --out "$ci_dir/signoff_early" -j 8
-
-# Floorplan and scan targets, and the check's own failure tests
+    --out "$ci_dir/signoff_early" -j 4
 step floorplan make check-floorplan test-check-floorplan
+
+# ------------------------------------------------------------------------------
+# Release 1.3: the same on its own layout
+# ------------------------------------------------------------------------------
+step flow_recovery make LEVEL=recovery place build/recovery/layout/8_1_stitch.odb
+step equivalence_recovery make LEVEL=recovery equiv EQUIV_NETLIST=build/recovery/layout/8_1_stitch.v \
+    EQUIV_DIR=build/ci/equiv_recovery
+step early_recovery signoff run signoff/gcr_packer_recovery.toml --early build/recovery/layout/8_1_stitch.def \
+    --out "$ci_dir/signoff_early_recovery" -j 4
+step floorplan_recovery make LEVEL=recovery check-floorplan
+
+# ------------------------------------------------------------------------------
+# Releases 1.1 and 1.2: constraints on their synthesized netlists
+# ------------------------------------------------------------------------------
+step synth_last_error make LEVEL=last_error eco-synth
+step early_last_error signoff run signoff/gcr_packer_last_error.toml --early build/last_error/synth/gcr_packer.v \
+    --out "$ci_dir/signoff_early_last_error" -j 4
+step early_drain signoff run signoff/gcr_packer_drain.toml --early build/drain/synth/gcr_packer.v \
+    --out "$ci_dir/signoff_early_drain" -j 4
+
+wait
+collect function function_last_error function_drain function_recovery
 
 echo "ci: $passed passed, $failed failed"
 if ((failed)); then
