@@ -230,3 +230,88 @@ drain wait and drain hold results.
 |     | units.                                   |          | so the rows never close again.     |                                  |
 +-----+------------------------------------------+----------+------------------------------------+----------------------------------+
 
+3 Release 1.3 clock and hold plan
+=================================
+
+The clock and hold plan of the release 1.3 layout (specification, section
+7) was reviewed in the same way, by a reviewer who had only the
+requirements, the specification of release 1.2 and the planned change, and
+who recomputed its budgets from the kit's Liberty tables. No fault was
+high. The four of medium severity (C6, C9, C11 and C12) were fixed before
+layout R9, and the plan's own figures were corrected where the reviewer
+found them wrong (C8, C13).
+
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| ID    | Failing case                                 | Severity   | Fix, or reason for none                | Covered by                         |
++=======+==============================================+============+========================================+====================================+
+| C1    | The macro clock lead of 45 ps at SS against  | low        | No fault at the limit as sign-off and  | ``check-skew`` with F12's          |
+|       | the skew limit of 80 ps over every sink. The |            | the own check measure skew (midway     | parasitics: 66.8 ps at SS, 47.3 ps |
+|       | plan's flow figure is 61.5 ps; with the 5%   |            | arrivals). The own check's figure is   | at FF; sign-off ``clocks``         |
+|       | derates on both extremes it would reach 83.5 |            | now given for the layout.              |                                    |
+|       | ps.                                          |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| C2    | The lead at FF that macro hold gets. The     | low        | The derivation states the loss         | hold report leads 17.1 to 33.0 ps  |
+|       | branch shares only the port net with the     |            | (specification, section 7.2), and the  | at FF (R9); sign-off ``slack``     |
+|       | register tree, so the derates take about 14  |            | macro inputs get their own hold        |                                    |
+|       | ps of a nominal 30 ps lead at the macro      |            | margin.                                |                                    |
+|       | inputs' hold checks, more than the RVT       |            |                                        |                                    |
+|       | stages win (about 2 ps).                     |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| C3    | Scan shift at FF between neighbours on       | none       | No fault; hold repair covers the rest. | sign-off ``slack`` in shift mode,  |
+|       | different leaves: clock-to-QN 38.9 ps        |            |                                        | ``check-scan``                     |
+|       | against SI hold 7 ps, 8 ps uncertainty and   |            |                                        |                                    |
+|       | up to 14 ps skew, about +7 ps.               |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| C4    | The lockup latch in functional mode: the     | low        | Hold repair reads the flow SDC, which  | sign-off ``slack``, hold at FF     |
+|       | reg_clk fall meets a clk rise, a zero-cycle  |            | times both modes, so the latch paths   | +7.4 ps in both modes (F12)        |
+|       | hold check of about +5.5 ps with trees       |            | are repaired with the rest.            |                                    |
+|       | matched at SS only, -4.5 to +15.5 ps.        |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| C5    | The delay cells' figures in the plan are     | low        | The sizing picks cells by the timed    | hold report (R9): 372 cells on src |
+|       | rise delays at the smallest table point; at  |            | slack, not by table figures, and adds  | for 576 ports                      |
+|       | a real load the gain over BUFx2 at FF is     |            | one cell behind the buffer where       |                                    |
+|       | 3.3, 11.3, 19.4 and 28.0 ps, so about half   |            | HB4xp67 is not enough.                 |                                    |
+|       | the src ports need two cells.                |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| C6    | A delay cell driving a heavy port net        | medium     | A port buffer becomes a delay cell     | sign-off ``electrical``, 13 of 13  |
+|       | reaches the kit's 320 ps slew at about 15 fF |            | only where it has one load, and a      | (F12)                              |
+|       | (src_tvalid, src_tlast).                     |            | delay cell may drive at most 200 ps at |                                    |
+|       |                                              |            | SS.                                    |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| C7    | Setup at SS of the ports with delay cells,   | none       | No fault. The LEF, pin order and SDC   | ``check-timing-model``, ``check-   |
+|       | and the views: up to about 120 ps more on    |            | keep their form.                       | release-views``, sign-off          |
+|       | src, within the 470 ps budget; the Liberty   |            |                                        | ``rebuilt``                        |
+|       | pin capacitance changes with the buffer's    |            |                                        |                                    |
+|       | master.                                      |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| C8    | The plan put 23 ps of early/late on the      | low        | The specification gives the measured   | run B4                             |
+|       | ports at FF, but 5% on the 143 ps mean gives |            | figure and says that the derates       |                                    |
+|       | 14 ps.                                       |            | explain about 15 ps of it.             |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| C9    | The branch's nets from the port buffer to    | medium     | They are trunk nets: the tree stage    | ``check-rules``, rule (a) with 0   |
+|       | the pin buffers lie above the last buffer    |            | gives every net that reaches only      | violations (R9)                    |
+|       | level, and the plan gave them no layers or   |            | buffers the M6/M7 rule of twice the    |                                    |
+|       | rule.                                        |            | spacing and its layer range. Section 7 |                                    |
+|       |                                              |            | was rewritten.                         |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| C10   | A BUFx2 pin buffer gives 182 ps of slew into | low        | No change. The pin buffers were sized | sign-off ``clocks`` and            |
+|       | the 25 fF macro clock pin at SS.             |            | for arrival, and the largest slew      | ``electrical`` (F12)               |
+|       |                                              |            | stayed within the limits.              |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| C11   | A setup margin of 40 ps lies under the       | medium     | The margin is 78 ps, the target less   | goal ``setup_slack_ns``, +118.0 ps |
+|       | target of 85 ps at SS, so an end could be    |            | the 7.7 ps by which sign-off read      | (F12)                              |
+|       | repaired to within the limits and miss the   |            | above the flow on release 1.2.         |                                    |
+|       | target.                                      |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| C12   | The hold margins of 8 ps and 2 ps more at    | medium     | Derived in section 7.4: 1.5 ps between | sign-off ``slack``, hold at FF     |
+|       | the macros were not derived, and macro       |            | flow and sign-off and 2.5 ps of drift  | +7.4 ps (F12)                      |
+|       | figures rest on a typical view.              |            | in the timing round, and 5 ps more at  |                                    |
+|       |                                              |            | the macros, which sign-off's 10%       |                                    |
+|       |                                              |            | derate of typical-only views takes off |                                    |
+|       |                                              |            | their 50 ps hold. Macro figures are    |                                    |
+|       |                                              |            | marked as estimates.                   |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| C13   | The plan's classes of hold buffers add up to | low        | The plan's summary dropped a class of  | run B4                             |
+|       | 6,175, not 6,176.                            |            | one buffer; the record lists all       |                                    |
+|       |                                              |            | eleven.                                |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+

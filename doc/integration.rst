@@ -9,13 +9,15 @@ gcr_packer integration notes
 ``gcr_packer`` is a hard block of 252.72 x 196.56 um with 22 fakeram macros,
 routed on M1 to M7 with its supply mesh on M8 and M9. It is placed unmirrored
 and unrotated, with its origin on the chip's 0.256 um grid, so that its
-reserved tracks line up with the chip's. These notes describe release 1.2,
-the functional ECO of run E2 on the routed layout of release 1.1 (run E1),
-which bounds the destination's wait after back-pressure (gcr_packer
-specification, section 13). Release 1.1 was itself an ECO on release 1.0
-(run R4) that added the LAST_ERROR register. Both keep release 1.0's pins,
-outline, placement and clock tree. The figures below come from E2 and its
-sign-off run F10 unless a line says otherwise.
+reserved tracks line up with the chip's. These notes describe release 1.3,
+a new layout (run R9) of release 1.2's function with its own clock tree,
+scan chain order and hold repair (gcr_packer specification, sections 7 and
+14). It takes release 1.2's place in the chip top with no change there: the
+pins, pin order, outline, supply pins and LEF pins are release 1.2's, which
+are release 1.0's. Release 1.2 was the functional ECO of run E2 that bounds
+the destination's wait after back-pressure (section 13), on release 1.1, the
+ECO that added the LAST_ERROR register. The figures below come from R9 and
+its sign-off run F12 unless a line says otherwise.
 Figures on macro paths rest on the macros' typical views and are estimates.
 
 1 Clocks
@@ -29,8 +31,8 @@ pin on the routed layout with its extracted parasitics.
 ============  ==========  ===============================  ==============  ==============
 Clock         Period      Source                           Insertion, SS   Insertion, FF
 ============  ==========  ===============================  ==============  ==============
-``clk``       0.937 ns    core clock                       245.9 ps        150.5 ps
-``reg_clk``   1.874 ns    ``clk`` divided by 2             238.0 ps        134.6 ps
+``clk``       0.937 ns    core clock                       242.5 ps        146.5 ps
+``reg_clk``   1.874 ns    ``clk`` divided by 2             243.2 ps        139.2 ps
 ============  ==========  ===============================  ==============  ==============
 
 ``reg_clk`` must come from the chip's divider of ``clk`` with every rising
@@ -40,9 +42,11 @@ each other, so the top delivers both clocks to the pins with the same
 latency. The top balances its own registers that talk to the block against
 these insertion delays. In the shift mode both clocks run at 5.0 ns.
 
-The block's macro clock pins arrive 20 to 30 ps at SS ahead of the flops that
-launch into them (gcr_packer specification, section 7). This is inside the
-block and needs nothing from the top.
+The block's macro clock pins hang on a branch of their own from the ``clk``
+pin and arrive 38 to 52 ps at SS (17 to 33 ps at FF) ahead of the flops that
+launch into them (gcr_packer specification, section 7.2). This is inside the
+block and needs nothing from the top, but the top sees a larger load on the
+``clk`` pin: one more buffer input beside it.
 
 2 Resets
 ========
@@ -89,8 +93,8 @@ The hand-off SDC of each mode (section 8) writes these budgets as numbers,
 with the insertion delay of the corner chosen by the variable ``corner``
 (SS or FF) that the reader sets before reading the file. The block's own
 sign-off times the ports from one register near the mean, with that
-register's derated early or late arrival, which lies up to 21 ps at SS and
-11 ps at FF from the mean. The hand-off budgets are therefore looser than
+register's derated early or late arrival, which lies up to 23 ps at SS and
+12 ps at FF from the mean. The hand-off budgets are therefore looser than
 the block's own check by up to that amount.
 
 A chip router that reads the abstract may rate the reserved M7 tracks as
@@ -102,11 +106,11 @@ those tracks.
 4 Scan
 ======
 
-The block has 16 scan chains of 717 to 734 flops each, stitched by location
-after placement. Release 1.1 added its 29 flops to the nearest chains, and
-release 1.2 its one flop to chain 11 (719 flops), so chain lengths differ
-from release 1.0 (scan test patterns must be generated again for each
-release), while the chains' ports are unchanged. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The
+The block has 16 scan chains of 719 and 720 flops each, ordered by clock
+leaf after the clock tree, so that neighbours in shift share a leaf buffer
+where they can. The order and the chain lengths differ from every earlier
+release (scan test patterns must be generated again for each release),
+while the chains' ports are unchanged. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The
 flops are ASAP7 ``SDFH`` cells, whose only output is ``QN``, so every chain
 inverts between neighbours. Two lockup latches sit where a chain passes from
 ``reg_clk`` flops to ``clk`` flops. ``scan_en`` = 1 selects shift, and
@@ -123,11 +127,11 @@ each net has a stripe every 20.48 um (12 of each). The top's grid joins them
 from M9 straps or bumps that overlap the stripes, or from a top-level M9 mesh
 laid on the same pitch. The block's own static drop at the typical corner
 (0.7 V), fed over its M9 pins, is 1.66% (11.6 mV) on the worse rail in
-sign-off run F10. The drops of the block and the top add, so the top's grid
+sign-off run F12. The drops of the block and the top add, so the top's grid
 to the block's pins may drop at most the remaining 0.84% (5.9 mV) of the
 2.5% budget of each rail. The analysis takes 5 mW for each 256x64 macro and
-3 mW for each 128x64, and the block draws 208 mW in the workload run at the
-typical corner.
+3 mW for each 128x64, and the block draws 205 mW in the workload run at the
+typical corner (release 1.2: 208 mW).
 
 6 Keep-out and reserved tracks
 ==============================
@@ -163,16 +167,17 @@ The page header is given in the gcr_packer interface, section 5.2, and the
 page format and numbering in sections 5.1 and 5.3. The mapping update is
 given in section 6. The pin order is in section 2.3.
 
-The views below are built from release 1.2's layout by ``make handoff``
+The views below are built from release 1.3's layout by ``make handoff``
 into ``build/handoff/``. The LEF abstract, the pin order, the SDC files and
 the Liberty models are also committed in ``views/``, and the sign-off run
 proves the committed copies equal to a fresh build. Against release 1.0,
 the LEF pins and the pin order are the same, the SDC files differ only in
-the insertion delays (``clk`` 0.2 ps later at SS and FF, ``reg_clk`` 0.1 ps
-earlier at SS), and the LEF obstructions and the Liberty models follow the
-ECOs' wiring and timing. The SDC files and the pin order equal release
-1.1's. ``make check-release-views`` compares release 1.2's views with
-release 1.0's.
+the insertion delays (``clk`` 3.2 ps earlier at SS and 3.8 ps at FF,
+``reg_clk`` 5.1 ps later at SS and 4.6 ps at FF), and the LEF obstructions
+and the Liberty models follow the new wiring and timing. The models' input
+capacitances follow the port buffers, 523 of which are now delay cells.
+``make check-release-views`` compares release 1.3's views with release
+1.0's.
 
 ================================  ==========================================
 File                              Contents

@@ -515,54 +515,126 @@ blockage and routing blockages on M1 to M5. Signals route on M1 to M7, and M8
 and M9 carry power. One track in four on M6 and M7 carries a routing blockage
 for the chip's own routing.
 
-7 Clock trees
-=============
+7 Clock trees and hold
+======================
 
 The trees run from the root to the last buffer level on M6 and M7 under a
-non-default rule, with BUFx12f or BUFx16f trunk buffers, and only leaf nets
-use the lower layers. The 22 macro clock pins (25 fF each) are sinks of the
-tree from the start, each on a buffer of its own beside the pin, so they
-cannot add skew after the tree is built. The ``clk`` and ``reg_clk`` trees
-are balanced against each other, because paths between them are timed as
-synchronous. Skew over every sink, macros included, is at most 80 ps at each
-corner, and port registers lie within 5% of the period of the mean arrival
-(section 3.3).
+non-default rule of twice the spacing, with BUFx12f or BUFx16f trunk
+buffers, and only leaf nets use the lower layers. The ``clk`` and
+``reg_clk`` trees are balanced against each other at SS within 10 ps,
+because paths between them are timed as synchronous. Skew over every sink,
+macros included, is at most 80 ps at each corner, and port registers lie
+within 5% of the period of the mean arrival (section 3.3). This section
+gives the plan of release 1.3, and section 7.5 that of releases 1.0 to
+1.2, which keep it.
 
-The macros need 50 ps of hold at every corner, against about 10 ps for a
-flop, so a macro clock pin that arrives with its launching flops needs about
-40 ps of extra data delay on each of its 74 inputs at FF. The macro clock
-pins are therefore scheduled ahead of the flops. The lead is bounded by these
-figures (run R2):
+7.1 Register trees
+------------------
 
-* Hold at FF. Before hold repair the worst macro input missed by 17.6 ps
-  against the 50 ps hold and 8 ps uncertainty, and by 37.6 ps against the
-  25 ps more that repair aims for at the macros. A lead of 38 ps at FF would
-  remove every hold buffer on a macro input.
-* Skew. The flops of ``clk`` spread over 16.6 ps at SS and 20.0 ps at FF. A
-  lead of L widens the spread over every sink to about L plus the flops'
-  spread, so L must stay below about 50 ps at SS to keep 80 ps with room for
-  the macros' own spread.
-* Setup. Paths into the macros have 432 ps of slack at SS and paths out of
-  them gain the lead, so setup sets no bound.
+The tree builder balances the registers within 40 ps, with BUFx4f leaf
+buffers of up to 40 registers each. Releases 1.0 to 1.2 let it choose
+BUFx6f and BUFx12f for about 25, and on the release 1.3 layout the smaller
+leaves took 0.85 mW off the clock network at the tree stage (run R7), with
+the skew still inside its limit. The register clock pins themselves take
+up to 2.9 mW of the network's switching, and their own internal power is
+most of the registers' 14.7 mW. Neither follows the tree.
 
-The tree's delay at FF is 0.6 times that at SS, so a lead of 40 ps at SS
-gives 24 ps at FF, which covers the worst miss against the macros' own hold
-and leaves the repair margin to buffers. This is the target
-(``macro_clock_lead``). After the tree is built, the buffer that the tree
-builder added behind each macro clock buffer is removed, and the macro clock
-buffer is sized (BUFx2 to BUFx12f) to come nearest to the target. The trunk
-and the flops' leaves stay as built. Even the largest size puts the macros
-only 20 to 30 ps at SS (11 to 20 ps at FF) ahead of the flops that launch
-into them on the routed layout of run R4, because the leaf wire to each
-macro buffer takes most of the delay that is left. Moving the
-macro buffers up the tree reached the target but loaded the trunk, so the
-flops' spread and the port registers' deviation grew and the leads ranged
-from 12 to 67 ps (run R3).
+7.2 Macro clock branch
+----------------------
 
-The 6,140 hold buffers of run R4 serve these endpoints, as
-``flow/hold_report.tcl`` counts them: macro inputs 2,296, input ports 2,077
-(their hold budget is 0 at the mean arrival), scan paths between neighbouring
-flops in shift 1,504, and flop-to-flop paths 263.
+The macros need 50 ps of hold at every corner, against about 7 ps for a
+flop, so their clock pins are scheduled ahead of the flops that launch
+into them. The 22 macro clock pins (25 fF each, on each macro's west edge)
+leave the register tree before it is built and hang on a branch of their
+own from the ``clk`` port: a BUFx16f beside the port, a BUFx16f hub at the
+centre of the clock pins, one BUFx16f for each of the six columns of pins
+and one buffer beside each pin. Delay stages of BUFx4f may go between the
+port buffer and the hub, and the pin buffers are sized from BUFx2 to
+BUFx16f, so that each pin comes nearest to the target. The column and pin
+buffers are RVT. Their delay falls more from SS to FF than that of the
+LVT tree (BUFx4f 43.6 ps at SS and 22.9 ps at FF against 34.3 and 19.1 ps
+for LVT), so the lead at FF is a larger share of the lead at SS. The
+branch's nets above the pin buffers are trunk nets under the same rule.
+
+The lead L at SS is bounded by the skew over every sink. The flops of
+``clk`` reach at most 12 ps past their mean at SS, the macros spread over
+about 8 ps, and the own skew check reads about 5 ps above the flow, so L
+plus 25 ps must stay under 80 ps. L is 45 ps, which leaves 10 ps. A lead
+of 50 or 55 ps added only 1 to 2 ps at FF (run R7). The branch shares only
+the port net with the register tree, so the 5% derates on both clock paths
+get no reconvergence credit, and of a nominal lead of about 30 ps at FF
+some 14 ps goes to the derates at the macro inputs' hold checks. The
+measured leads against each macro's launching flops are 38.4 to 52.4 ps at
+SS and 17.1 to 33.0 ps at FF on the release 1.3 layout, the queue macros
+lowest (run R9). Paths into the macros lose the lead at SS and had 495 ps
+of slack, and paths out of them gain it.
+
+7.3 Scan chains
+---------------
+
+The chains are ordered again after the tree is built and before any
+repair. The die is cut into 16 regions of equal flop counts as in the
+first stitching, but by whole leaf groups, the flops that one leaf buffer
+or clock gate drives, ordered by the groups' centres. Shift neighbours
+then share a leaf wherever their group is not cut, and share its skew. The
+``reg_clk`` flops come first in a chain, with a lockup latch before the
+first ``clk`` flop, and the latch keeps a ``reg_clk`` leaf. On the release
+1.3 layout 10,967 of 11,499 shift pairs share a leaf (7,012 in the order
+of the first stitching on the same tree) and 20 scan inputs missed the
+hold margin before repair (178), with chains of 719 and 720 flops.
+
+7.4 Hold repair
+---------------
+
+The input ports' budgets give a hold delay of 0 at the mean arrival, so
+their capture registers need the early/late part of the skew and their
+own place in the tree in delay, 13 to 16 ps at FF for the median port on
+release 1.2. The budget stays as it is, and the repair stays at the ports
+with the fewest cells. Behind the tree, an input port's own buffer, where
+it has one load, becomes the smallest of the kit's delay cells HB1xp67 to
+HB4xp67 that meets a hold aim of 12 ps at FF, as long as setup keeps its
+margin and the cell's slew stays under 200 ps at SS. Elsewhere, and where
+HB4xp67 is not enough, one delay cell goes behind the buffer and drives
+only the loads that miss. A port buffer that placement left over 100 um
+from its pin goes back beside it, since the timing model of such a port
+drifted from the block by up to 4.5 ps, and the port nets are kept from
+the repair on.
+
+The delay cells, barred with every xp cell, are released to hold repair
+alone and barred again after each call. They have two signal pins, so no
+padding applies, and they are RVT. Hold repair pads only the endpoints
+under its margin. Release 1.2's repair also kept slack in hand at
+endpoints that met the margin, and only 981 of its endpoints missed hold
+without buffers.
+
+The margins follow from the gaps between the flow and sign-off. Sign-off
+read hold 1.5 ps below the flow's extraction on release 1.2, and the
+timing round ended up to 2.5 ps under the margin that it aimed at, so the
+hold margin is 8 ps at every stage. At the macro inputs sign-off read 5 ps
+less again, because it takes 10% off the typical-only views, which is 5 ps
+of the 50 ps hold time, so the macros get 5 ps more. Release 1.2 aimed at
+5 and 25 ps. The setup margin is 78 ps at every stage, the target of 85 ps
+at SS less the 7.7 ps by which sign-off read above the flow on release
+1.2. The port delay cells aim 4 ps above the hold margin, because the
+stages after the tree pad each port load apart when it drops under it.
+
+The release 1.3 layout carries 958 hold cells and 523 port buffers sized as
+delay cells (run R9), against 6,176 hold buffers on release 1.2.
+
+7.5 Releases 1.0 to 1.2
+-----------------------
+
+In releases 1.0 to 1.2 the macro clock pins are sinks of the register tree,
+each on a buffer of its own beside the pin. After the tree is built, the
+buffer that the tree builder put behind each of them is taken out, and the
+macro buffer is sized from BUFx2 to BUFx12f toward a lead of 40 ps at SS.
+Even the largest size put the macros only 20 to 30 ps at SS (11 to 20 ps
+at FF) ahead of their launching flops on run R4, because the leaf wire to
+each macro buffer took most of the delay that was left. The chains are
+stitched by location before the tree, and hold repair aims at 5 ps at
+flops and 25 ps at macro inputs with BUFx2 and BUFx4 buffers alone. The
+6,140 hold buffers of run R4 serve macro inputs 2,296, input ports 2,077,
+scan paths 1,504 and flop-to-flop paths 263.
 
 8 Power grid
 ============
@@ -612,11 +684,14 @@ routed database must show zero violations of each:
   too.
 
 SLVT cells are at most 32% of instances. The kit marks SDF, ICG and xp cells
-as don't-use, and the flow releases only those that it needs.
+as don't-use, and the flow releases only those that it needs. Release 1.3
+releases the delay cells HB1xp67 to HB4xp67 to hold repair alone (section
+7.4).
 
 Scan has 16 chains balanced to within 10%. A chain that passes from one clock
 to the other has a lockup latch, and no chain ends on the first stage of a
-reset synchronizer.
+reset synchronizer. In release 1.3 the chains are ordered by clock leaf
+after the tree is built (section 7.3).
 
 10 Size
 =======
@@ -643,6 +718,12 @@ taps and end caps            8,373      13.6%
 macros                       22         0.0%
 placed instances             61,490     100%
 ===========================  =========  =======
+
+The release 1.3 layout (run R9, sign-off run F12) has 56,397 placed
+instances, of which 48,002 are standard cells, 8,373 taps and end caps and
+22 macros. Against release 1.2's 61,620 it has 958 hold cells in place of
+6,176 hold buffers and 622 clock-tree buffers in place of 732, with the
+same 11,513 flops, 25 clock gates and 2 lockup latches.
 
 Without taps and end caps, the 53,095 standard cells lie 6% above the
 estimate, and with them the 61,468 standard-cell instances lie 23% above
@@ -779,3 +860,25 @@ Its own sign-off configuration keeps the placement, pins, pin order,
 outline and clock tree of release 1.1, and bounds the drain wait of the
 testbench at 8 cycles. The ECO added 23 cells (the flop, 21 cone cells and
 the buffer) and removed 11, so release 1.2 has 61,620 placed instances.
+
+14 Release 1.3 layout
+=====================
+
+Release 1.3 lays out release 1.2's function anew, so that the chip top can
+take it in release 1.2's place: the same pins, pin order, outline, supply
+pins and LEF abstract, and the same RTL, patches and tests. It starts from
+the drain level's netlist and release 1.0's floorplan, macro places, power
+grid and reserved tracks, which the breakdown of release 1.2 gave no reason
+to change. What is new is the clock tree with its macro branch, the chain
+order and the hold repair of section 7, and a setup margin of 78 ps.
+
+Its own sign-off configuration keeps release 1.2's ports, pins, pin order
+and outline, and bounds the workload power at 203 mW, the cell area at
+8,150 um2 and the setup slack at SS at 85 ps, with hold slack at 0 and the
+drain wait at 8 cycles. An own check holds the hold buffers of
+``flow/hold_report.tcl`` to 2,000. Run F12 met all but the power, 205.0 mW
+against release 1.2's 208.1 mW. The rest of it follows the RTL's clocking:
+the macros' clock pins take 63.2 mW by their views at every edge and the
+register clock pins most of the registers' 14.7 mW. Gating the clocks of
+idle macros and registers, in the RTL or by synthesis, is left to a later
+release.

@@ -40,6 +40,11 @@ B3     4542717++  n/a         testbench         n/a       n/a       n/a       n/
 E2     4542717++  9d157f4     ECO, GDS          +82.8     0         +6.9      n/a (7)   0      23,376      drain_eco.rst
 F10    4542717++  510f7ac     sign-off, PASS    +90.5     0         +5.4      n/a (7)   0      23,376      drain_eco.rst
 F11    4542717++  3e74908     release, PASS     +90.5     0         +5.4      n/a (7)   0      23,376      release_1.2.rst
+B4     4542717++  7fb3337     breakdown of E2   n/a       n/a       n/a       n/a       n/a    23,376      release_1.3_layout.rst
+R6     4542717++  (8)         timing round      +63.6     0         +5.4      0         0      22,934      release_1.3_layout.rst
+R8     4542717++  (8)         sign-off, FAIL    +120.5    0         +5.0      0         0      n/a (4)     release_1.3_layout.rst
+R9     4542717++  da0507b     ECO, GDS          +113.9    0         +8.0      0         0      22,824      release_1.3_layout.rst
+F12    4542717++  60a3c7e     sign-off, OPEN    +118.0    0         +7.4      0         0      22,824      release_1.3_layout.rst
 =====  =========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
 Runs F1 to F11 give the sign-off command's figures, with extracted
@@ -48,7 +53,9 @@ is that commit with the LAST_ERROR patch of release 1.1, and E1 is the
 functional ECO on the routed database of R4. The RTL ``4542717++`` adds the
 drain priority patch of release 1.2, and E2 is the functional ECO on the
 routed database of E1. B3 ran the testbench of that patch on the RTL of
-releases 1.1 and 1.2.
+releases 1.1 and 1.2. Runs R6 to R9 lay out the same function anew as
+release 1.3, and B4 is the hold and power breakdown of E2 that they start
+from. Their "ECO, GDS" is the layout's own timing round.
 
 (1) The RTL of 13:45, before its first commit, with the flow of commit
 ``66ba632`` less electrical repair. (2) A trial global route outside the
@@ -58,7 +65,9 @@ routed database. (4) The databases of R3 and R5 were not kept, and their
 areas were not written down. (5) No layout. (6) P1's record gives no area.
 The figure equals P2's and could not be checked again. (7) The ECO's
 incremental global routes print no overflow figure. Its detailed route ended
-with 0 violations.
+with 0 violations. (8) The working tree of the flow before commit ``7fb3337``,
+whose settings section 3 of the record gives. R8's sign-off figures are in
+its record; its layout was not kept, so its area is not given.
 
 Areas are the flow's ``report_design_area`` at the stage reached, and a
 sign-off run has the area of the layout that it judged. R2's area was

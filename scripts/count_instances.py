@@ -22,7 +22,7 @@ KINDS = [
     ("flops",                  r"^(SDF|DFF)",             None),
     ("lockup latches",         r"^DLL",                   None),
     ("clock-tree buffers",     None,                      r"^(clkbuf_|clock_macro_buffer_|clock_balance_buffer_)"),
-    ("hold buffers",           None,                      r"^hold\d+$"),
+    ("hold buffers",           None,                      r"^hold(_port_)?\d+$"),
     ("scan-enable buffers",    None,                      r"^scan_enable_buffer_"),
     ("other repair buffers",   None,                      r"^(rebuffer|input|output|load_slew|split|wire|max_cap|max_length)\d+$"),
     ("logic",                  r".",                      None),

@@ -5,7 +5,7 @@ controller. It reads the 4,096 unit lengths of a victim zone segment, plans
 where every live compressed unit lands, checks each unit's CRC-32, rotates
 and merges the 512-bit source beats into 16 KiB flash pages with a 16-byte
 header, and sends one mapping update per unit. It runs at 1.067 GHz in
-ASAP7, with 22 SRAM macros and 61,620 placed instances (53,225 standard
+ASAP7, with 22 SRAM macros and 56,397 placed instances (48,002 standard
 cells besides taps and end caps), at 64 bytes a cycle. The design is
 described in `doc/specification.rst`, what is seen at its ports and
 registers in `doc/interface.rst`, what the chip top provides and may assume
@@ -14,13 +14,103 @@ in `doc/integration.rst`, and the review findings and their tests in
 
 ![Routed layout](doc/images/gcr_packer_layout.png)
 
-The routed layout of release 1.2 (run E2), drawn by `flow/picture_units.py`
-(`make LEVEL=drain picture`) without wiring or filler: standard cells
+The routed layout of release 1.3 (run R9), drawn by `flow/picture_units.py`
+(`make LEVEL=recovery picture`) without wiring or filler: standard cells
 coloured by unit, macros by group, the fuse keep-out hatched at the
 north-east corner, and the pins of each interface in the colour of the unit
 they feed. Data runs from the source pins on the west edge to the
 destination pins on the east edge. A larger copy is
 `doc/images/gcr_packer_layout_large.png`.
+
+## Release 1.3
+
+Release 1.3 is a new layout of release 1.2's function, which the chip top
+takes in release 1.2's place: the same RTL, patches and tests, and the same
+pins, pin order, outline, supply pins and LEF pins. It recovers the hold
+buffers and some of the power that release 1.2 carried, at their causes
+(`runs/release_1.3_layout.rst`).
+
+- The macro clock pins hang on a branch of their own from the `clk` pin,
+  with RVT stages, built to lead the registers by 45 ps at SS (38 to 52 ps
+  at SS and 17 to 33 ps at FF against their launching flops, where release
+  1.2 reached 21 to 30 and 11 to 20).
+- The register tree has BUFx4f leaves of up to 40 registers.
+- The scan chains are ordered by clock leaf after the tree, so 10,967 of
+  11,499 shift neighbours share a leaf buffer.
+- The input ports keep their hold budget of 0 at the mean arrival, and the
+  repair stays at the ports: a port buffer with one load becomes one of the
+  kit's delay cells, and other ports get one delay cell behind the buffer.
+- The kit's delay cells are released to hold repair alone, which pads only
+  the endpoints under its margin, and the margins are derived from the gaps
+  between the flow and sign-off (specification, section 7.4).
+
+The new level is `make LEVEL=recovery layout` (`scripts/recovery.mk`,
+`flow/recovery_*.tcl`), from the drain level's netlist and release 1.0's
+floorplan, macro places, power grid and reserved tracks. It is signed off
+with `signoff/gcr_packer_recovery.toml`, whose `[frozen]` table keeps
+release 1.2's ports, pins, pin order and outline, and `views/` holds its
+views. `doc/design_review.rst` (section 3) gives the review of the plan.
+
+Release 1.3 is commit `ca68a1f`, and is **not signed off**: the workload
+power of 205.0 mW misses its target of 203 mW and stands in
+`signoff/pending`. Everything else passed. Run F12,
+`signoff run signoff/gcr_packer_recovery.toml --record` on layout R9 of
+that commit's flow, ended SIGNOFF OPEN with 30 checks passed and only the
+power goal open, and the ten own checks passed on R9.
+Run F13, `make signoff SIGNOFF_ARGS=--release` in a clean clone of commit
+`ca68a1f`, was still under way when this section was written, and its
+result is not given here.
+
+### Targets and results
+
+Figures come from sign-off run F12 of layout R9 and the own checks on it,
+with release 1.2's (runs F10, F11) beside them.
+
+| Target | Limit | Release 1.3 | Release 1.2 | Source |
+|---|---|---|---|---|
+| Hold buffers | at most 2,000 | 958, and 523 port buffers sized as delay cells | 6,176 | own hold buffer check |
+| Workload power | at most 203 mW | **205.0 mW, missed** | 208.1 mW | sign-off power, goals |
+| Cell area | at most 8,150 um2 | 7,813 um2 | 8,365 um2 | sign-off goals |
+| Setup at SS | at least +85 ps | +118.0 ps | +90.5 ps | sign-off slack, goals |
+| Hold at FF and SS | slack >= 0 | +7.4 ps at FF, +26.2 ps at SS | +5.4, +19.3 ps | sign-off slack |
+| Clock skew over every sink | at most 80 ps | 66.8 ps at SS, 47.3 ps at FF | 47.2, 29.9 ps | own skew check |
+| Port registers near the mean arrival | 5% of the period | 11.3 ps | 9.7 ps | sign-off clocks |
+| Static IR drop per rail | at most 2.5% | 1.66% | 1.66% | sign-off ir |
+| SLVT share | at most 32% | 3.53% | 2.03% | own SLVT check |
+| Rules (clock layers, padding, free tracks) | zero violations | 0 | 0 | own rule check |
+| Scan chains | 16 within 10% | 16 of 719 or 720 flops, 2 lockup latches | 717 to 733 | own scan shift check |
+| DRC, LVS, routing | clean | clean, 0 router violations | clean | sign-off drc, lvs, routing |
+| Die area (goal) | at most 50,000 um2 | 49,674.6 um2 | same | sign-off goals |
+| Throughput | 64.0 bytes a cycle | 64.0 | 64.0 | bench workload |
+| Drain wait with `dst_tready` high | at most 8 cycles | 8 | 8 | bench, sign-off goals |
+| Coverage, lines and branches | as limits | 99.5%, 99.0% | same | sign-off coverage |
+| Mutants (data, control) | as limits | 100%, 95% | same | sign-off mutants |
+
+The power is 3.1 mW below release 1.2's, from the clock network (1.39 mW),
+the hold cells (1.11 mW), the registers' outputs (0.26 mW) and the other
+logic (0.34 mW). Of the cells' 102 mW, the macros' clock pins take 63.2 mW
+by their views and the registers' clock pins most of 14.7 mW, at every
+cycle, because the RTL gates neither. Power-driven placement on random
+inputs, power recovery after setup repair and denser placements each
+gained nothing.
+
+### Open in release 1.3
+
+- The workload power of 205.0 mW misses 203 mW (`signoff/pending`). Gating
+  the clocks of idle macros and registers, in the RTL or by synthesis, is
+  the candidate for a later release.
+- The macros' views are typical only, so the macro hold figures are
+  estimates. The margin of 5 ps more at their inputs covers sign-off's 10%
+  derate of such views, not a real FF view.
+- The macro branch shares only the `clk` pin's net with the register tree,
+  so the derates take about 14 ps of the lead at FF at the macro inputs.
+- The hold need after the change was taken with the port buffers that are
+  delay cells left in place.
+- The two lockup latches keep leaf buffers 55 and 67 um away, which the
+  checks pass but which lengthens those leaf nets.
+- Still open from earlier releases: 266 CRC compare points on random
+  cycles, one RC model for SS and FF, and one timer that both writes and
+  checks the timing models.
 
 ## Release 1.2
 
@@ -135,13 +225,15 @@ These stay open, each with its reason, and none of them is a sign-off item.
   synthesis.
 * 6,176 hold buffers remain (10% of the instances). The macro clock lead
   reaches about half of its 40 ps target, and the input ports and scan
-  paths keep theirs (`runs/macro_clock_lead.rst`).
+  paths keep theirs (`runs/macro_clock_lead.rst`). Closed in release 1.3,
+  which has 958 hold cells (run R9).
 * The kit's extraction rules hold one model, so the SS and FF parasitics
   are the same, and every figure on a macro path rests on a typical-only
   view and is an estimate.
 * The router's timer both writes the timing models and times the block for
   their check, so an error of that timer that both share goes unseen.
-* CI runs the early sign-off check on release 1.0's placed layout only. The
+* CI runs the early sign-off check on release 1.0's placed layout only.
+  Closed with release 1.3: CI runs it on every level. The
   ECO levels start from routed databases and are judged by their whole
   sign-off runs.
 
@@ -331,39 +423,46 @@ These stay open, each with its reason, and none of them is a sign-off item.
 
 ## Status
 
-Release 1.2 is **signed off** on the ECO layout of run E2 (the shared ECO
-stages of commit `9d157f4` on release 1.1's layout E1, RTL of commit
-`4542717` with the LAST_ERROR and drain priority patches). Run F10 was the
-sign-off command on it with `--record`, whose figures are in
-`runs/signoff.csv`, and run F11 repeated it under the release bars from a
-clean clone of release commit `3e74908` with equal figures. Releases 1.0
-and 1.1 stay signed off in the same run, on layouts that rebuild byte for
-byte. The ECO is recorded in `runs/drain_eco.rst`.
+Release 1.3 (commit `ca68a1f`) is **not signed off**: its layout R9
+passes every check of the sign-off command and the ten own checks but
+misses the workload power target of 203 mW with 205.0 mW (run F12), which
+stands in `signoff/pending`. Release 1.2 stays **signed off** on the ECO
+layout of run E2 (runs F10 and F11), and so do releases 1.0 and 1.1, on
+layouts that rebuild byte for byte. The release 1.3 layout is recorded in
+`runs/release_1.3_layout.rst`, release 1.2's ECO in `runs/drain_eco.rst`.
 
 Closed: the specification, interface and integration notes, the reference
-model, the RTL and its twelve-run testbench, the constraints by mode, the
-flow from synthesis to GDS with a scripted ECO stage, the functional ECOs
-of releases 1.1 and 1.2 with one set of ECO stages and a sign-off
-configuration each, the hand-off views of release 1.2 (`make handoff`) and
-their committed copies in `views/`, the nine own checks, the release-view
-comparison and the ECO's cone proofs with their failure tests, and the
-landing checks (`make ci`).
+model, the RTL and its twelve-run testbench (locked since release 1.3), the
+constraints by mode, the flow from synthesis to GDS with a scripted ECO
+stage, the functional ECOs of releases 1.1 and 1.2 with one set of ECO
+stages, the new layout of release 1.3 with its own clock tree, chain order
+and hold repair, a sign-off configuration for each level, the hand-off
+views of release 1.3 (`make handoff`) and their committed copies in
+`views/`, the ten own checks, the release-view comparison and the ECO's
+cone proofs with their failure tests, and the landing checks (`make ci`).
+Open: the power target of release 1.3 and the items listed under each
+release.
 
 ## Building and testing
 
 The landing test is `make ci` (run by `.ci/run`). It runs the testbench,
-coverage and the mutation check on release 1.0's sources and on the
-patched copies of releases 1.1 and 1.2, synthesis and the layout through
-global placement with the flow's own checks, the equivalence of the placed
-netlist with the RTL, the early sign-off run on the placed layout and the
-floorplan check. In a clean clone of commit `b211c60` it passed 9 of 9
-steps in 18 min 40 s, with an empty HOME.
+coverage and the mutation check on all four configurations in the
+background, while synthesis and the layout through global placement and
+stitching run with the flow's own checks on releases 1.0 and 1.3, each
+with the equivalence of its stitched netlist with its RTL, the early
+sign-off run on it and the floorplan check, and the early sign-off run
+reads the synthesized netlists of releases 1.1 and 1.2. A clean-clone run of `.ci/run` on commit `ca68a1f`
+was still under way when this section was written.
 
-The Makefile has three levels. `LEVEL=base` (the default) is release 1.0's
+The Makefile has four levels. `LEVEL=base` (the default) is release 1.0's
 layout in `build/layout/`, `LEVEL=last_error` is the ECO of release 1.1 on
-it in `build/last_error/layout/`, and `LEVEL=drain` is the ECO of release
-1.2 on release 1.1's layout in `build/drain/layout/`. Both ECO levels run
-the same stages (`scripts/eco.mk`), set up per level in the Makefile.
+it in `build/last_error/layout/`, `LEVEL=drain` is the ECO of release 1.2
+on release 1.1's layout in `build/drain/layout/`, and `LEVEL=recovery` is
+release 1.3's layout of the drain level's netlist in
+`build/recovery/layout/`. Both ECO levels run the same stages
+(`scripts/eco.mk`), and the recovery level shares the stages up to the
+scan stitching with release 1.0 and has its own after them
+(`scripts/recovery.mk`).
 
 | Target | What it does |
 |---|---|
@@ -371,13 +470,14 @@ the same stages (`scripts/eco.mk`), set up per level in the Makefile.
 | `make place` | floorplan, scan swap, macros, pins, power grid, reserved tracks, padding and global placement |
 | `make layout` | the rest of the flow to `build/layout/final.def` and `final.gds` (release 1.0) |
 | `make LEVEL=... eco-source`, `make LEVEL=... eco-synth` | the patched copy of an ECO level's sources under `build/last_error/src/` or `build/drain/src/`, and its synthesis |
-| `make last-error`, `make drain` | the layouts up to release 1.1's or release 1.2's ECO, each with the levels before it |
-| `make handoff` | the hand-off views of release 1.2 into `build/handoff/` |
+| `make last-error`, `make drain`, `make recovery` | the layouts up to release 1.1's or 1.2's ECO or release 1.3's layout, each with the levels before it |
+| `make handoff` | the hand-off views of release 1.3 into `build/handoff/` |
 | `make views` | copies the committed views from `build/handoff/` to `views/` |
-| `make LEVEL=base handoff-level`, `make LEVEL=last_error handoff-level` | release 1.0's views into `build/handoff_1.0/`, release 1.1's into `build/handoff_1.1/` |
-| `make picture` | the layout pictures in `doc/images/` (`LEVEL=drain` for release 1.2) |
+| `make LEVEL=... handoff-level` | release 1.0's, 1.1's or 1.2's views into `build/handoff_1.0/`, `build/handoff_1.1/` or `build/handoff_1.2/` |
+| `make LEVEL=recovery hold-report` | the hold buffers of release 1.3's layout by endpoint class |
+| `make picture` | the layout pictures in `doc/images/` (`LEVEL=recovery` for release 1.3) |
 | `make checks` | the project's own sign-off scripts on a level's final layout and views |
-| `make check-release-views` | release 1.2's views against release 1.0's |
+| `make check-release-views` | release 1.3's views against release 1.0's |
 | `make test-checks` | each own check on bad inputs, where it must fail, and the ECO's cone proofs on small netlists |
 | `make signoff` | every level from a clean checkout to the views, then the sign-off command and the own checks on each (`SIGNOFF_ARGS=--release` for the release bars) |
 | `make ci` | the landing checks |
@@ -390,7 +490,8 @@ committed files.
 The project needs the sign-off command `signoff` (configured in
 `signoff/gcr_packer.toml` for release 1.0's layout,
 `signoff/gcr_packer_last_error.toml` for the ECO of release 1.1 and
-`signoff/gcr_packer_drain.toml` for the ECO of release 1.2, with the shared
+`signoff/gcr_packer_drain.toml` for the ECO of release 1.2 and
+`signoff/gcr_packer_recovery.toml` for release 1.3's layout, with the shared
 settings in `signoff/gcr_packer.common.toml` and the locked limits in
 `signoff/gcr_packer.limits.toml`), the team's synthesis, place-and-route,
 simulation and equivalence tools (versions and the step each runs are in
@@ -414,7 +515,7 @@ and the GDS merge, Verilator, GNU patch, and Python 3 with tkinter. The ASAP7 pl
 | `signoff/` | sign-off configuration and locked limits |
 | `views/` | committed hand-off views: LEF abstract, Liberty models, SDC, pin order |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `eco/` | the patches of releases 1.1 (LAST_ERROR) and 1.2 (drain priority) and the design files of their patched copies |
+| `eco/` | the patches of releases 1.1 (LAST_ERROR) and 1.2 (drain priority) and the design files of their patched copies, which release 1.3 lays out too |
 | `tests/` | inputs written by the project, the failure tests of the own checks, the bench patch of run B2 and the planted fault of the drain ECO's sign-off |
 | `tools/` | everything that names the team's tools |
 | `doc/` | specification, interface, integration notes and design review |
