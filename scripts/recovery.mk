@@ -42,3 +42,5 @@ test-check-hold-buffers: $(HOLD_REPORT)
 	$(PYTHON) tests/checks/test_hold_buffers.py $(HOLD_REPORT) --work $(CHECK_DIR)/tests/hold_buffers
 
 checks: check-hold-buffers
+
+test-checks: test-check-hold-buffers
