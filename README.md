@@ -451,8 +451,8 @@ background, while synthesis and the layout through global placement and
 stitching run with the flow's own checks on releases 1.0 and 1.3, each
 with the equivalence of its stitched netlist with its RTL, the early
 sign-off run on it and the floorplan check, and the early sign-off run
-reads the synthesized netlists of releases 1.1 and 1.2. A clean-clone run of `.ci/run` on commit `ca68a1f`
-was still under way when this section was written.
+reads the synthesized netlists of releases 1.1 and 1.2. In a clean clone of commit `ca68a1f` it passed 17
+of 17 steps in 10 min 37 s, with an empty HOME.
 
 The Makefile has four levels. `LEVEL=base` (the default) is release 1.0's
 layout in `build/layout/`, `LEVEL=last_error` is the ECO of release 1.1 on
