@@ -31,8 +31,8 @@ pin on the routed layout with its extracted parasitics.
 ============  ==========  ===============================  ==============  ==============
 Clock         Period      Source                           Insertion, SS   Insertion, FF
 ============  ==========  ===============================  ==============  ==============
-``clk``       0.937 ns    core clock                       242.5 ps        146.5 ps
-``reg_clk``   1.874 ns    ``clk`` divided by 2             243.2 ps        139.2 ps
+``clk``       0.937 ns    core clock                       240.6 ps        145.0 ps
+``reg_clk``   1.874 ns    ``clk`` divided by 2             243.4 ps        139.3 ps
 ============  ==========  ===============================  ==============  ==============
 
 ``reg_clk`` must come from the chip's divider of ``clk`` with every rising
@@ -172,8 +172,8 @@ into ``build/handoff/``. The LEF abstract, the pin order, the SDC files and
 the Liberty models are also committed in ``views/``, and the sign-off run
 proves the committed copies equal to a fresh build. Against release 1.0,
 the LEF pins and the pin order are the same, the SDC files differ only in
-the insertion delays (``clk`` 3.2 ps earlier at SS and 3.8 ps at FF,
-``reg_clk`` 5.1 ps later at SS and 4.6 ps at FF), and the LEF obstructions
+the insertion delays (``clk`` 5.1 ps earlier at SS and 5.3 ps at FF,
+``reg_clk`` 5.3 ps later at SS and 4.7 ps at FF), and the LEF obstructions
 and the Liberty models follow the new wiring and timing. The models' input
 capacitances follow the port buffers, 523 of which are now delay cells.
 ``make check-release-views`` compares release 1.3's views with release

@@ -45,6 +45,7 @@ R6     4542717++  (8)         timing round      +63.6     0         +5.4      0 
 R8     4542717++  (8)         sign-off, FAIL    +120.5    0         +5.0      0         0      n/a (4)     release_1.3_layout.rst
 R9     4542717++  da0507b     ECO, GDS          +113.9    0         +8.0      0         0      22,824      release_1.3_layout.rst
 F12    4542717++  60a3c7e     sign-off, OPEN    +118.0    0         +7.4      0         0      22,824      release_1.3_layout.rst
+F13    4542717++  ca68a1f     release, FAIL     +118.0    0         +7.4      0         0      22,824      release_1.3.rst
 =====  =========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
 Runs F1 to F11 give the sign-off command's figures, with extracted

@@ -39,7 +39,8 @@ buffers and some of the power that release 1.2 carried, at their causes
   11,499 shift neighbours share a leaf buffer.
 - The input ports keep their hold budget of 0 at the mean arrival, and the
   repair stays at the ports: a port buffer with one load becomes one of the
-  kit's delay cells, and other ports get one delay cell behind the buffer.
+  kit's delay cells, and another port that needs delay gets one delay cell
+  behind its buffer.
 - The kit's delay cells are released to hold repair alone, which pads only
   the endpoints under its margin, and the margins are derived from the gaps
   between the flow and sign-off (specification, section 7.4).
@@ -58,8 +59,13 @@ power of 205.0 mW misses its target of 203 mW and stands in
 that commit's flow, ended SIGNOFF OPEN with 30 checks passed and only the
 power goal open, and the ten own checks passed on R9.
 Run F13, `make signoff SIGNOFF_ARGS=--release` in a clean clone of commit
-`ca68a1f`, was still under way when this section was written, and its
-result is not given here.
+`ca68a1f` (85 minutes), rebuilt all four layouts byte for byte, with the
+DEFs of releases 1.0 to 1.2 unchanged from release 1.2's run F11. It ended
+SIGNOFF PASS for releases 1.0, 1.1 and 1.2, and SIGNOFF FAIL for release
+1.3 with 31 checks passed and only the power goal failed, as the release
+bars count an open item. All 37 own checks passed on the four layouts, and
+release 1.3's views passed the comparison with release 1.0's
+(`runs/release_1.3.rst`).
 
 ### Targets and results
 
