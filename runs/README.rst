@@ -46,6 +46,7 @@ R8     4542717++  (8)         sign-off, FAIL    +120.5    0         +5.0      0 
 R9     4542717++  da0507b     ECO, GDS          +113.9    0         +8.0      0         0      22,824      release_1.3_layout.rst
 F12    4542717++  60a3c7e     sign-off, OPEN    +118.0    0         +7.4      0         0      22,824      release_1.3_layout.rst
 F13    4542717++  ca68a1f     release, FAIL     +118.0    0         +7.4      0         0      22,824      release_1.3.rst
+A1     4542717++  ca9275d     activity of F12   n/a       n/a       n/a       n/a       n/a    n/a (5)     release_1.4_layout.rst
 =====  =========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
 Runs F1 to F11 give the sign-off command's figures, with extracted
@@ -56,7 +57,9 @@ drain priority patch of release 1.2, and E2 is the functional ECO on the
 routed database of E1. B3 ran the testbench of that patch on the RTL of
 releases 1.1 and 1.2. Runs R6 to R9 lay out the same function anew as
 release 1.3, and B4 is the hold and power breakdown of E2 that they start
-from. Their "ECO, GDS" is the layout's own timing round.
+from. Their "ECO, GDS" is the layout's own timing round. A1 measures the
+workload activity of the RTL of releases 1.2 and 1.3 with F12's power
+table.
 
 (1) The RTL of 13:45, before its first commit, with the flow of commit
 ``66ba632`` less electrical repair. (2) A trial global route outside the

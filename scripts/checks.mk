@@ -114,3 +114,33 @@ test-check-scan: $(FIXTURE_DIR)/fixture.v $(CELL_MODELS)
 test-check-xstate:
 	$(PYTHON) tests/checks/test_xstate.py $(RTL_FILES) $(SIM_MODELS) --bench tb/gcr_reset_xcheck_tb.sv \
 	    --simulator "$(CHECK_SIM)" --work $(CHECK_DIR)/tests/xstate
+
+# ------------------------------------------------------------------------------
+# Workload activity
+# ------------------------------------------------------------------------------
+# The level's RTL runs the bench's workload with a full dump, and the report
+# gives each macro's chip enable share, each clock gate's enable share and
+# the register groups behind no gate. ACTIVITY_POWER names a sign-off power
+# table of the same function, for the savings.
+ACTIVITY_DIR       := $(CHECK_DIR)/activity
+ACTIVITY_SYNTH_DIR := $(if $(filter base,$(LEVEL)),$(SYNTH_DIR),$(ECO_SYNTH_DIR))
+ACTIVITY_MODEL     := $(if $(filter tb,$(CHECK_TB_DIR)),model,$(dir $(CHECK_TB_DIR))model)/gcr_model_pkg.sv
+ACTIVITY_SOURCES   := $(CHECK_RTL) $(SIM_MODELS) $(ACTIVITY_MODEL) $(CHECK_TB_DIR)/gcr_packer_tb.sv
+ACTIVITY_POWER     ?=
+
+.PHONY: activity-report
+
+$(ACTIVITY_DIR)/workload.vcd: $(ACTIVITY_SOURCES) tools/sim_dump.sh
+	@mkdir -p $(@D)
+	@printf '%s\n' $(ACTIVITY_SOURCES) > $(@D)/files.f
+	@echo "activity: workload dump of $(CHECK_TB_DIR)/gcr_packer_tb.sv"
+	@tools/sim_dump.sh $(SIM) $(@D)/files.f gcr_packer_tb $@ $(@D)/workload.log +test=workload +period_ns=0.937 \
+	    || { tail -n 20 $(@D)/workload.log; rm -f $@; exit 1; }
+	@grep -q '^BENCH PASS' $(@D)/workload.log || { tail -n 5 $(@D)/workload.log; rm -f $@; exit 1; }
+
+$(ACTIVITY_DIR)/activity.rst: $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_SYNTH_DIR)/gcr_packer.v scripts/activity_report.py $(ACTIVITY_POWER)
+	$(PYTHON) scripts/activity_report.py $< $(ACTIVITY_SYNTH_DIR)/gcr_packer.v $(ACTIVITY_SYNTH_DIR)/registers.tsv \
+	    $(if $(ACTIVITY_POWER),--instances $(ACTIVITY_POWER)) --title "Workload activity of the $(LEVEL) level" --out $@
+
+activity-report: $(ACTIVITY_DIR)/activity.rst
+	@cat $<

@@ -95,8 +95,10 @@ with release 1.2's (runs F10, F11) beside them.
 The power is 3.1 mW below release 1.2's, from the clock network (1.39 mW),
 the hold cells (1.11 mW), the registers' outputs (0.26 mW) and the other
 logic (0.34 mW). Of the cells' 102 mW, the macros' clock pins take 63.2 mW
-by their views and the registers' clock pins most of 14.7 mW, at every
-cycle, because the RTL gates neither. Power-driven placement on random
+by their views and the registers' clock pins most of 14.7 mW. Release 1.3's
+RTL gates no macro clock, and its 25 clock gates hold 3,392 of the 11,513
+flops, so 8,121 flops and all 22 macros take every edge (run A1,
+`runs/activity_release_1.3.rst`). Power-driven placement on random
 inputs, power recovery after setup repair and denser placements each
 gained nothing.
 
