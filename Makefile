@@ -7,8 +7,8 @@
 # ------------------------------------------------------------------------------
 # base is the release 1.0 layout. last_error (release 1.1) and drain (release
 # 1.2) are functional ECOs, each on the routed database of the level before
-# it. recovery (release 1.3) lays out release 1.2's function anew, and its
-# views are the ones handed off. Each level has its own layout, view and
+# it. recovery (release 1.4) lays out release 1.2's function anew with clock
+# gates on the macros, and its views are the ones handed off. Each level has its own layout, view and
 # check folders.
 LEVEL ?= base
 
@@ -52,11 +52,12 @@ HANDOFF_DIR         := build/handoff_1.2
 HANDOFF_WORK        := build/handoff_1.2_work
 
 else ifeq ($(LEVEL),recovery)
-# Release 1.3 lays out release 1.2's function anew, from the drain level's
-# patched sources and netlist, with its own clock tree, chain order and
-# repair stages.
-ECO_NAME            := drain
-ECO_PATCHES         := eco/last_error.patch eco/drain_priority.patch
+# Release 1.4 lays out release 1.2's function anew with clock gates on the
+# SRAM macros and the pending segment copy: the clock gating patch goes onto
+# the drain level's, into a copy and a synthesis of the level's own, and the
+# layout has its own clock tree, chain order and repair stages.
+ECO_NAME            := recovery
+ECO_PATCHES         := eco/last_error.patch eco/drain_priority.patch eco/clock_gating.patch
 LAYOUT_DIR          := build/recovery/layout
 CHECK_DIR           := build/recovery/checks
 HANDOFF_DIR         := build/handoff
@@ -127,7 +128,7 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(LAYOUT_DIR)/logs/$(1).time
 endef
 
-# Release 1.0 and release 1.3 share the stages up to the scan stitching.
+# Release 1.0 and release 1.4 share the stages up to the scan stitching.
 ifneq ($(filter base recovery,$(LEVEL)),)
 $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,flow/read_constraints.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC)))
 $(eval $(call layout_stage,2_scan,flow/scan_swap.tcl,$(LAYOUT_DIR)/1_floorplan.odb))

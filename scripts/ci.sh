@@ -64,10 +64,11 @@ function_run() {
 }
 
 # ------------------------------------------------------------------------------
-# Patched copies of the ECO levels, which release 1.3 lays out too
+# Patched copies of the ECO levels and of release 1.4
 # ------------------------------------------------------------------------------
 step eco_source make eco-source
 step eco_source_drain make LEVEL=drain eco-source
+step eco_source_recovery make LEVEL=recovery eco-source
 
 # ------------------------------------------------------------------------------
 # Testbench, coverage and mutants on every configuration, in the background
@@ -89,7 +90,7 @@ step early signoff run signoff/gcr_packer.toml --early build/layout/8_1_stitch.d
 step floorplan make check-floorplan test-check-floorplan
 
 # ------------------------------------------------------------------------------
-# Release 1.3: the same on its own layout
+# Release 1.4: the same on its own synthesis and layout
 # ------------------------------------------------------------------------------
 step flow_recovery make LEVEL=recovery place build/recovery/layout/8_1_stitch.odb
 step equivalence_recovery make LEVEL=recovery equiv EQUIV_NETLIST=build/recovery/layout/8_1_stitch.v \
@@ -102,6 +103,7 @@ step floorplan_recovery make LEVEL=recovery check-floorplan
 # Releases 1.1 and 1.2: constraints on their synthesized netlists
 # ------------------------------------------------------------------------------
 step synth_last_error make LEVEL=last_error eco-synth
+step synth_drain make LEVEL=drain eco-synth
 step early_last_error signoff run signoff/gcr_packer_last_error.toml --early build/last_error/synth/gcr_packer.v \
     --out "$ci_dir/signoff_early_last_error" -j 4
 step early_drain signoff run signoff/gcr_packer_drain.toml --early build/drain/synth/gcr_packer.v \

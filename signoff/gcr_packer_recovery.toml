@@ -1,14 +1,14 @@
 # ------------------------------------------------------------------------------
-# gcr_packer_recovery.toml: sign-off of the release 1.3 layout
+# gcr_packer_recovery.toml: sign-off of the release 1.4 layout
 # ------------------------------------------------------------------------------
 include = ["signoff/gcr_packer.limits.toml", "signoff/gcr_packer.common.toml"]
-design  = "eco/drain.json"
+design  = "eco/recovery.json"
 
 [vars]
 layout = "build/recovery/layout"
 
 [files]
-synth = "build/drain/synth/gcr_packer.v"
+synth = "build/recovery/synth/gcr_packer.v"
 def   = "$layout/final.def"
 gds   = "$layout/final.gds"
 
@@ -20,7 +20,7 @@ gds   = "$layout/final.gds"
 [frozen]
 start  = "build/drain/layout/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 replaces release 1.2 in the chip top without a change there, so it keeps release 1.2's ports, pin shapes, pin order and outline; placement, clock tree and repair are new"
+reason = "release 1.4 replaces release 1.2 in the chip top without a change there, so it keeps release 1.2's ports, pin shapes, pin order and outline; the clock gates, placement, clock tree and repair are new"
 
 # ------------------------------------------------------------------------------
 # Recovery targets
@@ -51,7 +51,7 @@ figure = "bench_max_drain_wait_cycles"
 max    = 8
 
 # ------------------------------------------------------------------------------
-# Hand-off views of release 1.3
+# Hand-off views of release 1.4
 # ------------------------------------------------------------------------------
 # make handoff builds them from this layout, and views/ holds the committed
 # copies.
@@ -77,5 +77,5 @@ built     = "build/handoff/gcr_packer_*.lib"
 # Release 1.1's row limit, planted in the patched copy, must fail the bench
 # on its drain wait bound.
 [[fault]]
-patch = "tests/faults/drain_release_1_1.patch"
+patch = "tests/faults/recovery_release_1_1.patch"
 fails = "bench"
