@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# recovery_settings.tcl: settings of the release 1.3 layout
+# recovery_settings.tcl: settings of the release 1.4 layout
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -16,17 +16,22 @@ set clock_tree_options      {-sink_clustering_size 40 -sink_clustering_buffer BU
 # Macro clock branch
 # ============================================================================
 
-# The macro clock pins leave the register tree and hang on a branch of their
-# own from the clk port: a root buffer beside the port, a hub among the
-# macros, a buffer for each column of clock pins and one beside each pin.
-# The branch is built to arrive macro_clock_lead (ps at SS) ahead of the clk
-# register mean. Its later stages are RVT, whose delay falls more from SS to
-# FF than the LVT tree's, so the lead at FF is larger.
+# The macro clock pins, each behind its clock gate, leave the register tree
+# and hang on a branch of their own from the clk port: a root buffer beside
+# the port, a hub among the macros, a buffer for each column of gates, and
+# the gate beside each pin, which drives it. The branch is built to arrive
+# macro_clock_lead (ps at SS) ahead of the clk register mean. Its later
+# stages are RVT or LVT, whose delay falls more from SS to FF than the
+# tree's, so the lead at FF is larger.
 set macro_clock_lead        45
 set macro_root_buffer       BUFx16f_ASAP7_75t_L
 set macro_hub_buffer        BUFx16f_ASAP7_75t_L
 set macro_column_buffer     BUFx16f_ASAP7_75t_R
-set macro_pin_sizes         {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+# The gate sizes that the branch may give each gate, the nearest to the
+# target chosen; the function is the wrapper's ICGx1.
+set macro_gate_sizes        {ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+                             ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+                             ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
 set macro_chain_buffer      BUFx4f_ASAP7_75t_R
 set macro_chain_limit       16
 # Clock pins within this distance in x (um) share a column buffer

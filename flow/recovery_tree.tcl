@@ -26,18 +26,41 @@ set_wire_rc -clock -layer M5
 # Register trees
 # ============================================================================
 
-# The macro clock pins are taken off the clk net, so that the tree builder
-# balances the registers alone.
+# Each macro clock pin sits behind its clock gate (the SRAM wrapper's). The
+# gates' clock pins are taken off the clk net, so that the tree builder
+# balances the registers alone, and each gate moves beside its macro's pin,
+# where the branch below reaches it. A gate is listed with its pin's place
+# and its macro.
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set term [$inst findITerm clk]
-        lappend macro_pins [list [string map {\\ {}} [$inst getName]] {*}[lrange [$term getAvgXY] 1 2]]
-        $term disconnect
+        set gate ""
+        foreach gate_term [[$term getNet] getITerms] {
+            if {[$gate_term isOutputSignal]} {
+                set gate [$gate_term getInst]
+            }
+        }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "the clock pin of [$inst getName] is not driven by a clock gate"
+        }
+        lassign [lrange [$term getAvgXY] 1 2] x y
+        set width [[$gate getMaster] getWidth]
+        set gate_x [expr {$x - round(2.0 * $dbu) - $width}]
+        set side -1
+        # mirrored macros have their pins on the east edge
+        if {$x > [[$inst getBBox] xCenter]} {
+            set gate_x [expr {$x + round(2.0 * $dbu)}]
+            set side 1
+        }
+        $gate setLocation $gate_x [expr {$y - [[$gate getMaster] getHeight] / 2}]
+        $gate setPlacementStatus PLACED
+        [$gate findITerm CLK] disconnect
+        lappend macro_pins [list [string map {\\ {}} [$gate getName]] $x $y [string map {\\ {}} [$inst getName]] $side]
     }
 }
 if {[llength $macro_pins] != 22} {
-    error "[llength $macro_pins] macro clock pins, not 22"
+    error "[llength $macro_pins] macro clock gates, not 22"
 }
 
 set_routing_layers -signal $route_layers -clock $clock_trunk_layers
@@ -91,8 +114,9 @@ proc micron {value} {
     expr {double($value) / $::dbu}
 }
 
+# The branch drives the gates' clock pins.
 proc clock_pins {pins} {
-    get_pins [lmap pin $pins {expr {"[lindex $pin 0]/clk"}}]
+    get_pins [lmap pin $pins {expr {"[lindex $pin 0]/CLK"}}]
 }
 
 # insert_buffer appends a number to the names that it is given, so a new
@@ -107,14 +131,14 @@ proc driver_of {iterm} {
 }
 
 proc macro_term {pin} {
-    [$::block findInst [lindex $pin 0]] findITerm clk
+    [$::block findInst [lindex $pin 0]] findITerm CLK
 }
 
 proc mean_arrival {pins scene} {
     estimate_parasitics -placement
     set total 0.0
     foreach pin $pins {
-        set total [expr {$total + [lindex [clock_latency [get_pins "[lindex $pin 0]/clk"] $scene] 1]}]
+        set total [expr {$total + [lindex [clock_latency [get_pins "[lindex $pin 3]/clk"] $scene] 1]}]
     }
     expr {$total / [llength $pins]}
 }
@@ -141,20 +165,15 @@ foreach column $columns {
     insert_buffer -buffer_cell $macro_column_buffer -load_pins [clock_pins $pins] \
         -buffer_name clock_macro_column_[llength $column_buffers] \
         -net_name clock_macro_column_[llength $column_buffers] \
-        -location [list [expr {[micron $x] - 2.0}] [micron $y]]
+        -location [list [expr {[micron $x] + 2.0 * [lindex $pins 0 4]}] [micron $y]]
     lappend column_buffers [list [[driver_of [macro_term [lindex $pins 0]]] getName] $pins]
 }
 
-# A buffer beside each clock pin drives the pin's 25 fF, so that the long
-# column wires carry only buffer inputs.
+# The gate beside each clock pin drives the pin's 25 fF, so that the long
+# column wires carry only the gates' clock inputs.
 set pin_buffers {}
 foreach pin $macro_pins {
-    lassign $pin name x y
-    insert_buffer -buffer_cell [lindex $macro_pin_sizes end] -load_pins [clock_pins [list $pin]] \
-        -buffer_name clock_macro_buffer_[llength $pin_buffers] \
-        -net_name clock_macro_[llength $pin_buffers] \
-        -location [list [expr {[micron $x] - 2.0}] [micron $y]]
-    lappend pin_buffers [list [[driver_of [macro_term $pin]] getName] [list $pin]]
+    lappend pin_buffers [list [lindex $pin 0] [list $pin]]
 }
 
 # The branch leaves the port net through a buffer beside the port, so that
@@ -187,12 +206,12 @@ while {$arrival + $step <= $target && [llength $chain] < $macro_chain_limit} {
     puts [format "macro clock chain of %d: %.1f ps at SS" [llength $chain] $arrival]
 }
 
-# Each pin's buffer takes the size that comes nearest the target.
+# Each gate takes the size that comes nearest the target.
 foreach column $pin_buffers {
     lassign $column buffer pins
     set best_master ""
     set best_error 1e9
-    foreach master $macro_pin_sizes {
+    foreach master $macro_gate_sizes {
         replace_cell $buffer $master
         set error [expr {abs([mean_arrival $pins ss] - $target)}]
         if {$error < $best_error} {
@@ -206,7 +225,7 @@ foreach column $pin_buffers {
 }
 
 set branch [concat [list [$root getName]] $chain [list [$hub getName]] [lmap column $column_buffers {lindex $column 0}] \
-    [lmap buffer $pin_buffers {lindex $buffer 0}]]
+    [lmap pin $macro_pins {lindex $pin 0}]]
 set_dont_touch [get_cells $branch]
 set lead_ss [expr {[mean_latency clk ss] - [mean_arrival $macro_pins ss]}]
 set lead_ff [expr {[mean_latency clk ff] - [mean_arrival $macro_pins ff]}]

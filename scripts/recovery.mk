@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# recovery.mk: clock tree, chain order and repair stages of release 1.3
+# recovery.mk: clock tree, chain order and repair stages of release 1.4
 # ------------------------------------------------------------------------------
 
 # The shared routing and timing ECO scripts read this level's settings.
