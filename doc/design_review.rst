@@ -294,7 +294,7 @@ found them wrong (C8, C13).
 |       | rule.                                        |            | spacing and its layer range. Section 7 |                                    |
 |       |                                              |            | was rewritten.                         |                                    |
 +-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
-| C10   | A BUFx2 pin buffer gives 182 ps of slew into | low        | No change. The pin buffers were sized | sign-off ``clocks`` and            |
+| C10   | A BUFx2 pin buffer gives 182 ps of slew into | low        | No change. The pin buffers were sized  | sign-off ``clocks`` and            |
 |       | the 25 fF macro clock pin at SS.             |            | for arrival, and the largest slew      | ``electrical`` (F12)               |
 |       |                                              |            | stayed within the limits.              |                                    |
 +-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
@@ -314,4 +314,105 @@ found them wrong (C8, C13).
 | C13   | The plan's classes of hold buffers add up to | low        | The plan's summary dropped a class of  | run B4                             |
 |       | 6,175, not 6,176.                            |            | one buffer; the record lists all       |                                    |
 |       |                                              |            | eleven.                                |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+
+4 Release 1.4 clock gating
+==========================
+
+The clock gating plan of release 1.4 (specification, section 15) was
+reviewed in the same way, by a reviewer who had only the requirements, the
+specification with section 15 and the planned change (the RTL patch and
+the clock-tree script's change), and who recomputed its budgets from the
+kit's Liberty tables. The reviewer worked the seven given cases and eight
+more (G1 to G15). No fault was high. Of the two of medium severity, G4 was
+answered by measuring the lead at FF on the layout and G9 by sign-off's
+equivalence on the resized gates. G8 was fixed in the tree script before
+layout R11, and G12 in the specification. The table below lists each case
+with its answer.
+
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| ID    | Failing case                                 | Severity   | Fix, or reason for none                | Covered by                         |
++=======+==============================================+============+========================================+====================================+
+| G1    | A read whose data is still used in the cycle | none       | No fault.                              | bench, 16 of 16 on the RTL, and    |
+|       | after the macro's clock is gated. With no    |            |                                        | gatesim on the routed netlist      |
+|       | edge, the word read at the last enabled edge |            |                                        | (F15)                              |
+|       | stays on the read port, as it did with the   |            |                                        |                                    |
+|       | chip enable low.                             |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| G2    | A write and a read of one macro in back-to-  | none       | No fault.                              | bench and gatesim (F15)            |
+|       | back cycles across a gate's turn-on. The     |            |                                        |                                    |
+|       | enable reaches the latch long before it      |            |                                        |                                    |
+|       | opens, and both edges pass whole, in the     |            |                                        |                                    |
+|       | macro's own order.                           |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| G3    | The enable's setup at SS into a gate whose   | none       | No fault.                              | 415 ps of slack on the worst       |
+|       | clock pin leads the register mean by 45 ps   |            |                                        | enable (R10); goal setup_slack_ns  |
+|       | plus its own 70 to 80 ps: about 590 ps left  |            |                                        | (F15)                              |
+|       | for the enable's wire.                       |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| G4    | Hold at FF at the macro inputs. With 33 to   | medium     | The lead is built at SS with the       | hold report (R11): leads 19.4 to   |
+|       | 39 ps of gate delay at FF the macro pin      |            | gate's delay inside the branch, and    | 39.6 ps at FF, macro inputs +13.2  |
+|       | could trail the chip enable's register,      |            | the FF lead is now measured and given  | ps hold at FF; sign-off slack      |
+|       | where release 1.3 led by 17 to 33 ps; the    |            | per macro (specification, section      | (F15)                              |
+|       | plan showed the lead at SS only.             |            | 15.4). The SLVT gate sizes are kept,   |                                    |
+|       |                                              |            | since their macros still lead by 19 to |                                    |
+|       |                                              |            | 23 ps at FF.                           |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| G5    | Scan shift and the first capture with        | none       | No fault.                              | check-scan, 16 chains (R11)        |
+|       | scan_en changing. scan_en opens every gate   |            |                                        |                                    |
+|       | in shift, as the ungated clock did, and is   |            |                                        |                                    |
+|       | held by case analysis in both modes.         |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| G6    | The four-state check after reset with a      | none       | No fault.                              | check-xstate (R11)                 |
+|       | gate's enable unknown. The macro clocks are  |            |                                        |                                    |
+|       | unknown until the first reset edge and a     |            |                                        |                                    |
+|       | known 0 from the next low phase.             |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| G7    | The three manufacturability rules on the     | none       | No fault.                              | check-rules, 0 of each (R11)       |
+|       | gated clock nets. The nets to the gates are  |            |                                        |                                    |
+|       | trunk nets on M6 and M7, the gate-to-macro   |            |                                        |                                    |
+|       | nets are leaf stubs, and a gate has four     |            |                                        |                                    |
+|       | signal pins, so no padding applies.          |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| G8    | The tree script put each gate and column     | low        | Gates and column buffers go on the     | placement of the 22 gates beside   |
+|       | buffer 2 um west of its pin, inside the      |            | pin's side of the macro before sizing  | their pins; sign-off placement     |
+|       | mirrored macros, whose pins face east, and   |            | (run R11).                             | (F15)                              |
+|       | sized the gates before legalization moved    |            |                                        |                                    |
+|       | them.                                        |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| G9    | Equivalence after the gates are resized from | medium     | No change: sign-off's equivalence      | sign-off equiv, 6 of 6 on R10's    |
+|       | ICGx1 to ICGx3 to ICGx5 in three Vt: a       |            | models every size as one function.     | routed netlist (F14) and on R11's  |
+|       | reader that keeps the gates as black boxes   |            | CI's equivalence runs before the       | (F15)                              |
+|       | would not match different masters.           |            | resizing.                              |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| G10   | The saving shows only if the workload's      | low        | Specification section 15.1 says that   | power 192.32 mW, macro views 51.0  |
+|       | activity reaches the gated clock nets.       |            | sign-off's activity comes from the     | mW against 63.4 mW (F14)           |
+|       |                                              |            | workload simulated on the final        |                                    |
+|       |                                              |            | netlist.                               |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| G11   | The patch connects scan_en inside three      | low        | No fault: the slot planner, the page   | sign-off design and structure      |
+|       | units and adds no port; a unit without that  |            | assembler and the mapping-update queue | (F15)                              |
+|       | input would leave the test enables undriven. |            | each have a scan_en input, which their |                                    |
+|       |                                              |            | existing gates already use.            |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| G12   | Specification section 4.2 said the reset is  | low        | Section 4.2 now names the gates of     | check-xstate (R11)                 |
+|       | ORed into every clock-gate enable and that   |            | release 1.4 and the unreset pending    |                                    |
+|       | every flop resets, which the 23 new gates    |            | copy.                                  |                                    |
+|       | and the 53 pending flops do not follow.      |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| G13   | Skew over every sink with the gates in the   | none       | No fault.                              | check-skew over every sink (R11)   |
+|       | branch. The gates' finer sizes keep the      |            |                                        |                                    |
+|       | macros' spread near 8 ps, and 45 + 12 + 8 +  |            |                                        |                                    |
+|       | 5 ps stays under 80 ps. The gates' own clock |            |                                        |                                    |
+|       | pins are not sinks.                          |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| G14   | The pending segment gate loads exactly when  | none       | No fault.                              | bench tests resets and segments;   |
+|       | start_event is high, with about 540 ps of    |            |                                        | sign-off crossings (F15)           |
+|       | setup slack at SS.                           |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| G15   | Glitches and clock-gating checks. The gate's | none       | No fault.                              | sign-off clocks and electrical     |
+|       | latch closes while the clock is high, and    |            |                                        | (F15)                              |
+|       | its enable and test enable are ordinary      |            |                                        |                                    |
+|       | timed endpoints; macro clock slew at SS is   |            |                                        |                                    |
+|       | 60 to 131 ps against the views' 227 ps.      |            |                                        |                                    |
 +-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+

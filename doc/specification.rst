@@ -327,8 +327,12 @@ flop. The synchronizer's output loads a registered copy of the reset for
 each unit and one for each port interface. Every other core flop resets
 synchronously from the copy of its unit, one edge after the output, while
 the register domain's flops take the output as well as their copy and clear
-at the edge after it rises. The reset is ORed into every clock-gate enable
-so that a gated flop still resets. Each port's ready and valid are ANDed
+at the edge after it rises. The reset is ORed into the enable of each of
+the 25 clock gates of the register tree, so that a gated flop still resets.
+The gates of release 1.4 take no reset term: a macro's gate takes its chip
+enable, which the reset clears, and the gate of the pending segment copy,
+whose 53 flops have no reset, takes ``start_event``, which either reset
+masks (section 15). Each port's ready and valid are ANDed
 with the synchronizer's output and the copy of the port's interface, so that
 the port closes with the output and no port accepts a transfer while the
 logic behind it is in reset. One edge of the reset clears every flop. The
@@ -433,6 +437,9 @@ packing buffer        ``fakeram_256x64``   16     16.72 x 42.0    pages A and B,
 mapping-update queue  ``fakeram7_128x64``  2      16.72 x 21.6    even and odd entries
 ====================  ===================  =====  ==============  =============================
 
+From release 1.4 each macro takes its clock through a clock gate in its
+SRAM wrapper, opened by the macro's registered chip enable (section 15).
+
 The project has its own simulation models for both, with plain writes and the
 old word on the read port during a write, because the kit's
 ``fakeram_256x64`` model ORs a write into the old word and
@@ -525,8 +532,8 @@ buffers, and only leaf nets use the lower layers. The ``clk`` and
 because paths between them are timed as synchronous. Skew over every sink,
 macros included, is at most 80 ps at each corner, and port registers lie
 within 5% of the period of the mean arrival (section 3.3). This section
-gives the plan of release 1.3, and section 7.5 that of releases 1.0 to
-1.2, which keep it.
+gives the plan of releases 1.3 and 1.4, and section 7.5 that of releases
+1.0 to 1.2, which keep it.
 
 7.1 Register trees
 ------------------
@@ -548,9 +555,11 @@ into them. The 22 macro clock pins (25 fF each, on each macro's west edge)
 leave the register tree before it is built and hang on a branch of their
 own from the ``clk`` port: a BUFx16f beside the port, a BUFx16f hub at the
 centre of the clock pins, one BUFx16f for each of the six columns of pins
-and one buffer beside each pin. Delay stages of BUFx4f may go between the
-port buffer and the hub, and the pin buffers are sized from BUFx2 to
-BUFx16f, so that each pin comes nearest to the target. The column and pin
+and one cell beside each pin. In release 1.3 that cell is a buffer sized
+from BUFx2 to BUFx16f. In release 1.4 it is the macro's clock gate, which
+the branch sizes from ICGx3 to ICGx5 in RVT, LVT or SLVT (section 15).
+Delay stages of BUFx4f may go between the port buffer and the hub, so that
+each pin comes nearest to the target. The column and pin
 buffers are RVT. Their delay falls more from SS to FF than that of the
 LVT tree (BUFx4f 43.6 ps at SS and 22.9 ps at FF against 34.3 and 19.1 ps
 for LVT), so the lead at FF is a larger share of the lead at SS. The
@@ -882,3 +891,123 @@ the macros' clock pins take 63.2 mW by their views at every edge and the
 register clock pins most of the registers' 14.7 mW. Gating the clocks of
 idle macros and registers, in the RTL or by synthesis, is left to a later
 release.
+
+Release 1.4 replaces release 1.3 on the recovery level, which was never
+signed off (section 15).
+
+15 Release 1.4 clock gating
+===========================
+
+Release 1.4 keeps release 1.2's function, ports and outline and release
+1.3's layout plan, and gates the clocks of the 22 macros and of one register
+bank in the RTL, to bring the workload power under 203 mW. The change is a
+patch on the drain level's RTL, with its own synthesis and layout.
+
+15.1 Activity
+-------------
+
+On the workload of the testbench, the macros' chip enables are high in
+77.6% to 85.4% of the ``clk`` edges, and 8,121 of the 11,513 flops stand
+behind none of the 25 clock gates of the RTL (run A1). A macro's view
+charges 1.345 pJ at each edge of its clock pin whatever its chip enable,
+2.87 mW at 1.067 GHz, and a flop's clock pin takes about 1.29 uW. The
+following table gives what each gate is expected to save, from those
+shares and the power of the release 1.3 layout.
+
+===============================  =====  =================  ==============
+Gated clock                      Gates  Enable high        Saving (mW)
+===============================  =====  =================  ==============
+page buffer A macros             8      85.4%              3.35
+page buffer B macros             8      77.6%              5.14
+length table macros              4      77.9%              2.54
+mapping-update queue macros      2      77.9%              1.27
+pending segment copy (53 flops)  1      0.1%               0.07
+===============================  =====  =================  ==============
+
+A gate takes at most 2.2 uW, about 0.05 mW for the 23. The expected
+workload power is then about 192.7 mW against release 1.3's 205.0 mW. The
+saving shows in sign-off's power figure because its activity comes from the
+workload simulated on the final netlist, so the gated clock nets carry only
+the enabled edges. The
+macro figure rests on the typical-only views and is an estimate. Gates on
+other register groups would save at most 2.4 mW in all, over 392 groups,
+and nearly all of them load at every edge with no enable of their own, so
+they are not gated.
+
+15.2 Macro gates
+----------------
+
+Each SRAM wrapper holds a ``gcr_clock_gate`` between its ``clk`` input and
+the macro's clock pin. Its enable is the wrapper's ``chip_enable``, which in
+every instance is a register of the unit (``pair_enable``, ``bank_enable``,
+``enable_a`` and ``enable_b``), and its test enable is ``scan_en``. The
+gate's latch is open while the clock is low, so it takes the chip enable
+that the previous edge set, and the macro's clock rises at exactly the
+edges at which the macro samples a high chip enable. At the other edges
+the macro would neither read nor write and would hold its read data, and
+without an edge it does the same. A read whose data is used in the cycle
+after the clock is gated therefore sees the same word. A write followed by
+a read of the same macro keeps the macro's own order, because both edges
+come with a high chip enable, and a first access after idle cycles opens
+the gate in the low phase before its edge.
+
+In scan shift ``scan_en`` opens every gate, and the macros are clocked at
+every edge, as in release 1.3. In the first capture after shift the gate
+follows the chip enable that the shift left in its register. The chip
+enable registers are cleared by the unit's synchronous reset, so the gates
+are closed from the first reset edge until the first access. Before that
+edge the enables are unknown, and the macros' models do nothing on an
+unknown chip enable.
+
+15.3 Pending segment gate
+-------------------------
+
+The pending copy of UNIT_SIZE, PAGE_BASE and SEGMENT_ID (53 flops at the
+top, section 4.3) loads only on a START. Its ``always_ff`` takes a gated
+clock whose enable is ``start_event``, which was its load condition, with
+``scan_en`` as the test enable. The gate sits in the register tree like the
+other 25.
+
+15.4 Timing of the macro gates
+------------------------------
+
+The gates take the place of the pin buffers in the macro branch of section
+7.2, beside each macro's clock pin, and the branch is built to the same
+lead of 45 ps at SS. An ICGx1 there gave 332 ps at SS against a target of
+205 ps, so the branch sizes each gate from ICGx3 to ICGx5 in RVT, LVT or
+SLVT, and the column buffers stay RVT. The gate's own delay is then 70 to
+80 ps at SS, and its clock pin arrives about 120 ps before the register
+mean.
+
+The enable leaves its register at the mean arrival and must reach the gate
+before the gate's next edge, so the setup budget is the period less about
+120 ps of lead, the register's clock-to-output, the gate's setup and the
+uncertainty. On the first release 1.4 layout the worst enable had 415 ps of
+setup slack at SS and 83.5 ps of hold slack at FF, where its register
+launches about 28 ps after the gate's edge and takes 43 ps to its output.
+
+The branch is built to its lead at SS, with the gate's delay inside it, so
+the lead at FF follows from the stages' SS to FF ratios, as in release 1.3.
+At FF the gates' clock pins arrive at about 100 ps and the macro pins at
+116 to 127 ps, against a register mean of about 147 ps. The measured leads
+against each macro's launching flops are 38 to 54 ps at SS and 19 to 40 ps
+at FF on release 1.4's layout (run R11), against 17 to 33 ps at FF
+on release 1.3, so the hold need at the macro inputs is that of section
+7.2. The SLVT gates, on the length table and queue macros, give the lowest
+leads at FF (19 to 23 ps), as the queue's buffers did in release 1.3.
+
+The gates' clock nets to the macros are leaf nets of a few microns on the
+lower layers, and the nets above them are trunk nets on M6 and M7 under the
+double-spacing rule. A gate has four signal pins, so no padding applies,
+and the reserved tracks are release 1.3's.
+
+15.5 Targets
+------------
+
+The recovery level's configuration keeps release 1.3's goals: workload
+power at most 203 mW, cell area at most 8,150 um2, setup slack at SS at
+least 85 ps, hold slack at least 0 and a drain wait of at most 8 cycles. It
+keeps release 1.2's ports, pin shapes, pin order and outline. The own checks
+hold the hold buffers to 2,000, the skew over every sink to 80 ps, the port
+registers near the mean, the SLVT share, the three manufacturability rules,
+the 16 chains with their shift simulation and the four-state reset check.
