@@ -9,15 +9,18 @@ gcr_packer integration notes
 ``gcr_packer`` is a hard block of 252.72 x 196.56 um with 22 fakeram macros,
 routed on M1 to M7 with its supply mesh on M8 and M9. It is placed unmirrored
 and unrotated, with its origin on the chip's 0.256 um grid, so that its
-reserved tracks line up with the chip's. These notes describe release 1.3,
-a new layout (run R9) of release 1.2's function with its own clock tree,
-scan chain order and hold repair (gcr_packer specification, sections 7 and
-14). It takes release 1.2's place in the chip top with no change there: the
+reserved tracks line up with the chip's. These notes describe release 1.4,
+a new layout (run R11) of release 1.2's function with clock gates on the
+22 macros and on the pending segment copy, and its own clock tree, scan
+chain order and hold repair (gcr_packer specification, sections 7 and 15).
+It takes release 1.2's place in the chip top with no change there: the
 pins, pin order, outline, supply pins and LEF pins are release 1.2's, which
-are release 1.0's. Release 1.2 was the functional ECO of run E2 that bounds
-the destination's wait after back-pressure (section 13), on release 1.1, the
-ECO that added the LAST_ERROR register. The figures below come from R9 and
-its sign-off run F12 unless a line says otherwise.
+are release 1.0's. Release 1.3, the same layout plan without the clock
+gates, was never signed off, and release 1.4 replaces it. Release 1.2 was
+the functional ECO of run E2 that bounds the destination's wait after
+back-pressure (section 13), on release 1.1, the ECO that added the
+LAST_ERROR register. The figures below come from R11 and its sign-off run
+F15 unless a line says otherwise.
 Figures on macro paths rest on the macros' typical views and are estimates.
 
 1 Clocks
@@ -31,8 +34,8 @@ pin on the routed layout with its extracted parasitics.
 ============  ==========  ===============================  ==============  ==============
 Clock         Period      Source                           Insertion, SS   Insertion, FF
 ============  ==========  ===============================  ==============  ==============
-``clk``       0.937 ns    core clock                       240.6 ps        145.0 ps
-``reg_clk``   1.874 ns    ``clk`` divided by 2             243.4 ps        139.3 ps
+``clk``       0.937 ns    core clock                       250.5 ps        152.7 ps
+``reg_clk``   1.874 ns    ``clk`` divided by 2             249.3 ps        142.1 ps
 ============  ==========  ===============================  ==============  ==============
 
 ``reg_clk`` must come from the chip's divider of ``clk`` with every rising
@@ -126,12 +129,12 @@ south over the whole core. ``VDD`` and ``VSS`` alternate every 10.24 um, so
 each net has a stripe every 20.48 um (12 of each). The top's grid joins them
 from M9 straps or bumps that overlap the stripes, or from a top-level M9 mesh
 laid on the same pitch. The block's own static drop at the typical corner
-(0.7 V), fed over its M9 pins, is 1.66% (11.6 mV) on the worse rail in
-sign-off run F12. The drops of the block and the top add, so the top's grid
-to the block's pins may drop at most the remaining 0.84% (5.9 mV) of the
+(0.7 V), fed over its M9 pins, is 1.48% (10.4 mV) on the worse rail in
+sign-off run F15. The drops of the block and the top add, so the top's grid
+to the block's pins may drop at most the remaining 1.02% (7.1 mV) of the
 2.5% budget of each rail. The analysis takes 5 mW for each 256x64 macro and
-3 mW for each 128x64, and the block draws 205 mW in the workload run at the
-typical corner (release 1.2: 208 mW).
+3 mW for each 128x64, and the block draws 192.5 mW in the workload run at
+the typical corner (release 1.2: 208 mW).
 
 6 Keep-out and reserved tracks
 ==============================
@@ -167,16 +170,16 @@ The page header is given in the gcr_packer interface, section 5.2, and the
 page format and numbering in sections 5.1 and 5.3. The mapping update is
 given in section 6. The pin order is in section 2.3.
 
-The views below are built from release 1.3's layout by ``make handoff``
+The views below are built from release 1.4's layout by ``make handoff``
 into ``build/handoff/``. The LEF abstract, the pin order, the SDC files and
 the Liberty models are also committed in ``views/``, and the sign-off run
 proves the committed copies equal to a fresh build. Against release 1.0,
 the LEF pins and the pin order are the same, the SDC files differ only in
-the insertion delays (``clk`` 5.1 ps earlier at SS and 5.3 ps at FF,
-``reg_clk`` 5.3 ps later at SS and 4.7 ps at FF), and the LEF obstructions
+the insertion delays (``clk`` 4.8 ps later at SS and 2.4 ps at FF,
+``reg_clk`` 11.2 ps later at SS and 7.5 ps at FF), and the LEF obstructions
 and the Liberty models follow the new wiring and timing. The models' input
-capacitances follow the port buffers, 523 of which are now delay cells.
-``make check-release-views`` compares release 1.3's views with release
+capacitances follow the port buffers, 496 of which are now delay cells.
+``make check-release-views`` compares release 1.4's views with release
 1.0's.
 
 ================================  ==========================================

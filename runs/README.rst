@@ -12,42 +12,46 @@ figures at FF. Placement figures use ideal clocks and placement
 parasitics; the routed figures are the flow's own, with extracted
 parasitics. Design area counts cells and macros.
 
-=====  =========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
-Run    RTL        Flow        Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)  Record
-=====  =========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
-S1     f977fe4    bf531e9     synthesis         n/a       n/a       n/a       n/a       n/a    n/a (5)     first_synthesis.rst
-P1     13:45 (1)  66ba632     global placement  -61.1     -212.4    n/a       0 (2)     n/a    22,199 (6)  first_placement.rst
-P2     f977fe4    66ba632     global placement  -181.8    -445.6    n/a       n/a       n/a    22,199      placed_timing.rst
-B1     f977fe4    n/a         testbench         n/a       n/a       n/a       n/a       n/a    n/a (5)     mapping_bubble.rst
-P3     4542717    66ba632     global placement  +44.9     0         n/a       n/a       n/a    22,511      placed_timing.rst
-R1     4542717    5bf1bed     ECO, GDS          +78.3     0         +10.5     0         0      23,517      first_route.rst
-F1     4542717    5bf1bed     sign-off          +91.0     0         +9.9      0         0      23,517      first_route.rst
-R2     4542717    343333e     ECO, GDS          +67.3     0         +10.3     0         0      23,489      grid_and_trunks.rst
-F2     4542717    343333e     sign-off          +74.8     0         +7.4      0         0      23,489      grid_and_trunks.rst
-F3     4542717    343333e     sign-off, PASS    +74.8     0         +7.4      0         0      23,489      grid_and_trunks.rst
-F4     4542717    326510c     make signoff      +74.8     0         +7.4      0         0      23,489      grid_and_trunks.rst
-R3     4542717    (3)         ECO, GDS          +103.8    0         +7.1      n/a       n/a    n/a (4)     macro_clock_lead.rst
-R4     4542717    2bff39c     ECO, GDS          +85.4     0         +7.3      0         0      23,357      macro_clock_lead.rst
-R5     4542717    (3)         ECO, GDS          +92.6     0         +10.5     n/a       n/a    n/a (4)     macro_clock_lead.rst
-F5     4542717    2bff39c     sign-off          +94.7     0         +5.8      0         0      23,357      macro_clock_lead.rst
-F6     4542717    d92c210     make signoff      +94.7     0         +5.8      0         0      23,357      macro_clock_lead.rst
-F7     4542717    fd9d546     release, PASS     +94.7     0         +5.8      0         0      23,357      release_1.0.rst
-B2     4542717    n/a         testbench         n/a       n/a       n/a       n/a       n/a    n/a (5)     control_mutant.rst
-E1     4542717+   23dc26e     ECO, GDS          +30.8     0         +6.9      n/a (7)   0      23,375      last_error_eco.rst
-F8     4542717+   23dc26e     sign-off, PASS    +55.6     0         +5.4      n/a (7)   0      23,375      last_error_eco.rst
-F9     4542717+   a99d54b     release, PASS     +55.6     0         +5.4      n/a (7)   0      23,375      release_1.1.rst
-B3     4542717++  n/a         testbench         n/a       n/a       n/a       n/a       n/a    n/a (5)     drain_eco.rst
-E2     4542717++  9d157f4     ECO, GDS          +82.8     0         +6.9      n/a (7)   0      23,376      drain_eco.rst
-F10    4542717++  510f7ac     sign-off, PASS    +90.5     0         +5.4      n/a (7)   0      23,376      drain_eco.rst
-F11    4542717++  3e74908     release, PASS     +90.5     0         +5.4      n/a (7)   0      23,376      release_1.2.rst
-B4     4542717++  7fb3337     breakdown of E2   n/a       n/a       n/a       n/a       n/a    23,376      release_1.3_layout.rst
-R6     4542717++  (8)         timing round      +63.6     0         +5.4      0         0      22,934      release_1.3_layout.rst
-R8     4542717++  (8)         sign-off, FAIL    +120.5    0         +5.0      0         0      n/a (4)     release_1.3_layout.rst
-R9     4542717++  da0507b     ECO, GDS          +113.9    0         +8.0      0         0      22,824      release_1.3_layout.rst
-F12    4542717++  60a3c7e     sign-off, OPEN    +118.0    0         +7.4      0         0      22,824      release_1.3_layout.rst
-F13    4542717++  ca68a1f     release, FAIL     +118.0    0         +7.4      0         0      22,824      release_1.3.rst
-A1     4542717++  ca9275d     activity of F12   n/a       n/a       n/a       n/a       n/a    n/a (5)     release_1.4_layout.rst
-=====  =========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
+=====  ==========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
+Run    RTL         Flow        Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)  Record
+=====  ==========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
+S1     f977fe4     bf531e9     synthesis         n/a       n/a       n/a       n/a       n/a    n/a (5)     first_synthesis.rst
+P1     13:45 (1)   66ba632     global placement  -61.1     -212.4    n/a       0 (2)     n/a    22,199 (6)  first_placement.rst
+P2     f977fe4     66ba632     global placement  -181.8    -445.6    n/a       n/a       n/a    22,199      placed_timing.rst
+B1     f977fe4     n/a         testbench         n/a       n/a       n/a       n/a       n/a    n/a (5)     mapping_bubble.rst
+P3     4542717     66ba632     global placement  +44.9     0         n/a       n/a       n/a    22,511      placed_timing.rst
+R1     4542717     5bf1bed     ECO, GDS          +78.3     0         +10.5     0         0      23,517      first_route.rst
+F1     4542717     5bf1bed     sign-off          +91.0     0         +9.9      0         0      23,517      first_route.rst
+R2     4542717     343333e     ECO, GDS          +67.3     0         +10.3     0         0      23,489      grid_and_trunks.rst
+F2     4542717     343333e     sign-off          +74.8     0         +7.4      0         0      23,489      grid_and_trunks.rst
+F3     4542717     343333e     sign-off, PASS    +74.8     0         +7.4      0         0      23,489      grid_and_trunks.rst
+F4     4542717     326510c     make signoff      +74.8     0         +7.4      0         0      23,489      grid_and_trunks.rst
+R3     4542717     (3)         ECO, GDS          +103.8    0         +7.1      n/a       n/a    n/a (4)     macro_clock_lead.rst
+R4     4542717     2bff39c     ECO, GDS          +85.4     0         +7.3      0         0      23,357      macro_clock_lead.rst
+R5     4542717     (3)         ECO, GDS          +92.6     0         +10.5     n/a       n/a    n/a (4)     macro_clock_lead.rst
+F5     4542717     2bff39c     sign-off          +94.7     0         +5.8      0         0      23,357      macro_clock_lead.rst
+F6     4542717     d92c210     make signoff      +94.7     0         +5.8      0         0      23,357      macro_clock_lead.rst
+F7     4542717     fd9d546     release, PASS     +94.7     0         +5.8      0         0      23,357      release_1.0.rst
+B2     4542717     n/a         testbench         n/a       n/a       n/a       n/a       n/a    n/a (5)     control_mutant.rst
+E1     4542717+    23dc26e     ECO, GDS          +30.8     0         +6.9      n/a (7)   0      23,375      last_error_eco.rst
+F8     4542717+    23dc26e     sign-off, PASS    +55.6     0         +5.4      n/a (7)   0      23,375      last_error_eco.rst
+F9     4542717+    a99d54b     release, PASS     +55.6     0         +5.4      n/a (7)   0      23,375      release_1.1.rst
+B3     4542717++   n/a         testbench         n/a       n/a       n/a       n/a       n/a    n/a (5)     drain_eco.rst
+E2     4542717++   9d157f4     ECO, GDS          +82.8     0         +6.9      n/a (7)   0      23,376      drain_eco.rst
+F10    4542717++   510f7ac     sign-off, PASS    +90.5     0         +5.4      n/a (7)   0      23,376      drain_eco.rst
+F11    4542717++   3e74908     release, PASS     +90.5     0         +5.4      n/a (7)   0      23,376      release_1.2.rst
+B4     4542717++   7fb3337     breakdown of E2   n/a       n/a       n/a       n/a       n/a    23,376      release_1.3_layout.rst
+R6     4542717++   (8)         timing round      +63.6     0         +5.4      0         0      22,934      release_1.3_layout.rst
+R8     4542717++   (8)         sign-off, FAIL    +120.5    0         +5.0      0         0      n/a (4)     release_1.3_layout.rst
+R9     4542717++   da0507b     ECO, GDS          +113.9    0         +8.0      0         0      22,824      release_1.3_layout.rst
+F12    4542717++   60a3c7e     sign-off, OPEN    +118.0    0         +7.4      0         0      22,824      release_1.3_layout.rst
+F13    4542717++   ca68a1f     release, FAIL     +118.0    0         +7.4      0         0      22,824      release_1.3.rst
+A1     4542717++   ca9275d     activity of F12   n/a       n/a       n/a       n/a       n/a    n/a (5)     release_1.4_layout.rst
+R10    4542717+++  (9)         ECO, GDS          +112.2    0         +6.5      0         0      22,835      release_1.4_layout.rst
+F14    4542717+++  (9)         sign-off, FAIL    +124.5    0         +5.2      0         0      22,835      release_1.4_layout.rst
+R11    4542717+++  3b826bf     ECO, GDS          +94.9     0         +7.4      0         0      22,833      release_1.4_layout.rst
+F15    4542717+++  3b826bf     sign-off, PASS    +100.8    0         +5.4      0         0      22,833      release_1.4_layout.rst
+=====  ==========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
 Runs F1 to F11 give the sign-off command's figures, with extracted
 parasitics and the slack at SS and FF over both modes. The RTL ``4542717+``
@@ -59,7 +63,8 @@ releases 1.1 and 1.2. Runs R6 to R9 lay out the same function anew as
 release 1.3, and B4 is the hold and power breakdown of E2 that they start
 from. Their "ECO, GDS" is the layout's own timing round. A1 measures the
 workload activity of the RTL of releases 1.2 and 1.3 with F12's power
-table.
+table. The RTL ``4542717+++`` adds the clock gating patch of release 1.4,
+and R10 and R11 lay it out on the recovery level.
 
 (1) The RTL of 13:45, before its first commit, with the flow of commit
 ``66ba632`` less electrical repair. (2) A trial global route outside the
@@ -71,7 +76,11 @@ The figure equals P2's and could not be checked again. (7) The ECO's
 incremental global routes print no overflow figure. Its detailed route ended
 with 0 violations. (8) The working tree of the flow before commit ``7fb3337``,
 whose settings section 3 of the record gives. R8's sign-off figures are in
-its record; its layout was not kept, so its area is not given.
+its record; its layout was not kept, so its area is not given. (9) The
+working tree of commit ``3b826bf`` before the gates of mirrored macros were
+placed on the pin's side. F14 failed only on the pending power row, which
+no longer failed, and on the recorded power. F15 ran with that row
+removed.
 
 Areas are the flow's ``report_design_area`` at the stage reached, and a
 sign-off run has the area of the layout that it judged. R2's area was

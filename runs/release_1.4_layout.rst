@@ -69,3 +69,121 @@ gate on each macro's registered chip enable for an estimated 12.3 mW, and
 one on the pending segment copy for 66 uW. The macro figure rests on the
 typical-only view, whose clock-pin energy does not depend on the chip
 enable, and is an estimate.
+
+2 Change and review
+===================
+
+The change is ``eco/clock_gating.patch`` after the drain priority patch.
+Each SRAM wrapper clocks its macro through a ``gcr_clock_gate`` on the
+wrapper's registered chip enable, with ``scan_en`` as test enable, and the
+pending segment copy takes a gated clock on ``start_event``. The recovery
+level patches and synthesizes its own copy (41,130 cells against 41,065,
+48 clock gates against 25). The locked bench passed on it unchanged
+(``signoff run --only design,bench``: 14 of 14 and 16 of 16), and eqcheck
+proved the stitched netlist of layout R10 equal to it in 14 s.
+
+The plan (specification, section 15) was reviewed by a reviewer who had
+only the requirements, the specification and the planned change. Its 15
+cases are section 4 of the design review. The two of medium severity were
+the hold lead at FF with the gate's delay in the branch (G4), answered by
+the per-macro leads below, and equivalence after the gates are resized
+(G9), answered by sign-off's equivalence on R10 and R11. The gates of the
+mirrored macros were placed inside the macro before sizing (G8), which the
+tree script now avoids.
+
+3 Layouts R10 and R11, sign-off F14 and F15
+===========================================
+
+Layout R10 is ``make LEVEL=recovery layout`` on the first tree script. The
+macro gates take the place of release 1.3's pin buffers. With the wrapper's
+ICGx1 the branch arrived at 332 ps at SS against a target of 205 ps, so
+the script sizes each gate from ICGx3 to ICGx5 in RVT, LVT or SLVT, which
+met the lead (45.5 ps at SS, 28.3 ps at FF) with no delay chain. The worst
+gate enable had 415 ps of setup slack at SS and 83.5 ps of hold slack at
+FF. Sign-off run F14 on R10 in the work tree failed only on the pending
+power row, which no longer failed, and on the recorded power: 192.32 mW.
+
+Layout R11 adds the fix of G8, and the gates of the mirrored macros now
+start on the east side of their pins. It is the release layout. Sign-off
+run F15, ``signoff run signoff/gcr_packer_recovery.toml --record`` in the
+work tree on R11 (18 min 47 s), ended SIGNOFF PASS with 31 checks passed
+and the goal of 203 mW met, after the pending row was removed. Its log
+ends::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 212 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS gcr_packer_recovery: 31 passed; not applicable: antenna, levels, record
+
+The own checks then ran on R11 with F15's parasitics. ``check-scan``
+failed first, because its simulation had a model of the wrapper's ICGx1
+alone and the netlist now holds ICGx3 to ICGx5 in three Vt. With
+``sim/ICG_ASAP7_75t.v``, a model of every gate size, it passed (16 chains
+of 719 to 720 flops, 2 lockup latches), and so did the other nine and the
+release-view comparison.
+
+The following table compares release 1.3 (layout R9, sign-off F12 and
+F13) with release 1.4 (layout R11, sign-off F15). Power is sign-off's at
+the typical corner, split by ``scripts/power_groups.py``.
+
+=====================================  ==================  ==================
+Figure                                 Release 1.3         Release 1.4
+=====================================  ==================  ==================
+workload power (mW)                    205.02              192.47
+macros, assumed by the limits (mW)     106.00              106.00
+macro views (mW)                       63.43               51.03
+clock network (mW)                     5.07                4.97
+registers (mW)                         16.45               16.44
+hold cells (mW)                        0.37                0.44
+other logic (mW)                       10.83               10.73
+leakage (mW)                           2.87                2.87
+cell area (um2)                        7,813.2             7,821.3
+setup slack at SS (ps)                 +118.0              +100.8
+hold slack at FF / SS (ps)             +7.4 / +26.2        +5.4 / +18.7
+skew over every sink, SS / FF (ps)     66.8 / 47.3         66.4 / 50.1
+macro lead at SS (ps)                  38.4 to 52.4        38.0 to 53.6
+macro lead at FF (ps)                  17.1 to 33.0        19.4 to 39.6
+clock gates                            25                  48
+hold cells, with port delay cells      958 + 523           1,156 + 496
+scan chains                            16 of 719 to 720    16 of 719 to 720
+SLVT share                             3.53%               4.14%
+static drop, worse rail                1.66%               1.48%
+placed instances                       56,397              56,611
+layout stages, GDS included            2 min 21 s          2 min 22 s
+=====================================  ==================  ==================
+
+Each group of gates saved about what section 1 estimated, as the next
+table gives from the two power tables (F13 and F15). The macro gates take
+0.28 mW in all, as sized for the branch, and the 22 pin buffers that they
+replace took 0.38 mW. The saving at the macros rests on the typical-only
+views, whose clock-pin energy does not depend on the chip enable, and is
+an estimate.
+
+==============================  ============  ===========  ============
+Gated clock                     Estimated     Measured     Gates' own
+==============================  ============  ===========  ============
+page buffer A, 8 macros         3.35 mW       3.39 mW      0.105 mW
+page buffer B, 8 macros         5.14 mW       5.18 mW      0.095 mW
+length table, 4 macros          2.54 mW       2.56 mW      0.050 mW
+mapping-update queue, 2 macros  1.27 mW       1.28 mW      0.025 mW
+pending segment copy, 53 flops  0.066 mW      0.064 mW     0.0004 mW
+==============================  ============  ===========  ============
+
+Setup at SS fell by 17 ps and hold at FF by 2 ps, both within their
+targets. The worst setup path runs from the planner's issue counter to the
+queue's write buffer, with no new gate on it. Hold cells rose by 198. The
+length table and queue macros' inputs took 128 and 110 against 15 and 64,
+and their SLVT gates give the lowest leads at FF (19 to 23 ps). The src
+ports took 431 against 372.
+
+4 What was not done or not checked
+==================================
+
+- No register bank beyond the pending segment copy was gated. The 392
+  groups that would pay for an ideal gate save 2.38 mW at most, and almost
+  all of them load at every edge, so a gate would need new compare logic.
+- The macro savings and every macro timing figure rest on typical-only
+  views.
+- The scan check's first run on R11 failed for want of models of the
+  resized gates, as section 3 says. It was run again with them, not
+  changed otherwise.

@@ -44,16 +44,16 @@ gcr_packer_last_error,timed_endpoints,50611
 gcr_packer_last_error,wire_length_um,521430
 gcr_packer_recovery,bench_bytes_per_cycle,64
 gcr_packer_recovery,bench_drain_wait_cycles,0
-gcr_packer_recovery,cell_area_um2,7813.22
+gcr_packer_recovery,cell_area_um2,7821.28
 gcr_packer_recovery,core_area_um2,47752.4
 gcr_packer_recovery,die_area_um2,49674.6
 gcr_packer_recovery,excepted_endpoints,474
 gcr_packer_recovery,exceptions,6
-gcr_packer_recovery,hold_slack_ns,0.007386
+gcr_packer_recovery,hold_slack_ns,0.005377
 gcr_packer_recovery,max_delays_ns,5.937
 gcr_packer_recovery,period_ns,0.937
-gcr_packer_recovery,power_mw,205.023
-gcr_packer_recovery,setup_slack_ns,0.118034
-gcr_packer_recovery,synth_cells,41065
-gcr_packer_recovery,timed_endpoints,50616
-gcr_packer_recovery,wire_length_um,495534
+gcr_packer_recovery,power_mw,192.471
+gcr_packer_recovery,setup_slack_ns,0.100762
+gcr_packer_recovery,synth_cells,41130
+gcr_packer_recovery,timed_endpoints,50662
+gcr_packer_recovery,wire_length_um,495160

@@ -72,7 +72,7 @@ max    = 8
 # ------------------------------------------------------------------------------
 # Views of this layout
 # ------------------------------------------------------------------------------
-# views/ holds release 1.3's views. Release 1.2 keeps release 1.0's pin order,
+# views/ holds release 1.4's views. Release 1.2 keeps release 1.0's pin order,
 # and its other views differ in the LEF obstructions and the timing, so only
 # that file is named here. make LEVEL=drain handoff-level builds this
 # layout's views into build/handoff_1.2/.

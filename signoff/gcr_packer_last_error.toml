@@ -88,9 +88,9 @@ max    = 1003
 # ------------------------------------------------------------------------------
 # Hand-off views of release 1.1
 # ------------------------------------------------------------------------------
-# views/ holds release 1.3's views. make LEVEL=last_error handoff-level builds
+# views/ holds release 1.4's views. make LEVEL=last_error handoff-level builds
 # release 1.1's in build/handoff_1.1, and its pin order is still equal to the
-# committed one. Its other views are not, because release 1.3 has its own
+# committed one. Its other views are not, because release 1.4 has its own
 # routing under the abstract, paths of the models and insertion delays in
 # the SDCs.
 [[rebuilt]]

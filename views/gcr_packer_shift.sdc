@@ -47,10 +47,10 @@ set_case_analysis 1 [get_ports scan_mode]
 # layout with its extracted parasitics, macros left out. Port budgets count
 # from it: an input delay adds it to the budget, an output delay takes it off.
 array set insertion {
-    SS,clk        240.6
-    SS,reg_clk    243.4
-    FF,clk        145.0
-    FF,reg_clk    139.3
+    SS,clk        250.5
+    SS,reg_clk    249.3
+    FF,clk        152.7
+    FF,reg_clk    142.1
 }
 
 if {![info exists ::corner] || ![info exists insertion($::corner,clk)]} {

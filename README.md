@@ -5,7 +5,7 @@ controller. It reads the 4,096 unit lengths of a victim zone segment, plans
 where every live compressed unit lands, checks each unit's CRC-32, rotates
 and merges the 512-bit source beats into 16 KiB flash pages with a 16-byte
 header, and sends one mapping update per unit. It runs at 1.067 GHz in
-ASAP7, with 22 SRAM macros and 56,397 placed instances (48,002 standard
+ASAP7, with 22 SRAM macros and 56,611 placed instances (48,216 standard
 cells besides taps and end caps), at 64 bytes a cycle. The design is
 described in `doc/specification.rst`, what is seen at its ports and
 registers in `doc/interface.rst`, what the chip top provides and may assume
@@ -14,7 +14,7 @@ in `doc/integration.rst`, and the review findings and their tests in
 
 ![Routed layout](doc/images/gcr_packer_layout.png)
 
-The routed layout of release 1.3 (run R9), drawn by `flow/picture_units.py`
+The routed layout of release 1.4 (run R11), drawn by `flow/picture_units.py`
 (`make LEVEL=recovery picture`) without wiring or filler: standard cells
 coloured by unit, macros by group, the fuse keep-out hatched at the
 north-east corner, and the pins of each interface in the colour of the unit
@@ -22,7 +22,86 @@ they feed. Data runs from the source pins on the west edge to the
 destination pins on the east edge. A larger copy is
 `doc/images/gcr_packer_layout_large.png`.
 
+## Release 1.4
+
+Release 1.4 gates the clocks of the 22 SRAM macros and of the pending
+segment copy in the RTL, and lays the result out as release 1.3 was laid
+out: the same function, tests, pins, pin order, outline, supply pins and
+LEF pins as release 1.2, which the chip top takes in its place. It closes
+the workload power that release 1.3 missed (`runs/release_1.4_layout.rst`).
+
+- On the workload, the macros' chip enables are high in 77.6% to 85.4% of
+  the edges, and each macro's view charges 2.87 mW of clock-pin power
+  whether it is enabled or not (run A1, `runs/activity_release_1.3.rst`).
+- `eco/clock_gating.patch`, after the drain priority patch, puts a clock
+  gate in each SRAM wrapper, opened by the macro's registered chip enable,
+  with `scan_en` as test enable, and a gate on the 53 flops of the pending
+  segment copy, opened by `start_event`. No other register bank pays for a
+  gate with the enables that the RTL has (specification, section 15).
+- The recovery level patches and synthesizes its own copy, and its macro
+  clock branch drives the gates beside the macro pins in place of release
+  1.3's pin buffers, sized from ICGx3 to ICGx5 to keep the 45 ps lead at
+  SS.
+- A reviewer with only the requirements, the specification and the planned
+  change worked 15 cases (design review, section 4). The two medium ones
+  were answered by measurement and by sign-off's equivalence, and one low
+  one was fixed in the tree script.
+
+The gates saved 12.4 mW at the macros and 0.06 mW at the pending copy,
+within 1% of the estimate from the activity, and take 0.28 mW themselves
+in place of the 0.38 mW of the pin buffers. The macro figures rest on the
+typical-only views and are estimates.
+
+Run F15, `signoff run signoff/gcr_packer_recovery.toml --record` on layout
+R11 in the work tree, ended **SIGNOFF PASS** with 31 checks passed and
+nothing pending, and the ten own checks and the release-view comparison
+passed on R11.
+
+### Targets and results
+
+Figures come from sign-off run F15 of layout R11 and the own checks on it,
+with release 1.3's (runs F12, F13) beside them.
+
+| Target | Limit | Release 1.4 | Release 1.3 | Source |
+|---|---|---|---|---|
+| Workload power | at most 203 mW | 192.5 mW | 205.0 mW | sign-off power, goals |
+| Cell area | at most 8,150 um2 | 7,821 um2 | 7,813 um2 | sign-off goals |
+| Setup at SS | at least +85 ps | +100.8 ps | +118.0 ps | sign-off slack, goals |
+| Hold at FF and SS | slack >= 0 | +5.4 ps at FF, +18.7 ps at SS | +7.4, +26.2 ps | sign-off slack |
+| Hold buffers | at most 2,000 | 1,156, and 496 port buffers sized as delay cells | 958 and 523 | own hold buffer check |
+| Clock skew over every sink | at most 80 ps | 66.4 ps at SS, 50.1 ps at FF | 66.8, 47.3 ps | own skew check |
+| Macro lead over launching flops | 45 ps at SS by design | 38.0 to 53.6 ps at SS, 19.4 to 39.6 ps at FF | 38.4 to 52.4, 17.1 to 33.0 ps | hold report |
+| Static IR drop per rail | at most 2.5% | 1.48% | 1.66% | sign-off ir |
+| SLVT share | at most 32% | 4.14% | 3.53% | own SLVT check |
+| Rules (clock layers, padding, free tracks) | zero violations | 0 | 0 | own rule check |
+| Scan chains | 16 within 10% | 16 of 719 or 720 flops, 2 lockup latches | same | own scan shift check |
+| Control outputs after reset | known | 14 of 14 | same | own four-state check |
+| DRC, LVS, routing | clean | clean, 0 router violations | clean | sign-off drc, lvs, routing |
+| Die area (goal) | at most 50,000 um2 | 49,674.6 um2 | same | sign-off goals |
+| Throughput | 64.0 bytes a cycle | 64.0 | 64.0 | bench workload |
+| Drain wait with `dst_tready` high | at most 8 cycles | 8 | 8 | bench, sign-off goals |
+| Coverage and mutants | as limits | passed | passed | sign-off coverage, mutants |
+
+### Open in release 1.4
+
+- The saving at the macros and every macro timing figure rest on
+  typical-only views, whose clock-pin energy does not depend on the chip
+  enable. The margin of 5 ps more at the macro inputs covers sign-off's
+  10% derate of such views, not a real FF view.
+- Register groups behind no gate could save at most 2.38 mW more with an
+  ideal gate each, but almost all of them load at every edge with no
+  enable of their own.
+- Hold cells rose by 198 over release 1.3, mostly at the length table and
+  queue macros, whose SLVT gates give the lowest leads at FF.
+- Still open from release 1.3: the two lockup latches' long leaf nets, the
+  hold need taken with the port delay cells in place, and from earlier
+  releases 266 CRC compare points on random cycles, one RC model for SS and
+  FF, and one timer that both writes and checks the timing models.
+
 ## Release 1.3
+
+Release 1.4 replaces release 1.3, which was never signed off. The section
+below is kept as its record.
 
 Release 1.3 is a new layout of release 1.2's function, which the chip top
 takes in release 1.2's place: the same RTL, patches and tests, and the same
@@ -53,7 +132,7 @@ release 1.2's ports, pins, pin order and outline, and `views/` holds its
 views. `doc/design_review.rst` (section 3) gives the review of the plan.
 
 Release 1.3 is commit `ca68a1f`, and is **not signed off**: the workload
-power of 205.0 mW misses its target of 203 mW and stands in
+power of 205.0 mW missed its target of 203 mW and stood in
 `signoff/pending`. Everything else passed. Run F12,
 `signoff run signoff/gcr_packer_recovery.toml --record` on layout R9 of
 that commit's flow, ended SIGNOFF OPEN with 30 checks passed and only the
@@ -104,9 +183,8 @@ gained nothing.
 
 ### Open in release 1.3
 
-- The workload power of 205.0 mW misses 203 mW (`signoff/pending`). Gating
-  the clocks of idle macros and registers, in the RTL or by synthesis, is
-  the candidate for a later release.
+- The workload power of 205.0 mW missed 203 mW. Release 1.4 closes it by
+  gating the macros' clocks.
 - The macros' views are typical only, so the macro hold figures are
   estimates. The margin of 5 ps more at their inputs covers sign-off's 10%
   derate of such views, not a real FF view.
@@ -431,42 +509,41 @@ These stay open, each with its reason, and none of them is a sign-off item.
 
 ## Status
 
-Release 1.3 (commit `ca68a1f`) is **not signed off**: its layout R9
-passes every check of the sign-off command and the ten own checks but
-misses the workload power target of 203 mW with 205.0 mW (run F12), which
-stands in `signoff/pending`. Release 1.2 stays **signed off** on the ECO
-layout of run E2 (runs F10 and F11), and so do releases 1.0 and 1.1, on
-layouts that rebuild byte for byte. The release 1.3 layout is recorded in
-`runs/release_1.3_layout.rst`, release 1.2's ECO in `runs/drain_eco.rst`.
+Release 1.4 is **signed off** in the work tree: its layout R11 passed every
+check of the sign-off command (run F15, SIGNOFF PASS) and the ten own
+checks, with the workload power at 192.5 mW against 203 mW. Releases 1.0,
+1.1 and 1.2 stay **signed off** on layouts that rebuild byte for byte, and
+release 1.3, which missed its power, is replaced by release 1.4 and kept
+as a record. The release 1.4 layout is recorded in
+`runs/release_1.4_layout.rst`.
 
 Closed: the specification, interface and integration notes, the reference
 model, the RTL and its twelve-run testbench (locked since release 1.3), the
 constraints by mode, the flow from synthesis to GDS with a scripted ECO
 stage, the functional ECOs of releases 1.1 and 1.2 with one set of ECO
-stages, the new layout of release 1.3 with its own clock tree, chain order
-and hold repair, a sign-off configuration for each level, the hand-off
-views of release 1.3 (`make handoff`) and their committed copies in
-`views/`, the ten own checks, the release-view comparison and the ECO's
-cone proofs with their failure tests, and the landing checks (`make ci`).
-Open: the power target of release 1.3 and the items listed under each
-release.
+stages, the clock gating of release 1.4 with its own synthesis, clock tree,
+chain order and hold repair, a sign-off configuration for each level, the
+hand-off views of release 1.4 (`make handoff`) and their committed copies
+in `views/`, the workload activity report, the ten own checks, the
+release-view comparison and the ECO's cone proofs with their failure
+tests, and the landing checks (`make ci`). Open: the items listed under
+each release.
 
 ## Building and testing
 
 The landing test is `make ci` (run by `.ci/run`). It runs the testbench,
 coverage and the mutation check on all four configurations in the
 background, while synthesis and the layout through global placement and
-stitching run with the flow's own checks on releases 1.0 and 1.3, each
+stitching run with the flow's own checks on releases 1.0 and 1.4, each
 with the equivalence of its stitched netlist with its RTL, the early
 sign-off run on it and the floorplan check, and the early sign-off run
-reads the synthesized netlists of releases 1.1 and 1.2. In a clean clone of commit `ca68a1f` it passed 17
-of 17 steps in 10 min 37 s, with an empty HOME.
+reads the synthesized netlists of releases 1.1 and 1.2.
 
 The Makefile has four levels. `LEVEL=base` (the default) is release 1.0's
 layout in `build/layout/`, `LEVEL=last_error` is the ECO of release 1.1 on
 it in `build/last_error/layout/`, `LEVEL=drain` is the ECO of release 1.2
 on release 1.1's layout in `build/drain/layout/`, and `LEVEL=recovery` is
-release 1.3's layout of the drain level's netlist in
+release 1.4's layout of its own clock-gated copy and netlist in
 `build/recovery/layout/`. Both ECO levels run the same stages
 (`scripts/eco.mk`), and the recovery level shares the stages up to the
 scan stitching with release 1.0 and has its own after them
@@ -477,15 +554,16 @@ scan stitching with release 1.0 and has its own after them
 | `make synth` | synthesis into `build/synth/` |
 | `make place` | floorplan, scan swap, macros, pins, power grid, reserved tracks, padding and global placement |
 | `make layout` | the rest of the flow to `build/layout/final.def` and `final.gds` (release 1.0) |
-| `make LEVEL=... eco-source`, `make LEVEL=... eco-synth` | the patched copy of an ECO level's sources under `build/last_error/src/` or `build/drain/src/`, and its synthesis |
-| `make last-error`, `make drain`, `make recovery` | the layouts up to release 1.1's or 1.2's ECO or release 1.3's layout, each with the levels before it |
-| `make handoff` | the hand-off views of release 1.3 into `build/handoff/` |
+| `make LEVEL=... eco-source`, `make LEVEL=... eco-synth` | the patched copy of a level's sources under `build/last_error/src/`, `build/drain/src/` or `build/recovery/src/`, and its synthesis |
+| `make last-error`, `make drain`, `make recovery` | the layouts up to release 1.1's or 1.2's ECO or release 1.4's layout, each with the levels before it |
+| `make handoff` | the hand-off views of release 1.4 into `build/handoff/` |
 | `make views` | copies the committed views from `build/handoff/` to `views/` |
 | `make LEVEL=... handoff-level` | release 1.0's, 1.1's or 1.2's views into `build/handoff_1.0/`, `build/handoff_1.1/` or `build/handoff_1.2/` |
-| `make LEVEL=recovery hold-report` | the hold buffers of release 1.3's layout by endpoint class |
-| `make picture` | the layout pictures in `doc/images/` (`LEVEL=recovery` for release 1.3) |
+| `make LEVEL=recovery hold-report` | the hold buffers of release 1.4's layout by endpoint class, and the macro clock leads |
+| `make LEVEL=... activity-report` | the workload's macro, clock-gate and register activity of a level's RTL (`ACTIVITY_POWER` names a sign-off power table for the savings) |
+| `make picture` | the layout pictures in `doc/images/` (`LEVEL=recovery` for release 1.4) |
 | `make checks` | the project's own sign-off scripts on a level's final layout and views |
-| `make check-release-views` | release 1.3's views against release 1.0's |
+| `make check-release-views` | release 1.4's views against release 1.0's |
 | `make test-checks` | each own check on bad inputs, where it must fail, and the ECO's cone proofs on small netlists |
 | `make signoff` | every level from a clean checkout to the views, then the sign-off command and the own checks on each (`SIGNOFF_ARGS=--release` for the release bars) |
 | `make ci` | the landing checks |
@@ -499,7 +577,7 @@ The project needs the sign-off command `signoff` (configured in
 `signoff/gcr_packer.toml` for release 1.0's layout,
 `signoff/gcr_packer_last_error.toml` for the ECO of release 1.1 and
 `signoff/gcr_packer_drain.toml` for the ECO of release 1.2 and
-`signoff/gcr_packer_recovery.toml` for release 1.3's layout, with the shared
+`signoff/gcr_packer_recovery.toml` for release 1.4's layout, with the shared
 settings in `signoff/gcr_packer.common.toml` and the locked limits in
 `signoff/gcr_packer.limits.toml`), the team's synthesis, place-and-route,
 simulation and equivalence tools (versions and the step each runs are in
@@ -514,7 +592,7 @@ and the GDS merge, Verilator, GNU patch, and Python 3 with tkinter. The ASAP7 pl
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `sim/` | simulation models of the two macros and the clock gate |
+| `sim/` | simulation models of the two macros and the clock gates |
 | `model/` | the reference model |
 | `tb/` | the top-level testbench and the reset X-state bench |
 | `constraints/` | SDC files by mode |
@@ -523,7 +601,7 @@ and the GDS merge, Verilator, GNU patch, and Python 3 with tkinter. The ASAP7 pl
 | `signoff/` | sign-off configuration and locked limits |
 | `views/` | committed hand-off views: LEF abstract, Liberty models, SDC, pin order |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `eco/` | the patches of releases 1.1 (LAST_ERROR) and 1.2 (drain priority) and the design files of their patched copies, which release 1.3 lays out too |
-| `tests/` | inputs written by the project, the failure tests of the own checks, the bench patch of run B2 and the planted fault of the drain ECO's sign-off |
+| `eco/` | the patches of releases 1.1 (LAST_ERROR), 1.2 (drain priority) and 1.4 (clock gating) and the design files of their patched copies |
+| `tests/` | inputs written by the project, the failure tests of the own checks, the bench patch of run B2 and the planted faults of the drain and recovery levels' sign-off |
 | `tools/` | everything that names the team's tools |
 | `doc/` | specification, interface, integration notes and design review |
