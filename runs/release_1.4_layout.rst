@@ -16,7 +16,10 @@ lay the result out on the recovery level.
 
 Run A1 is ``make LEVEL=drain activity-report`` with ``ACTIVITY_POWER`` set
 to the power table of sign-off run F12, on release 1.3's RTL (the drain
-level's patched copy) and netlist. The simulator runs the bench's workload
+level's patched copy) and netlist. The committed report was written again
+from the table of F13, the release run of the same layout, after the gate
+cost was limited to gates that clock flops; every figure in it came out
+the same. The simulator runs the bench's workload
 test at the 0.937 ns period with a full dump, and
 ``scripts/activity_report.py`` samples every register, chip enable and gate
 enable just before each of the 3,285 ``clk`` edges. The whole report is
@@ -179,9 +182,11 @@ ports took 431 against 372.
 4 What was not done or not checked
 ==================================
 
-- No register bank beyond the pending segment copy was gated. The 392
-  groups that would pay for an ideal gate save 2.38 mW at most, and almost
-  all of them load at every edge, so a gate would need new compare logic.
+- No register bank beyond the pending segment copy was gated. On release
+  1.4's RTL the 374 groups that would pay for an ideal gate save 2.25 mW
+  at most (``runs/activity_release_1.4.rst``, the same report on release
+  1.4's RTL with F15's power table), and almost all of them load at every
+  edge, so a gate would need new compare logic.
 - The macro savings and every macro timing figure rest on typical-only
   views.
 - The scan check's first run on R11 failed for want of models of the

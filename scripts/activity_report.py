@@ -25,7 +25,8 @@ power in each edge with its chip enable low, and a register group saves the
 clock pins of its flops in each edge without a change, less one gate's power.
 The power of a flop's clock pin is the median power of the flops whose RTL
 register never changed in the run, and a gate's is the largest of the gates'
-in the table. The script fails when any name that it needs is not found.
+in the table that clock flops. The script fails when any name that it needs
+is not found.
 """
 
 import argparse
@@ -353,10 +354,11 @@ def main():
         if len(never) < 10:
             fail("too few unchanged flops to measure a clock pin")
         flop_clock_w = statistics.median(never)
-        gate_w = max(power[g][2] for g in gates)
+        register_gates = [g for g in gates if flops_on.get(gates[g])]
+        gate_w = max(power[g][2] for g in register_gates)
         out.append(f"\nA flop's clock pin: {flop_clock_w * 1e6:.3f} uW (median internal power of the "
                    f"{len(never)} ungated flops whose register never changed); a gate: at most "
-                   f"{gate_w * 1e6:.2f} uW (the largest of the {len(gates)}).\n")
+                   f"{gate_w * 1e6:.2f} uW (the largest of the {len(register_gates)} that clock flops).\n")
 
     groups = collections.defaultdict(list)
     for flop, (master, net) in flops.items():

@@ -88,9 +88,9 @@ with release 1.3's (runs F12, F13) beside them.
   typical-only views, whose clock-pin energy does not depend on the chip
   enable. The margin of 5 ps more at the macro inputs covers sign-off's
   10% derate of such views, not a real FF view.
-- Register groups behind no gate could save at most 2.38 mW more with an
-  ideal gate each, but almost all of them load at every edge with no
-  enable of their own.
+- Register groups behind no gate could save at most 2.25 mW more with an
+  ideal gate each (`runs/activity_release_1.4.rst`), but almost all of
+  them load at every edge with no enable of their own.
 - Hold cells rose by 198 over release 1.3, mostly at the length table and
   queue macros, whose SLVT gates give the lowest leads at FF.
 - Still open from release 1.3: the two lockup latches' long leaf nets, the
