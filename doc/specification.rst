@@ -628,7 +628,8 @@ at SS less the 7.7 ps by which sign-off read above the flow on release
 stages after the tree pad each port load apart when it drops under it.
 
 The release 1.3 layout carries 958 hold cells and 523 port buffers sized as
-delay cells (run R9), against 6,176 hold buffers on release 1.2.
+delay cells (run R9), against 6,176 hold buffers on release 1.2. The
+release 1.4 layout carries 1,156 and 496 (run R11).
 
 7.5 Releases 1.0 to 1.2
 -----------------------
@@ -699,7 +700,7 @@ releases the delay cells HB1xp67 to HB4xp67 to hold repair alone (section
 
 Scan has 16 chains balanced to within 10%. A chain that passes from one clock
 to the other has a lockup latch, and no chain ends on the first stage of a
-reset synchronizer. In release 1.3 the chains are ordered by clock leaf
+reset synchronizer. From release 1.3 the chains are ordered by clock leaf
 after the tree is built (section 7.3).
 
 10 Size
@@ -732,7 +733,10 @@ The release 1.3 layout (run R9, sign-off run F12) has 56,397 placed
 instances, of which 48,002 are standard cells, 8,373 taps and end caps and
 22 macros. Against release 1.2's 61,620 it has 958 hold cells in place of
 6,176 hold buffers and 622 clock-tree buffers in place of 732, with the
-same 11,513 flops, 25 clock gates and 2 lockup latches.
+same 11,513 flops, 25 clock gates and 2 lockup latches. The release 1.4
+layout (run R11, sign-off run F15) has 56,611 placed instances, of which
+48,216 are standard cells, with 48 clock gates, 1,156 hold cells and 613
+clock-tree buffers.
 
 Without taps and end caps, the 53,095 standard cells lie 6% above the
 estimate, and with them the 61,468 standard-cell instances lie 23% above
@@ -994,7 +998,10 @@ against each macro's launching flops are 38 to 54 ps at SS and 19 to 40 ps
 at FF on release 1.4's layout (run R11), against 17 to 33 ps at FF
 on release 1.3, so the hold need at the macro inputs is that of section
 7.2. The SLVT gates, on the length table and queue macros, give the lowest
-leads at FF (19 to 23 ps), as the queue's buffers did in release 1.3.
+leads at FF (19 to 23 ps), as the queue's buffers did in release 1.3. The
+skew over every sink, macros included and the gates' own clock pins left
+out as pins that pass the clock on, is 66.4 ps at SS and 50.1 ps at FF,
+under the 80 ps of section 7.
 
 The gates' clock nets to the macros are leaf nets of a few microns on the
 lower layers, and the nets above them are trunk nets on M6 and M7 under the
