@@ -71,6 +71,7 @@ with release 1.3's (runs F12, F13) beside them.
 | Hold buffers | at most 2,000 | 1,156, and 496 port buffers sized as delay cells | 958 and 523 | own hold buffer check |
 | Clock skew over every sink | at most 80 ps | 66.4 ps at SS, 50.1 ps at FF | 66.8, 47.3 ps | own skew check |
 | Macro lead over launching flops | 45 ps at SS by design | 38.0 to 53.6 ps at SS, 19.4 to 39.6 ps at FF | 38.4 to 52.4, 17.1 to 33.0 ps | hold report |
+| Port registers near the mean arrival | 5% of the period | 12.8 ps | 11.3 ps | sign-off clocks |
 | Static IR drop per rail | at most 2.5% | 1.48% | 1.66% | sign-off ir |
 | SLVT share | at most 32% | 4.14% | 3.53% | own SLVT check |
 | Rules (clock layers, padding, free tracks) | zero violations | 0 | 0 | own rule check |
@@ -80,7 +81,8 @@ with release 1.3's (runs F12, F13) beside them.
 | Die area (goal) | at most 50,000 um2 | 49,674.6 um2 | same | sign-off goals |
 | Throughput | 64.0 bytes a cycle | 64.0 | 64.0 | bench workload |
 | Drain wait with `dst_tready` high | at most 8 cycles | 8 | 8 | bench, sign-off goals |
-| Coverage and mutants | as limits | passed | passed | sign-off coverage, mutants |
+| Coverage, lines and branches | as limits | 99.5%, 99.0% | same | sign-off coverage |
+| Mutants (data, control) | as limits | 100%, 95% | same | sign-off mutants |
 
 ### Open in release 1.4
 
