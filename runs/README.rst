@@ -51,6 +51,7 @@ R10    4542717+++  (9)         ECO, GDS          +112.2    0         +6.5      0
 F14    4542717+++  (9)         sign-off, FAIL    +124.5    0         +5.2      0         0      22,835      release_1.4_layout.rst
 R11    4542717+++  3b826bf     ECO, GDS          +94.9     0         +7.4      0         0      22,833      release_1.4_layout.rst
 F15    4542717+++  3b826bf     sign-off, PASS    +100.8    0         +5.4      0         0      22,833      release_1.4_layout.rst
+F16    4542717+++  18be31a     release, PASS     +100.8    0         +5.4      0         0      22,833      release_1.4.rst
 =====  ==========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
 Runs F1 to F11 give the sign-off command's figures, with extracted

@@ -52,10 +52,15 @@ within 1% of the estimate from the activity, and take 0.28 mW themselves
 in place of the 0.38 mW of the pin buffers. The macro figures rest on the
 typical-only views and are estimates.
 
-Run F15, `signoff run signoff/gcr_packer_recovery.toml --record` on layout
-R11 in the work tree, ended **SIGNOFF PASS** with 31 checks passed and
-nothing pending, and the ten own checks and the release-view comparison
-passed on R11.
+Release 1.4 is commit `18be31a`, and is **signed off**. Run F15,
+`signoff run signoff/gcr_packer_recovery.toml --record` on layout R11 in
+the work tree, ended SIGNOFF PASS with 31 checks passed and nothing
+pending, and the ten own checks and the release-view comparison passed on
+R11. Run F16, `make signoff SIGNOFF_ARGS=--release` in a clean clone of
+`18be31a` (94 minutes), rebuilt all four layouts byte for byte, with the
+DEFs of releases 1.0 to 1.2 unchanged, and ended SIGNOFF PASS for all four
+levels under the release bars. All 37 own checks passed, and release 1.4's
+views passed the comparison with release 1.0's (`runs/release_1.4.rst`).
 
 ### Targets and results
 
@@ -511,9 +516,10 @@ These stay open, each with its reason, and none of them is a sign-off item.
 
 ## Status
 
-Release 1.4 is **signed off** in the work tree: its layout R11 passed every
-check of the sign-off command (run F15, SIGNOFF PASS) and the ten own
-checks, with the workload power at 192.5 mW against 203 mW. Releases 1.0,
+Release 1.4 (commit `18be31a`) is **signed off**: its layout R11 passed
+every check of the sign-off command under the release bars (runs F15 and
+F16, SIGNOFF PASS) and the ten own checks, with the workload power at
+192.5 mW against 203 mW. Releases 1.0,
 1.1 and 1.2 stay **signed off** on layouts that rebuild byte for byte, and
 release 1.3, which missed its power, is replaced by release 1.4 and kept
 as a record. The release 1.4 layout is recorded in
