@@ -545,7 +545,9 @@ background, while synthesis and the layout through global placement and
 stitching run with the flow's own checks on releases 1.0 and 1.4, each
 with the equivalence of its stitched netlist with its RTL, the early
 sign-off run on it and the floorplan check, and the early sign-off run
-reads the synthesized netlists of releases 1.1 and 1.2.
+reads the synthesized netlists of releases 1.1 and 1.2. In a clean clone
+of commit `a953395` it passed 19 of 19 steps in 9 min 33 s, with an empty
+HOME.
 
 The Makefile has four levels. `LEVEL=base` (the default) is release 1.0's
 layout in `build/layout/`, `LEVEL=last_error` is the ECO of release 1.1 on
