@@ -82,8 +82,9 @@ wrapper's registered chip enable, with ``scan_en`` as test enable, and the
 pending segment copy takes a gated clock on ``start_event``. The recovery
 level patches and synthesizes its own copy (41,130 cells against 41,065,
 48 clock gates against 25). The locked bench passed on it unchanged
-(``signoff run --only design,bench``: 14 of 14 and 16 of 16), and eqcheck
-proved the stitched netlist of layout R10 equal to it in 14 s.
+(``signoff run --only design,bench``: 14 of 14 and 16 of 16), and the
+equivalence checker proved the stitched netlist of layout R10 equal to it
+in 14 s.
 
 The plan (specification, section 15) was reviewed by a reviewer who had
 only the requirements, the specification and the planned change. Its 15
