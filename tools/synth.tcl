@@ -57,7 +57,13 @@ set_design_rules -same_polarity
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
-read_sdc -read_dir /opt/signoff constraints/gcr_packer_func.sdc
+# The functional SDC of the level's grade, the 1.067 GHz one by default
+if {[info exists env(FUNC_SDC)]} {
+    set func_sdc $env(FUNC_SDC)
+} else {
+    set func_sdc constraints/gcr_packer_func.sdc
+}
+read_sdc -read_dir /opt/signoff $func_sdc
 
 # The port budgets count from the mean clock arrival at the registers, where
 # the tree's insertion delay cancels. A zero network latency makes gatesyn

@@ -45,7 +45,7 @@ $(SYNTH_DIR)/synth.inputs: tools_always
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	@echo "synthesis: $(SYNTH) tools/synth.tcl, log in $(SYNTH_DIR)/synth.log"
-	@$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	@FUNC_SDC=constraints/gcr_packer_func.sdc $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 30 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@grep -E 'FLOW-04[0-6]|PROOF-001' $(SYNTH_DIR)/synth.log || true
 
@@ -57,22 +57,29 @@ ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/gcr_packer.v
 eco-synth: $(ECO_SYNTH_NETLIST)
 
 $(ECO_SYNTH_DIR)/synth.inputs: tools_always $(ECO_RTL_FILES)
-	$(call content_stamp,$@,$(SYNTH) --version,tools/synth.tcl $(ECO_RTL_FILES) $(SDC_FILES) /opt/signoff/sdc.tcl)
+	$(call content_stamp,$@,echo $(FUNC_SDC); $(SYNTH) --version,tools/synth.tcl $(ECO_RTL_FILES) $(SDC_FILES) /opt/signoff/sdc.tcl)
 
 $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/synth.inputs
 	@echo "synthesis: $(SYNTH) tools/synth.tcl on $(ECO_SRC_DIR), log in $(ECO_SYNTH_DIR)/synth.log"
-	@$(SYNTH) tools/synth.tcl $(ECO_SYNTH_DIR) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	@FUNC_SDC=$(FUNC_SDC) $(SYNTH) tools/synth.tcl $(ECO_SYNTH_DIR) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@grep -E 'FLOW-04[0-6]|PROOF-001' $(ECO_SYNTH_DIR)/synth.log || true
 
 # The flow's SDC with the shared files written in place, because the layout
-# flow reads a copy of it from another folder.
-$(SYNTH_SDC): tools_always
+# flow reads a copy of it from another folder. A level of another grade
+# writes its own flow SDC beside its synthesis.
+ECO_SYNTH_SDC := $(ECO_SYNTH_DIR)/gcr_packer.sdc
+FLOW_SDC      ?= constraints/gcr_packer_flow.sdc
+
+$(SYNTH_SDC): FLOW_SDC_SOURCE := constraints/gcr_packer_flow.sdc
+$(ECO_SYNTH_SDC): FLOW_SDC_SOURCE := $(FLOW_SDC)
+
+$(SYNTH_SDC) $(ECO_SYNTH_SDC): tools_always
 	@mkdir -p $(@D)
 	@awk '/^source \[file join \[file dirname \[info script\]\] / { \
 	          file = "constraints/" substr($$NF, 1, length($$NF) - 1); \
 	          while ((getline line < file) > 0) print line; close(file); next } \
-	      { print }' constraints/gcr_packer_flow.sdc > $@.new
+	      { print }' $(FLOW_SDC_SOURCE) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ------------------------------------------------------------------------------
