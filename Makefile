@@ -63,9 +63,28 @@ CHECK_DIR           := build/recovery/checks
 HANDOFF_DIR         := build/handoff
 HANDOFF_WORK        := build/handoff_work
 
+else ifeq ($(LEVEL),1200mhz)
+# Release 1.5 is release 1.4's function at the 1.2 GHz grade's clocks: the
+# same patches into a copy of its own, synthesized at 0.833 ns and laid out
+# by release 1.4's stages with the grade's SDCs and settings.
+ECO_NAME            := 1200mhz
+ECO_PATCHES         := eco/last_error.patch eco/drain_priority.patch eco/clock_gating.patch
+LAYOUT_DIR          := build/1200mhz/layout
+CHECK_DIR           := build/1200mhz/checks
+HANDOFF_DIR         := build/handoff_1200mhz
+HANDOFF_WORK        := build/handoff_1200mhz_work
+FUNC_SDC            := constraints/gcr_packer_1200mhz_func.sdc
+FLOW_SDC            := constraints/gcr_packer_1200mhz_flow.sdc
+LEVEL_SETTINGS      := flow/grade_1200mhz_settings.tcl
+OUTLINE_SETTINGS    := flow/grade_1200mhz_outline.tcl
+
 else
-$(error LEVEL is base, last_error, drain or recovery, not $(LEVEL))
+$(error LEVEL is base, last_error, drain, recovery or 1200mhz, not $(LEVEL))
 endif
+
+# The functional and flow SDCs of the level's grade
+FUNC_SDC            ?= constraints/gcr_packer_func.sdc
+FLOW_SDC            ?= constraints/gcr_packer_flow.sdc
 
 include scripts/eco_source.mk
 
@@ -82,7 +101,7 @@ endif
 # that runs on every landing.
 EQUIV_NETLIST  ?= $(LAYOUT_DIR)/7_place.v
 
-ifeq ($(LEVEL),recovery)
+ifneq ($(filter recovery 1200mhz,$(LEVEL)),)
 EQUIV_RTL       = $(ECO_RTL_FILES)
 EQUIV_SYNTH     = $(ECO_SYNTH_NETLIST)
 endif
@@ -94,8 +113,11 @@ include tools/tools.mk
 # ------------------------------------------------------------------------------
 # Layout settings
 # ------------------------------------------------------------------------------
-ifeq ($(LEVEL),recovery)
+ifneq ($(filter recovery 1200mhz,$(LEVEL)),)
 LAYOUT_NETLIST ?= $(ECO_SYNTH_NETLIST)
+endif
+ifeq ($(LEVEL),1200mhz)
+LAYOUT_SDC     ?= $(ECO_SYNTH_SDC)
 endif
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC     ?= $(SYNTH_SDC)
@@ -106,6 +128,9 @@ PYTHON         ?= python3
 
 LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
               NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC)
+ifdef OUTLINE_SETTINGS
+LAYOUT_ENV += OUTLINE_SETTINGS=$(OUTLINE_SETTINGS)
+endif
 FLOW_COMMON := flow/settings.tcl flow/read_libraries.tcl
 
 # ------------------------------------------------------------------------------
@@ -128,9 +153,9 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(LAYOUT_DIR)/logs/$(1).time
 endef
 
-# Release 1.0 and release 1.4 share the stages up to the scan stitching.
-ifneq ($(filter base recovery,$(LEVEL)),)
-$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,flow/read_constraints.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC)))
+# Releases 1.0, 1.4 and 1.5 share the stages up to the scan stitching.
+ifneq ($(filter base recovery 1200mhz,$(LEVEL)),)
+$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,flow/read_constraints.tcl $(OUTLINE_SETTINGS) $(LAYOUT_NETLIST) $(LAYOUT_SDC)))
 $(eval $(call layout_stage,2_scan,flow/scan_swap.tcl,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_macros,flow/macros.tcl,$(LAYOUT_DIR)/2_scan.odb))
 $(eval $(call layout_stage,4_pins,flow/pins.tcl,$(LAYOUT_DIR)/3_macros.odb))
@@ -147,7 +172,7 @@ $(eval $(call layout_stage,8_4_eco,flow/eco.tcl,flow/padding.tcl flow/timing_rep
 $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/8_1_stitch.odb
 endif
 
-ifneq ($(filter base recovery,$(LEVEL)),)
+ifneq ($(filter base recovery 1200mhz,$(LEVEL)),)
 
 # The picture is drawn by the open OpenROAD from the DEF, since the router
 # writes a database that it can't read.
@@ -167,7 +192,7 @@ $(LAYOUT_DIR)/8_1_stitch.v $(LAYOUT_DIR)/8_1_stitch.def: $(LAYOUT_DIR)/8_1_stitc
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/8_4_eco.odb
 endif
 
-ifeq ($(LEVEL),recovery)
+ifneq ($(filter recovery 1200mhz,$(LEVEL)),)
 include scripts/recovery.mk
 else ifneq ($(LEVEL),base)
 include scripts/eco.mk

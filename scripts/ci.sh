@@ -64,11 +64,12 @@ function_run() {
 }
 
 # ------------------------------------------------------------------------------
-# Patched copies of the ECO levels and of release 1.4
+# Patched copies of the ECO levels, of release 1.4 and of the 1.2 GHz grade
 # ------------------------------------------------------------------------------
 step eco_source make eco-source
 step eco_source_drain make LEVEL=drain eco-source
 step eco_source_recovery make LEVEL=recovery eco-source
+step eco_source_1200mhz make LEVEL=1200mhz eco-source
 
 # ------------------------------------------------------------------------------
 # Testbench, coverage and mutants on every configuration, in the background
@@ -78,6 +79,7 @@ background function_last_error function_run signoff/gcr_packer_last_error.toml \
     "$ci_dir/signoff_function_last_error"
 background function_drain function_run signoff/gcr_packer_drain.toml "$ci_dir/signoff_function_drain"
 background function_recovery function_run signoff/gcr_packer_recovery.toml "$ci_dir/signoff_function_recovery"
+background function_1200mhz function_run signoff/gcr_packer_1200mhz.toml "$ci_dir/signoff_function_1200mhz"
 
 # ------------------------------------------------------------------------------
 # Release 1.0: flow through global placement and stitching, equivalence,
@@ -100,6 +102,16 @@ step early_recovery signoff run signoff/gcr_packer_recovery.toml --early build/r
 step floorplan_recovery make LEVEL=recovery check-floorplan
 
 # ------------------------------------------------------------------------------
+# Release 1.5, the 1.2 GHz grade: the same on its own synthesis and layout
+# ------------------------------------------------------------------------------
+step flow_1200mhz make LEVEL=1200mhz place build/1200mhz/layout/8_1_stitch.odb
+step equivalence_1200mhz make LEVEL=1200mhz equiv EQUIV_NETLIST=build/1200mhz/layout/8_1_stitch.v \
+    EQUIV_DIR=build/ci/equiv_1200mhz
+step early_1200mhz signoff run signoff/gcr_packer_1200mhz.toml --early build/1200mhz/layout/8_1_stitch.def \
+    --out "$ci_dir/signoff_early_1200mhz" -j 4
+step floorplan_1200mhz make LEVEL=1200mhz check-floorplan
+
+# ------------------------------------------------------------------------------
 # Releases 1.1 and 1.2: constraints on their synthesized netlists
 # ------------------------------------------------------------------------------
 step synth_last_error make LEVEL=last_error eco-synth
@@ -110,7 +122,7 @@ step early_drain signoff run signoff/gcr_packer_drain.toml --early build/drain/s
     --out "$ci_dir/signoff_early_drain" -j 4
 
 wait
-collect function function_last_error function_drain function_recovery
+collect function function_last_error function_drain function_recovery function_1200mhz
 
 echo "ci: $passed passed, $failed failed"
 if ((failed)); then

@@ -1,10 +1,12 @@
 # ------------------------------------------------------------------------------
-# recovery.mk: clock tree, chain order and repair stages of release 1.4
+# recovery.mk: clock tree, chain order and repair stages of releases 1.4 and 1.5
 # ------------------------------------------------------------------------------
 
-# The shared routing and timing ECO scripts read this level's settings.
-LAYOUT_ENV += LAYOUT_SETTINGS=flow/recovery_settings.tcl
-RECOVERY_COMMON := flow/recovery_settings.tcl tools/hooks/hold_repair.tcl flow/padding.tcl flow/timing_report.tcl \
+# The shared routing and timing ECO scripts read this level's settings:
+# release 1.4's, or the 1.2 GHz grade's, which start from them.
+LEVEL_SETTINGS ?= flow/recovery_settings.tcl
+LAYOUT_ENV += LAYOUT_SETTINGS=$(LEVEL_SETTINGS)
+RECOVERY_COMMON := flow/recovery_settings.tcl $(filter-out flow/recovery_settings.tcl,$(LEVEL_SETTINGS)) tools/hooks/hold_repair.tcl flow/padding.tcl flow/timing_report.tcl \
                    flow/read_corners.tcl flow/read_constraints.tcl $(LAYOUT_SDC)
 
 $(eval $(call layout_stage,8_2_1_tree,flow/recovery_tree.tcl,tools/hooks/trunk_layers.tcl $(RECOVERY_COMMON) $(LAYOUT_DIR)/8_1_stitch.odb))

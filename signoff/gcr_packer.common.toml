@@ -1,30 +1,7 @@
 # ------------------------------------------------------------------------------
-# gcr_packer.common.toml: sign-off settings shared by both levels
+# gcr_packer.common.toml: sign-off settings shared by every level and grade
 # ------------------------------------------------------------------------------
 related_clocks = [["clk", "reg_clk"]]
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/gcr_packer_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/gcr_packer_shift.sdc"]
-
-# ------------------------------------------------------------------------------
-# Scan ports in the functional mode
-# ------------------------------------------------------------------------------
-# The limits budget the scan ports only in shift. In func scan_in is not
-# selected and scan_out shows the last flop of each chain, so both keep a
-# half-period budget against clk, as the functional SDC writes it.
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.468]
-output_ns = [0.0, 0.468]
 
 # ------------------------------------------------------------------------------
 # Macros with the project's own simulation models

@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------------------
 # gcr_packer.toml: sign-off configuration of the packer block
 # ------------------------------------------------------------------------------
-include = ["signoff/gcr_packer.limits.toml", "signoff/gcr_packer.common.toml"]
+include = ["signoff/gcr_packer.limits.toml", "signoff/gcr_packer.common.toml", "signoff/gcr_packer.grade_1067.toml"]
 design  = "design.json"
 
 [vars]

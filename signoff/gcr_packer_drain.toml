@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------------------
 # gcr_packer_drain.toml: sign-off of the drain priority ECO
 # ------------------------------------------------------------------------------
-include = ["signoff/gcr_packer.limits.toml", "signoff/gcr_packer.common.toml"]
+include = ["signoff/gcr_packer.limits.toml", "signoff/gcr_packer.common.toml", "signoff/gcr_packer.grade_1067.toml"]
 design  = "eco/drain.json"
 
 [vars]

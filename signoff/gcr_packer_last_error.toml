@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------------------
 # gcr_packer_last_error.toml: sign-off of the LAST_ERROR ECO
 # ------------------------------------------------------------------------------
-include = ["signoff/gcr_packer.limits.toml", "signoff/gcr_packer.common.toml"]
+include = ["signoff/gcr_packer.limits.toml", "signoff/gcr_packer.common.toml", "signoff/gcr_packer.grade_1067.toml"]
 design  = "eco/last_error.json"
 
 [vars]

@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------------------
 # gcr_packer_recovery.toml: sign-off of the release 1.4 layout
 # ------------------------------------------------------------------------------
-include = ["signoff/gcr_packer.limits.toml", "signoff/gcr_packer.common.toml"]
+include = ["signoff/gcr_packer.limits.toml", "signoff/gcr_packer.common.toml", "signoff/gcr_packer.grade_1067.toml"]
 design  = "eco/recovery.json"
 
 [vars]

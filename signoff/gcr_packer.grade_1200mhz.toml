@@ -1,0 +1,25 @@
+# ------------------------------------------------------------------------------
+# gcr_packer.grade_1200mhz.toml: modes of the 1.2 GHz grade (release 1.5)
+# ------------------------------------------------------------------------------
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/gcr_packer_1200mhz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gcr_packer_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan ports in the functional mode
+# ------------------------------------------------------------------------------
+# The limits budget the scan ports only in shift. In func scan_in is not
+# selected and scan_out shows the last flop of each chain, so both keep a
+# half-period budget against clk (833 / 2 ps), as the functional SDC writes it.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.4165]
+output_ns = [0.0, 0.4165]
