@@ -77,6 +77,7 @@ FUNC_SDC            := constraints/gcr_packer_1200mhz_func.sdc
 FLOW_SDC            := constraints/gcr_packer_1200mhz_flow.sdc
 LEVEL_SETTINGS      := flow/grade_1200mhz_settings.tcl
 OUTLINE_SETTINGS    := flow/grade_1200mhz_outline.tcl
+VIEWS_DIR           := views/1200mhz
 
 else
 $(error LEVEL is base, last_error, drain, recovery or 1200mhz, not $(LEVEL))
@@ -300,6 +301,7 @@ signoff:
 	@$(MAKE) --no-print-directory LEVEL=last_error eco-synth layout handoff-level
 	@$(MAKE) --no-print-directory LEVEL=drain eco-synth layout handoff-level
 	@$(MAKE) --no-print-directory LEVEL=recovery eco-synth layout handoff-level
+	@$(MAKE) --no-print-directory LEVEL=1200mhz eco-synth layout handoff-level
 	@status=0; \
 	$(SIGNOFF) run signoff/gcr_packer.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k LEVEL=base checks \
@@ -313,8 +315,35 @@ signoff:
 	$(SIGNOFF) run signoff/gcr_packer_recovery.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k LEVEL=recovery checks \
 	    CHECK_SPEF=build/signoff/gcr_packer_recovery/parasitics/SS.spef || status=1; \
+	$(SIGNOFF) run signoff/gcr_packer_1200mhz.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k LEVEL=1200mhz checks \
+	    CHECK_SPEF=build/signoff/gcr_packer_1200mhz/parasitics/SS.spef || status=1; \
 	$(MAKE) --no-print-directory check-release-views || status=1; \
+	$(MAKE) --no-print-directory check-grade-views || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Timing by path class
+# ------------------------------------------------------------------------------
+# The endpoint slacks of a sign-off run on this level's grade, grouped by path
+# class, with the make-up of each class's worst path. CLASS_RUN is the run's
+# folder and CLASS_DB the routed database that it judged; release 1.4's
+# layout timed at the 1.2 GHz grade (run T1) is
+#   signoff run signoff/gcr_packer_1200mhz.toml -D layout=build/recovery/layout \
+#       --only timing --out build/timing_r11_1200mhz
+#   make LEVEL=1200mhz timing-classes CLASS_RUN=build/timing_r11_1200mhz \
+#       CLASS_DB=build/recovery/layout/final.odb
+CLASS_RUN  ?= build/signoff/gcr_packer_$(LEVEL)
+CLASS_DB   ?= $(LAYOUT_DIR)/final.odb
+CLASS_WORK ?= $(CLASS_RUN)_classes
+
+.PHONY: timing-classes
+
+timing-classes:
+	@mkdir -p $(CLASS_WORK)
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) $(PYTHON) scripts/timing_classes.py $(CLASS_RUN) \
+	    --db $(CLASS_DB) --sdc $(FUNC_SDC) --router "$(PNR)" --work $(CLASS_WORK) > $(CLASS_WORK)/summary.txt; \
+	    status=$$?; cat $(CLASS_WORK)/summary.txt; exit $$status
 
 # ------------------------------------------------------------------------------
 # Floorplan check
@@ -409,6 +438,15 @@ RELEASE_VIEWS     := build/handoff
 
 check-release-views:
 	$(PYTHON) scripts/compare_release_views.py $(RELEASE_1_0_VIEWS) $(RELEASE_VIEWS)
+
+# The 1.2 GHz grade keeps release 1.4's LEF pins and pin order, and its SDCs
+# differ only in the insertion delays and the functional SDC's grade lines.
+GRADE_VIEWS := build/handoff_1200mhz
+
+.PHONY: check-grade-views
+
+check-grade-views:
+	$(PYTHON) scripts/compare_release_views.py $(RELEASE_VIEWS) $(GRADE_VIEWS) --grade
 
 test-check-release-views:
 	$(PYTHON) tests/checks/test_release_views.py $(VIEWS_DIR) --work $(CHECK_DIR)/tests/release_views

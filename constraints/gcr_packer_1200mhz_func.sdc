@@ -29,6 +29,7 @@ array set budget {
 # The scan ports carry no functional data, but scan_out is driven by a
 # functional flop. They are timed against clk at half its period, the share
 # that the tester takes in shift, so that every endpoint has a constraint.
-set budget(scan) [expr {$core_period / 2}]
+# Half of 833 ps is 416.5 ps, so the division is not an integer one.
+set budget(scan) [expr {$core_period / 2.0}]
 
 source [file join [file dirname [info script]] gcr_packer_ports.sdc]

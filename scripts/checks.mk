@@ -18,7 +18,8 @@ CHECK_SPEF     ?= $(wildcard $(LAYOUT_DIR)/final.spef)
 CHECK_RTL      ?= $(RTL_FILES)
 CHECK_TB_DIR   ?= tb
 
-CHECK_MODES    := --mode func=constraints/gcr_packer_func.sdc --mode shift=constraints/gcr_packer_shift.sdc
+FUNC_SDC       ?= constraints/gcr_packer_func.sdc
+CHECK_MODES    := --mode func=$(FUNC_SDC) --mode shift=constraints/gcr_packer_shift.sdc
 CHECK_SIM      := tools/sim_run.sh $(SIM)
 SIM_MODELS     := sim/ICGx1_ASAP7_75t_R.v sim/ICG_ASAP7_75t.v sim/fakeram_256x64.v sim/fakeram7_128x64.v
 CELL_MODELS    := $(CHECK_DIR)/cells/asap7_cells.v

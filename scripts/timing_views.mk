@@ -15,6 +15,7 @@ VIEWS_DIR      ?= views
 TIMING_DIR     := $(HANDOFF_DIR)/timing
 TIMING_MODES   := func shift
 TIMING_CORNERS := SS FF
+FUNC_SDC       ?= constraints/gcr_packer_func.sdc
 
 TIMING_SDC_VIEWS := $(foreach mode,$(TIMING_MODES),$(HANDOFF_DIR)/gcr_packer_$(mode).sdc)
 TIMING_LIB_VIEWS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS), \
@@ -37,7 +38,7 @@ $(TIMING_DIR)/insertion_%.txt: $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/gcr_packer
 	@mkdir -p $(@D)
 	@echo "views: insertion delay at $*"
 	@start=$$(date +%s); \
-	$(TIMING_ENV) INSERTION_CORNER=$* INSERTION_SDC=constraints/gcr_packer_func.sdc \
+	$(TIMING_ENV) INSERTION_CORNER=$* INSERTION_SDC=$(FUNC_SDC) \
 	    INSERTION_SPEF=$(HANDOFF_DIR)/gcr_packer_$*.spef INSERTION_RESULT=$@ \
 	    $(PNR) -no_init -threads $(TOOL_THREADS) -exit flow/insertion_delay.tcl \
 	    > $(TIMING_DIR)/insertion_$*.log 2>&1 \
@@ -47,11 +48,20 @@ $(TIMING_DIR)/insertion_%.txt: $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/gcr_packer
 # ------------------------------------------------------------------------------
 # Hand-off SDC
 # ------------------------------------------------------------------------------
-$(HANDOFF_DIR)/gcr_packer_%.sdc: constraints/gcr_packer_%.sdc scripts/write_handoff_sdc.py $(SDC_FILES) \
+# Each mode's view comes from the grade's SDC of that mode, under the same
+# name in every grade.
+TIMING_SDC_func  := $(FUNC_SDC)
+TIMING_SDC_shift := constraints/gcr_packer_shift.sdc
+
+define timing_sdc
+$(HANDOFF_DIR)/gcr_packer_$(1).sdc: $(TIMING_SDC_$(1)) scripts/write_handoff_sdc.py $(SDC_FILES) \
         $(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/insertion_$(corner).txt)
-	@echo "views: hand-off SDC of $*"
-	@$(PYTHON) scripts/write_handoff_sdc.py $< \
-	    $(foreach corner,$(TIMING_CORNERS),--insertion $(TIMING_DIR)/insertion_$(corner).txt) --out $@
+	@echo "views: hand-off SDC of $(1)"
+	@$(PYTHON) scripts/write_handoff_sdc.py $$< \
+	    $(foreach corner,$(TIMING_CORNERS),--insertion $(TIMING_DIR)/insertion_$(corner).txt) --out $$@
+endef
+
+$(foreach mode,$(TIMING_MODES),$(eval $(call timing_sdc,$(mode))))
 
 # ------------------------------------------------------------------------------
 # Liberty models

@@ -60,6 +60,19 @@ def short_insertion(text):
     return replace_once(text, r"\n\s+FF,reg_clk\s+[0-9.]+", "", "the FF reg_clk insertion delay")
 
 
+def faster_grade(text):
+    text = replace_once(text, r"-period 937 ", "-period 833 ", "the clk period")
+    return replace_once(text, r"-period 1874 ", "-period 1666 ", "the reg_clk period")
+
+
+def faster_shift(text):
+    return replace_once(text, r"-period 5000 ", "-period 4000 ", "the shift clk period")
+
+
+def faster_grade_and_budget(text):
+    return other_budget(faster_grade(text))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("views", type=Path, help="a folder of good views")
@@ -84,6 +97,22 @@ def main():
     for index, (label, edits, expected) in enumerate(cases):
         new = copy_views(arguments.views, work / f"case_{index}", edits)
         runs.append((label, compare + [new], expected))
+    grade = compare + ["--grade"]
+    for label, edits, expected in [
+        ("grade: equal views", {}, None),
+        ("grade: other periods", {"gcr_packer_func.sdc": faster_grade}, None),
+        ("grade: other periods and budget", {"gcr_packer_func.sdc": faster_grade_and_budget},
+         r"FAIL: gcr_packer_func.sdc: line \d+ differs outside the insertion table"),
+        ("grade: shift period", {"gcr_packer_shift.sdc": faster_shift},
+         r"FAIL: gcr_packer_shift.sdc: line \d+ differs outside the insertion table"),
+        ("grade: moved pin", {"gcr_packer.lef": moved_rect}, r"FAIL: LEF: pin \S+ differs"),
+    ]:
+        new = copy_views(arguments.views, work / f"case_{len(runs)}", edits)
+        runs.append((label, grade + [new], expected))
+    runs.append(("other periods without --grade",
+                 compare + [copy_views(arguments.views, work / f"case_{len(runs)}",
+                                       {"gcr_packer_func.sdc": faster_grade})],
+                 r"FAIL: gcr_packer_func.sdc: line \d+ differs outside the insertion table"))
     missing = copy_views(arguments.views, work / "missing", {})
     (missing / "gcr_packer_shift.sdc").unlink()
     runs.append(("missing file", compare + [missing], r"FAIL: cannot read .*gcr_packer_shift.sdc"))
