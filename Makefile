@@ -248,11 +248,19 @@ $(LAYOUT_DIR)/reports/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	    > $(LAYOUT_DIR)/logs/picture_final.log 2>&1 \
 	    || { tail -n 20 $(LAYOUT_DIR)/logs/picture_final.log; exit 1; }
 
-# The README pictures, coloured by unit and macro group from the routed DEF
-doc/images/gcr_packer_layout.png:       PICTURE_PIXELS := 700
-doc/images/gcr_packer_layout_large.png: PICTURE_PIXELS := 1600
+# The README pictures, coloured by unit and macro group from the routed DEF.
+# The 1.2 GHz grade has its own.
+ifeq ($(LEVEL),1200mhz)
+PICTURE_NAME := gcr_packer_1200mhz_layout
+else
+PICTURE_NAME := gcr_packer_layout
+endif
+PICTURES := doc/images/$(PICTURE_NAME).png doc/images/$(PICTURE_NAME)_large.png
 
-doc/images/gcr_packer_layout.png doc/images/gcr_packer_layout_large.png: $(LAYOUT_DIR)/final.def flow/picture_units.py
+doc/images/$(PICTURE_NAME).png:       PICTURE_PIXELS := 700
+doc/images/$(PICTURE_NAME)_large.png: PICTURE_PIXELS := 1600
+
+$(PICTURES): $(LAYOUT_DIR)/final.def flow/picture_units.py
 	@mkdir -p $(@D) $(LAYOUT_DIR)/logs
 	@echo "layout: picture $(@F)"
 	@$(KLAYOUT) -zz -r flow/picture_units.py \
@@ -273,7 +281,7 @@ $(LAYOUT_DIR)/reports/ir_%.rpt: $(LAYOUT_DIR)/final.def flow/ir_report.tcl
 ir-report: $(LAYOUT_DIR)/reports/ir_VDD.rpt $(LAYOUT_DIR)/reports/ir_VSS.rpt
 	@cat $^
 
-picture: doc/images/gcr_packer_layout.png doc/images/gcr_packer_layout_large.png
+picture: $(PICTURES)
 
 gds: $(LAYOUT_DIR)/final.gds
 
@@ -330,8 +338,8 @@ signoff:
 # folder and CLASS_DB the routed database that it judged; release 1.4's
 # layout timed at the 1.2 GHz grade (run T1) is
 #   signoff run signoff/gcr_packer_1200mhz.toml -D layout=build/recovery/layout \
-#       --only timing --out build/timing_r11_1200mhz
-#   make LEVEL=1200mhz timing-classes CLASS_RUN=build/timing_r11_1200mhz \
+#       --only timing --out build/probe_r11
+#   make LEVEL=1200mhz timing-classes CLASS_RUN=build/probe_r11 \
 #       CLASS_DB=build/recovery/layout/final.odb
 CLASS_RUN  ?= build/signoff/gcr_packer_$(LEVEL)
 CLASS_DB   ?= $(LAYOUT_DIR)/final.odb

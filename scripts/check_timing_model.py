@@ -47,6 +47,8 @@ def parse_args():
     parser.add_argument("--platform", type=Path, required=True, help="ASAP7 platform folder")
     parser.add_argument("--router", required=True, help="timer that reads the routed database")
     parser.add_argument("--sta", default="sta", help="timer that reads the Liberty models")
+    parser.add_argument("--mode-sdc", action="append", default=[], metavar="MODE=SDC",
+                        help="the project's SDC of a mode, where it is not CONSTRAINTS/DESIGN_MODE.sdc")
     parser.add_argument("--design", default="gcr_packer")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE, help="largest difference in ps")
     parser.add_argument("--work", type=Path, required=True, help="folder for logs and results")
@@ -319,12 +321,18 @@ def main():
     args = parse_args()
     args.work.mkdir(parents=True, exist_ok=True)
     modes = list(GROUPS)
+    sources = {mode: args.constraints / f"{args.design}_{mode}.sdc" for mode in modes}
     try:
+        for entry in args.mode_sdc:
+            mode, _, path = entry.partition("=")
+            if mode not in sources or not path:
+                raise CheckError(f"--mode-sdc {entry}: not MODE=SDC with a mode of {', '.join(modes)}")
+            sources[mode] = Path(path)
         needed = [args.database]
         needed += [args.views / f"{args.design}_{corner}.spef" for corner in CORNERS]
         needed += [args.views / f"{args.design}_{mode}.sdc" for mode in modes]
         needed += [args.views / f"{args.design}_{mode}_{corner}.lib" for mode in modes for corner in CORNERS]
-        needed += [args.constraints / f"{args.design}_{mode}.sdc" for mode in modes]
+        needed += [sources[mode] for mode in modes]
         for path in needed:
             if not path.is_file():
                 raise CheckError(f"cannot read {path}: no such file")
@@ -337,7 +345,7 @@ def main():
         for corner in CORNERS:
             environment = {"TIMING_DATABASE": str(args.database),
                            "TIMING_SPEF": str(args.views / f"{args.design}_{corner}.spef"),
-                           "TIMING_SDC": str(args.constraints / f"{args.design}_{mode}.sdc")}
+                           "TIMING_SDC": str(sources[mode])}
             block_jobs.append(("block", mode, corner, args.router.split(), environment))
     outcomes = run_all(args, block_jobs)
     errors = [f"{tag}: {error}" for tag, _, error in outcomes if error]

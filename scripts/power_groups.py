@@ -11,7 +11,6 @@ import sys
 from pathlib import Path
 
 VOLTS = 0.7
-CLOCK_HZ = 1.0 / 0.937e-9
 HOLD = re.compile(r"^hold(_port_)?\d+$")
 CLOCK = re.compile(r"^(clkbuf_|clock_)")
 REGISTER = re.compile(r"^(SDF|DFF|DLL)")
@@ -43,6 +42,7 @@ def main():
     parser.add_argument("table", type=Path, help="instances.tsv of a sign-off run's power check")
     parser.add_argument("--macro-mw", type=float, required=True, help="the macros' assumed power (mW)")
     parser.add_argument("--platform", type=Path, required=True)
+    parser.add_argument("--period-ns", type=float, default=0.937, help="the core clock's period (ns)")
     args = parser.parse_args()
 
     if not args.table.is_file():
@@ -87,7 +87,7 @@ def main():
     print(f"{'total':34s} {'':>7s} {'':>9s} {'':>10s} {total:8.2f}")
     # Register clock pins switch twice a cycle; gated ones less, so this is a
     # bound on their share of the clock network's switching power.
-    pins_mw = clock_pins_ff * 1e-15 * VOLTS ** 2 * CLOCK_HZ * 1e3
+    pins_mw = clock_pins_ff * 1e-15 * VOLTS ** 2 / (args.period_ns * 1e-9) * 1e3
     print(f"register clock pins in the clock network's switching, at most: {pins_mw:.2f} mW "
           f"({clock_pins_ff / 1000:.2f} pF)")
     return 0

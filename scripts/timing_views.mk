@@ -102,8 +102,10 @@ CHECK_TIMING_MODEL := $(PYTHON) scripts/check_timing_model.py --platform $(PLATF
     --router "$(PNR)" --sta $(STA) --jobs $(TOOL_THREADS)
 
 check-timing-model:
-	$(CHECK_TIMING_MODEL) $(LAYOUT_DIR)/final.odb --views $(HANDOFF_DIR) --work $(CHECK_DIR)/timing_model
+	$(CHECK_TIMING_MODEL) $(LAYOUT_DIR)/final.odb --views $(HANDOFF_DIR) --mode-sdc func=$(FUNC_SDC) \
+	    --work $(CHECK_DIR)/timing_model
 
 test-check-timing-model: $(TIMING_SDC_VIEWS) $(TIMING_LIB_VIEWS)
 	$(PYTHON) tests/checks/test_timing_model.py $(LAYOUT_DIR)/final.odb --views $(HANDOFF_DIR) \
-	    --platform $(PLATFORM_DIR) --router "$(PNR)" --sta $(STA) --work $(CHECK_DIR)/tests/timing_model
+	    --platform $(PLATFORM_DIR) --router "$(PNR)" --sta $(STA) --mode-sdc func=$(FUNC_SDC) \
+	    --work $(CHECK_DIR)/tests/timing_model

@@ -26,8 +26,8 @@ reason = "the 1.2 GHz grade takes release 1.4's place in the chip top without a 
 # ------------------------------------------------------------------------------
 # Grade targets
 # ------------------------------------------------------------------------------
-# Release 1.4's 192.5 mW at the grade's clock and macro power is about
-# 216 mW; 3% more allows for upsizing. Cell area at most 5% over release
+# Release 1.4's 192.5 mW at the grade's clock and macro power is 216.6 mW,
+# and the goal leaves 2.5% for upsizing. Cell area at most 5% over release
 # 1.4's 7,821 um2.
 [[goal]]
 figure = "power_mw"

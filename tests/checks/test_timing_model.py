@@ -97,6 +97,7 @@ def main():
     parser.add_argument("--router", required=True)
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--mode-sdc", action="append", default=[], metavar="MODE=SDC")
     args = parser.parse_args()
     args.work.mkdir(parents=True, exist_ok=True)
 
@@ -142,7 +143,7 @@ def main():
     def check(folder):
         return [sys.executable, ROOT / "scripts" / "check_timing_model.py", args.database, "--views", folder,
                 "--platform", args.platform, "--router", args.router, "--sta", args.sta,
-                "--work", args.work / folder.name / "check"]
+                *[f"--mode-sdc={entry}" for entry in args.mode_sdc], "--work", args.work / folder.name / "check"]
 
     return judge("test_timing_model", [
         ("the built views", check(views("good")), None),
