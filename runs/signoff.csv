@@ -13,6 +13,21 @@ gcr_packer,setup_slack_ns,0.094725
 gcr_packer,synth_cells,41013
 gcr_packer,timed_endpoints,50495
 gcr_packer,wire_length_um,516389
+gcr_packer_1200mhz,bench_bytes_per_cycle,64
+gcr_packer_1200mhz,bench_drain_wait_cycles,0
+gcr_packer_1200mhz,cell_area_um2,7860.85
+gcr_packer_1200mhz,core_area_um2,47752.4
+gcr_packer_1200mhz,die_area_um2,49674.6
+gcr_packer_1200mhz,excepted_endpoints,472
+gcr_packer_1200mhz,exceptions,6
+gcr_packer_1200mhz,hold_slack_ns,0.006522
+gcr_packer_1200mhz,max_delays_ns,5.833
+gcr_packer_1200mhz,period_ns,0.833
+gcr_packer_1200mhz,power_mw,216.399
+gcr_packer_1200mhz,setup_slack_ns,0.043222
+gcr_packer_1200mhz,synth_cells,41383
+gcr_packer_1200mhz,timed_endpoints,50661
+gcr_packer_1200mhz,wire_length_um,494525
 gcr_packer_drain,bench_bytes_per_cycle,64
 gcr_packer_drain,bench_drain_wait_cycles,0
 gcr_packer_drain,cell_area_um2,8365.01
