@@ -416,3 +416,97 @@ with its answer.
 |       | timed endpoints; macro clock slew at SS is   |            |                                        |                                    |
 |       | 60 to 131 ps against the views' 227 ps.      |            |                                        |                                    |
 +-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+
+5 Release 1.5, 1.2 GHz grade
+============================
+
+The plan of the 1.2 GHz grade (specification, section 16) was reviewed by a
+reviewer who had only the requirements, the specification with section 16
+and the planned change (the grade's SDCs, layout settings, outline and
+configuration), and who recomputed its budgets from the kit's Liberty
+tables. The reviewer worked the eight given cases and five more (H1 to
+H13), from release 1.4's layout timed at the grade's clocks (run T1) and
+the grade's first layout (R12, F17). No fault was high. Of the four of
+medium severity, H5 and H6 were answered by measurement on the release
+layout R13, H10 was a stale core size in the specification, now mended,
+and H11 rested on a file that the reviewer was not given. The table below
+lists each case with its answer.
+
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| ID    | Failing case                                 | Severity   | Fix, or reason for none                | Covered by                         |
++=======+==============================================+============+========================================+====================================+
+| H1    | The page-end loop at SS at 0.833 ns under    | none       | No fault. The RTL is unchanged, so the | running offset +49.8 ps at SS      |
+|       | its one-cycle rule. Release 1.4's netlist at |            | loop still closes in one cycle.        | (F18); eqcheck of the grade's      |
+|       | the grade's clocks read +28.1 ps over 17     |            |                                        | netlist (CI); bench                |
+|       | levels (T1); about 700 ps of logic fits in   |            |                                        |                                    |
+|       | the cycle, 41 ps a level.                    |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| H2    | Macro read data to the first flop and flops  | none       | No fault. The SDC's cell derate does   | macro class +181 ps at SS (F17,    |
+|       | to macro pins, with the SDC's 1.40 late      |            | not widen the macros' own setup and    | F18), an estimate                  |
+|       | derate on the typical-only views and         |            | hold checks, which only sign-off's 10% |                                    |
+|       | sign-off's 10% on top. Reads keep about +81  |            | touches; the figures stay estimates.   |                                    |
+|       | to +85 ps even with both, writes about 570   |            |                                        |                                    |
+|       | ps of room.                                  |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| H3    | The clock gates' enables on the leading      | none       | No fault. The tightest gate in T1 is   | clock gate enables +53.7 ps at SS  |
+|       | macro branch. The gate's edge comes about    |            | the segment table's, in the register   | and +82 ps or more of hold at FF   |
+|       | 713 ps after the register mean, and release  |            | tree, at +19.1 ps.                     | (F18)                              |
+|       | 1.4's 415 ps of slack becomes about 311 ps.  |            |                                        |                                    |
+|       | The enable arrives while the gate's clock is |            |                                        |                                    |
+|       | high, so no half-cycle path appears.         |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| H4    | AXI4-Lite at 600 MHz with 940 ps outside     | none       | No fault. The slave has no path from   | AXI4-Lite and clk/reg_clk class    |
+|       | leaves 698 ps inside. Paths between clk and  |            | an ``axil_`` input to an ``axil_``     | +92.4 ps at SS (F18); sign-off     |
+|       | reg_clk get 833 ps of setup and a same-edge  |            | output in one cycle.                   | crossings                          |
+|       | hold check, as at 1.067 GHz.                 |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| H5    | Hold buffers. The ports' delay cells aim at  | medium     | Measured, no change. The port cells    | check-hold-buffers: 1,342 hold     |
+|       | 12 ps, only 2 ps above the new 10 ps margin  |            | are the port buffers resized and add   | buffers and 570 resized port       |
+|       | of routing, and R12's ``src_`` inputs lost   |            | no cell; the check counts the added    | buffers, limit 2,000 (R13)         |
+|       | 3.8 ps in routing, so routing could add a    |            | cells.                                 |                                    |
+|       | second cell on every such load. With release |            |                                        |                                    |
+|       | 1.4's 1,156 cells and 496 port cells, about  |            |                                        |                                    |
+|       | 350 would remain under 2,000.                |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| H6    | Hold against the chip top. Sign-off read     | medium     | Measured on R13: sign-off reads +6.5   | sign-off hold at FF +6.5 ps (F18); |
+|       | ``src_`` 4.6 ps under the flow on R12, so a  |            | ps at FF at the ``len_`` inputs and    | hold by class at FF (R13)          |
+|       | 10 ps margin could give 2.9 ps at sign-off,  |            | +7.2 ps at the ``src_`` inputs, above  |                                    |
+|       | and flat timing in the chip top 4 to 6 ps    |            | release 1.4's +5.4 ps and the 4 to 6   |                                    |
+|       | worse would fail. The reviewer proposed a 16 |            | ps of flat loss. The port aim stays 12 |                                    |
+|       | ps aim at the ports.                         |            | ps.                                    |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| H7    | IR drop with macro power up by 1.125.        | none       | No fault; the macro figures are        | sign-off ir 1.67% on VDD (F18)     |
+|       | Release 1.4's 1.48% scales to about 1.67%,   |            | estimates.                             |                                    |
+|       | and to 1.71% at the 222 mW goal, against     |            |                                        |                                    |
+|       | 2.5%.                                        |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| H8    | The SLVT share as cells are swapped. Release | none       | No fault.                              | check-slvt 3.53% (R13)             |
+|       | 1.4 has 4.14% against 32%, and a path of 16  |            |                                        |                                    |
+|       | to 25 levels needs few swaps to gain 23 ps.  |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| H9    | The ``src_`` delay cells against the 470 ps  | none       | No fault. A port that needs a second   | ``src_`` class +43.2 ps at SS      |
+|       | budget, which leaves 335 ps inside. Even the |            | cell behind its buffer loses 40 to 60  | (F18)                              |
+|       | largest cell leaves about 38 to 80 ps of     |            | ps more, and the repair's setup guard  |                                    |
+|       | setup, and its slew stays under the 200 ps   |            | decides there.                         |                                    |
+|       | bound.                                       |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| H10   | Specification section 6.1 gave a core of     | medium     | Section 6.1 gave the first synthesis's | sign-off frozen outline and pins   |
+|       | 248.40 x 190.08 um while the grade keeps     |            | core. It now gives the frozen          | against release 1.4's DEF (F17,    |
+|       | 248.40 x 192.24 um as release 1.4's. If      |            | netlist's 248.40 x 192.24 um, which    | F18); check-floorplan              |
+|       | release 1.4 were 190.08 um tall, the grade   |            | every release has kept.                |                                    |
+|       | would fail the frozen outline and pins.      |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| H11   | The diff under review did not show the       | none       | No fault. The level's make settings    | sign-off frozen outline (F17,      |
+|       | variables that select the grade's outline    |            | set both; the diff left the Makefile   | F18); the repair log's 20 ps       |
+|       | and settings, so the core could come out     |            | out.                                   | margin (R12, R13)                  |
+|       | 250.56 um wide or setup repair aim at 78 ps. |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| H12   | The flow SDC gives the scan ports a budget   | low        | No change to the SDC: the repair       | ``scan_`` class +93.0 ps at SS     |
+|       | of 0 while sign-off times scan_out at 416.5  |            | stages time scan_out at half the core  | (F18)                              |
+|       | ps, and the specification said the flow SDC  |            | period, as in release 1.4. Section     |                                    |
+|       | differs only in its periods.                 |            | 16.4 now says so.                      |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| H13   | Release 1.4's 192.5 mW times 1.125 is 216.6  | low        | Section 16.5 and the configuration's   | power 216.4 mW against 222 mW      |
+|       | mW, so the 222 mW goal leaves 2.5% for       |            | comment now say 2.5%.                  | (F18)                              |
+|       | upsizing, not the 3% that the plan stated.   |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+

@@ -212,3 +212,43 @@ top must apply the same cell and net derates (5%) to the model's instance.
 ``make check-timing-model`` times the models in a wrapper that does so and
 compares the worst setup and hold slack of every port with the block's own
 port paths at both corners, within 2 ps.
+
+9 The 1.2 GHz grade
+===================
+
+Release 1.5 is the block at the chip's 1.2 GHz grade (gcr_packer
+specification, section 16). It has release 1.4's function, ports, pins, pin
+order, outline, supply pins, keep-out, reserved tracks and port budgets, so
+it drops into release 1.4's place in the chip top. The top changes only its
+clocks and the block's timing views for the grade:
+
+* ``clk`` at 0.833 ns and ``reg_clk`` at 1.666 ns from the chip's divider,
+  with every rising edge aligned as in section 1, and the top's registers
+  that talk to the block balanced against the grade's insertion delays.
+* The Liberty models and SDC files of ``views/1200mhz/`` (built by
+  ``make LEVEL=1200mhz handoff`` into ``build/handoff_1200mhz/``) in place of
+  those of ``views/``. Their file names are the same. The functional SDC
+  differs from release 1.4's only in the clock periods, the scan ports'
+  half-period budget (416.5 ps), the reset bound of one core period and the
+  insertion delays, which ``make check-grade-views`` holds.
+
+The block's GDS, netlist and parasitics come from the grade's own layout
+(run R13) and are taken as a set with those views. Their LEF pins, pin
+order and outline equal release 1.4's, and only the LEF obstructions
+follow the new wiring. The following table gives the grade's insertion
+delays, measured as in section 1.
+
+============  ==========  ==============  ==============
+Clock         Period      Insertion, SS   Insertion, FF
+============  ==========  ==============  ==============
+``clk``       0.833 ns    244.2 ps        147.7 ps
+``reg_clk``   1.666 ns    251.1 ps        143.3 ps
+============  ==========  ==============  ==============
+
+For the top's power analysis the grade's macros take 5.625 mW for each
+256x64 macro and 3.375 mW for each 128x64 macro. The block draws 216.4 mW
+in the workload run at the typical corner, and its own static drop is
+1.67% (11.7 mV) on the worse rail in sign-off run F18, which leaves the
+top's grid 0.83% (5.8 mV) of each rail's 2.5%. Hold inside the block has
++6.5 ps at FF, which the top's flat timing, if it runs one, reads a few
+picoseconds worse than the block alone.

@@ -11,7 +11,8 @@ gcr_packer specification
 
 ``gcr_packer`` is the garbage-collection relocation packer of the SSD
 controller. It moves the live compressed units of a victim zone segment into
-new 16 KiB flash pages, at 64 bytes a cycle on a 1.067 GHz core clock. What is
+new 16 KiB flash pages, at 64 bytes a cycle on a 1.067 GHz core clock (1.2 GHz
+in the faster grade of section 16). What is
 seen at the ports, the page and update formats and the registers are given in
 the gcr_packer interface, and this document describes how the block is built.
 
@@ -314,6 +315,9 @@ reads the counters and status levels at its own edges. The SDC must define
 exactly twice the ``clk`` period, because any other ratio puts two edges a
 few picoseconds apart in the timing of paths between the clocks.
 
+The 1.2 GHz grade of section 16 runs ``clk`` at 0.833 ns and ``reg_clk``
+at 1.666 ns, with the same relation.
+
 Setup closes at SS (0.63 V, 100 C) and hold at SS and FF, with 28 ps of setup
 uncertainty, 8 ps of hold uncertainty and 5% OCV.
 
@@ -418,7 +422,8 @@ func       0.937 ns    1.874 ns      0            0              section 3.3
 shift      5.0 ns      5.0 ns        1            1              2.5 ns
 =========  ==========  ============  ===========  =============  ============
 
-The scan pins are set by case analysis in each mode. In shift, ``scan_en``
+In the 1.2 GHz grade (section 16) func runs at 0.833 and 1.666 ns. The
+scan pins are set by case analysis in each mode. In shift, ``scan_en``
 forces every clock gate on through its test enable.
 
 5 Memories
@@ -463,8 +468,11 @@ and is an estimate.
 The macros cover 14,767 um2 (20 x 16.72 x 42.0 + 2 x 16.72 x 21.6). The
 standard cells of the first synthesis cover 6,912 um2, with every flop
 counted at the area of its scan flop. At 46% starting utilization and about
-1.3 to 1 this gives a core of 248.40 x 190.08 um, in which the utilization is
-45.9%, or 46.8% without the 900 um2 of the keep-out. Padding (section 9) adds
+1.3 to 1 this gave a core of 248.40 x 190.08 um. The frozen netlist of release
+1.0 has 7,230 um2 of cells at scan area, which gives one outline step more
+in height: a core of 248.40 x 192.24 um and a die of 252.72 x 196.56 um, in
+which the starting utilization is 46.1%. Every later release keeps that
+outline. Padding (section 9) adds
 0.029 um2 per padded cell, and the first placement pads 22,975 cells, about
 670 um2 or 1.4 points. The low utilization is chosen because the rotate
 network is wire-bound. The outline is locked as a goal on the die area.
@@ -1018,3 +1026,159 @@ keeps release 1.2's ports, pin shapes, pin order and outline. The own checks
 hold the hold buffers to 2,000, the skew over every sink to 80 ps, the port
 registers near the mean, the SLVT share, the three manufacturability rules,
 the 16 chains with their shift simulation and the four-state reset check.
+
+16 Release 1.5, 1.2 GHz grade
+=============================
+
+Release 1.5 is the block's faster speed grade. The chip pairs it with an
+LPDDR5X-9600 controller, whose rate over 8 gives a 1.2 GHz core clock, and
+the chip's divider gives the register clock at half of that. Release 1.5
+keeps release 1.4's function, tests, ports, pins, pin order and outline, and
+is closed at the new clocks on a level of its own (``make LEVEL=1200mhz``,
+signed off with ``signoff/gcr_packer_1200mhz.toml``). Release 1.4 stays the
+1.067 GHz grade.
+
+16.1 Clocks and port budgets
+----------------------------
+
+``clk`` runs at 0.833 ns and ``reg_clk`` at 1.666 ns in the functional
+mode, still exactly twice the core period with aligned rising edges
+(section 4.1). Shift stays at 5 ns for both. The uncertainty (8 ps hold,
+28 ps setup), the derates and the corners are those of section 4.1.
+
+The port budgets keep their delays outside the block, because they are wire
+and the neighbours' clock-to-output, which a faster clock does not shorten.
+What they leave inside the block therefore shrinks by the whole 104 ps of
+period (208 ps on ``axil_``):
+
+=============  ===========  ========  ==============  ==============
+Interface      Clock        Budget    Left, 0.937 ns  Left, 0.833 ns
+=============  ===========  ========  ==============  ==============
+``src_``       ``clk``      470 ps    439 ps          335 ps
+``dst_``       ``clk``      420 ps    489 ps          385 ps
+``len_``       ``clk``      330 ps    579 ps          475 ps
+``map_``       ``clk``      375 ps    534 ps          430 ps
+``axil_``      ``reg_clk``  940 ps    906 ps          698 ps
+=============  ===========  ========  ==============  ==============
+
+The scan ports keep half a core period in the functional mode, 416.5 ps,
+as at 1.067 GHz, where they had 468 ps; they carry no functional data. The reset pins' bound to the first synchronizer stage is
+one core period, 833 ps (section 4.2). Port registers must be clocked within
+5% of the period of the mean arrival: 41.7 ps on ``clk`` and 83.3 ps on
+``reg_clk``.
+
+The macros' power for IR drop and workload power is 5.625 mW for each
+active 256x64 macro and 3.375 mW for each 128x64 macro, the 1.067 GHz
+figures times 9600 / 8533.
+
+16.2 Release 1.4 at the grade's clocks
+--------------------------------------
+
+Release 1.4's routed layout (run R11), timed by sign-off at the grade's
+clocks and budgets (run T1), misses setup at SS by 3.2 ps at 2 of 25,333
+endpoints, with a TNS of -4.0 ps. It meets setup at FF and hold at both
+corners, where the clocks do not enter. Every endpoint was put into the
+class of its worst path; the following table gives each class's worst
+setup slack at SS, with the worst path's logic levels, cell delay and the
+distance from start to end as the router's timer reads them on sign-off's
+parasitics. That timer reads the worst path of some classes differently
+from sign-off (the reset class's by 34 ps, through the outputs' reference
+pins), so only sign-off's slacks are given.
+
+========================  =====  =====  ========  =======  ======  ====  =============================
+Class                     Ends   Fail   WNS (ps)  TNS      Levels  um    Cause of the worst path
+========================  =====  =====  ========  =======  ======  ====  =============================
+planner to queue          121    2      -3.2      -4.0     25      25    logic depth: the issue count
+                                                                         through the issue decision
+                                                                         into the queue's write buffer
+planner to planner        3,789  0      +2.9      0        20      25    logic depth, same start
+``map_`` port             151    0      +19.0     0        8       34    handshake into the hold count
+clock gate enables        43     0      +19.1     0        15      75    the segment table's enable
+``src_`` port             583    0      +20.4     0        9       150   tvalid to the ready register
+``dst_`` port             2,085  0      +24.0     0        8       107   tready fanout to the skid data
+running offset            76     0      +28.1     0        17      39    page-end loop, one cycle
+reset                     173    0      +54.7     0        9       203   synchronizer to the outputs
+AXI4-Lite, clk/reg_clk    288    0      +89.6     0        12      113   read address to read data
+rotate and merge          5,845  0      +99.5     0        14      83    rotate select to the masks
+macro reads and writes    2,166  0      +115.9    0        7       58    read data to the first flop
+========================  =====  =====  ========  =======  ======  ====  =============================
+
+All other unit pairs have at least 33 ps. The failing path starts at
+``u_planner.issue_remaining[0]``, runs 25 cells of 703 ps in all and 5 ps of
+wire over 25 um, and ends at ``u_queue.pending_data[0][25]``. It is logic
+depth, not distance: the wire is under 1% of it.
+
+16.3 Closure
+------------
+
+Each class is met at its cause, in this order: logic depth in the RTL or
+the synthesis, distance in placement, long nets by layer or buffering, and
+threshold voltage last.
+
+* Logic depth. The grade is synthesized from its own copy of release 1.4's
+  patched RTL at 0.833 ns. At that period synthesis maps the planner's
+  issue logic flatter: the worst planner to queue path has 16 levels in
+  place of 25, and the class is met with +52 ps at SS on the grade's first
+  layout (run F17). The planner's paths and the page-end loop closed the
+  same way. No path called for an RTL change, so release 1.5 has no patch
+  after ``eco/clock_gating.patch``, and the grade's netlist is proved equal
+  to release 1.4's patched RTL.
+* Distance. The floorplan, the macro places, the pins, the grid, the
+  reserved tracks, the chain order by leaf and the hold plan are release
+  1.4's. The core is release 1.4's (248.40 x 192.24 um), which the grade's
+  own netlist would have made one outline step wider. The longest paths,
+  from the ports and the reset synchronizers, stay within their budgets.
+* Long nets. The clock trunks and every net keep release 1.4's layers and
+  buffering rules.
+* Threshold voltage. The flow's repair aims 20 ps above zero setup slack at
+  SS (release 1.4 aimed near its +85 ps goal), which covers the 7.7 ps by
+  which the flow read worse than sign-off on release 1.2. It draws on SLVT
+  only where repair needs it; the share stays near release 1.4's.
+* Hold. The grade's first layout (run R12) met hold at FF by 3.6 ps at the
+  ``src_`` input registers, where the flow read 8.2 ps, and flat timing of a
+  block inside a chip top has read hold 4 to 6 ps worse than the block
+  alone. The grade's routing and ECO stages therefore pad hold to 10 ps in
+  the flow's reading, where release 1.4's padded to 8 ps. The tree stage and
+  the input ports' delay cells keep release 1.4's margins. On the release
+  layout (run R13) sign-off reads +6.5 ps at FF, at the ``len_`` inputs, and
+  the ``src_`` inputs pay for their +7.2 ps with 10 ps of setup (+43.2 ps at
+  SS, the block's worst).
+
+The fixed latencies stay, since the RTL does not change: the page-end loop
+closes in one cycle (section 2.2), and an accepted source beat reaches the
+packing buffer by edge 6 (section 2.3), which the RTL asserts. The macro
+branch keeps its 45 ps lead at SS (section 15.4) and its gate sizes, and the
+register trees keep their buffers.
+
+16.4 Constraints
+----------------
+
+The grade's functional SDC, ``constraints/gcr_packer_1200mhz_func.sdc``, is
+release 1.4's with the two periods changed and the scan budget written as
+half of the core period without integer division. It is arranged by clock
+and interface in the same shared files. Its flow SDC likewise differs from
+release 1.4's only in the periods. As in release 1.4, the flow SDC gives the
+scan ports no outside delay, so that shift paths get hold repair, and the
+repair stages time ``scan_out`` at half the core period, which is the
+functional SDC's budget. The exceptions are those of release 1.4:
+the case analysis of the test inputs, which holds by mode, and the reset
+pins' bound of one core period with no hold check, whose reason (an
+asynchronous pin into its own synchronizer, section 4.2) does not depend on
+the period. Paths between ``clk`` and ``reg_clk`` have no exception at
+either grade, because the two clocks stay related with aligned edges, so no
+proof depended on the period.
+
+16.5 Targets
+------------
+
+The grade's configuration holds the locked limits (setup and hold at SS and
+FF in both modes, the port budgets, IR drop, layers, die area and
+throughput) and adds: workload power at most 222 mW (release 1.4's
+192.5 mW at the grade's clock and macro power is 216.6 mW, which leaves
+2.5% for upsizing), cell area at most 8,200 um2, hold slack at least 0, a drain wait
+of at most 8 cycles, and release 1.4's ports, pin shapes, pin order and
+outline, so the grade drops into the same place in the chip top. The own
+checks hold the hold buffers to 2,000, the skew over every sink to 80 ps
+with the macro lead of section 15.4, the SLVT share to 32%, the three
+manufacturability rules, the 16 chains with their shift simulation and the
+four-state reset check.

@@ -52,6 +52,11 @@ F14    4542717+++  (9)         sign-off, FAIL    +124.5    0         +5.2      0
 R11    4542717+++  3b826bf     ECO, GDS          +94.9     0         +7.4      0         0      22,833      release_1.4_layout.rst
 F15    4542717+++  3b826bf     sign-off, PASS    +100.8    0         +5.4      0         0      22,833      release_1.4_layout.rst
 F16    4542717+++  18be31a     release, PASS     +100.8    0         +5.4      0         0      22,833      release_1.4.rst
+T1     4542717+++  3b826bf     R11 at 1.2 GHz    -3.2      -4.0      +5.4      0         0      22,833      release_1.5_layout.rst
+R12    4542717+++  99ae89f     ECO, GDS          +34.6     0         +8.1      0         0      22,858      release_1.5_layout.rst
+F17    4542717+++  99ae89f     sign-off, FAIL    +50.2     0         +3.6      0         0      22,858      release_1.5_layout.rst
+R13    4542717+++  9afa185     ECO, GDS          +34.9     0         +10.1     0         0      22,872      release_1.5_layout.rst
+F18    4542717+++  9afa185     sign-off, PASS    +43.2     0         +6.5      0         0      22,872      release_1.5_layout.rst
 =====  ==========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
 Runs F1 to F11 give the sign-off command's figures, with extracted
@@ -65,7 +70,9 @@ release 1.3, and B4 is the hold and power breakdown of E2 that they start
 from. Their "ECO, GDS" is the layout's own timing round. A1 measures the
 workload activity of the RTL of releases 1.2 and 1.3 with F12's power
 table. The RTL ``4542717+++`` adds the clock gating patch of release 1.4,
-and R10 and R11 lay it out on the recovery level.
+and R10 and R11 lay it out on the recovery level. T1 is sign-off's timing
+of R11 at the 1.2 GHz grade's clocks (10), and R12 and R13 lay the same
+RTL out at 1.2 GHz on the grade's level.
 
 (1) The RTL of 13:45, before its first commit, with the flow of commit
 ``66ba632`` less electrical repair. (2) A trial global route outside the
@@ -81,7 +88,11 @@ its record; its layout was not kept, so its area is not given. (9) The
 working tree of commit ``3b826bf`` before the gates of mirrored macros were
 placed on the pin's side. F14 failed only on the pending power row, which
 no longer failed, and on the recorded power. F15 ran with that row
-removed.
+removed. (10) Sign-off's timing alone (``--only timing``) on R11's
+database with the grade's configuration. F17 failed only on the
+uncommitted views and the missing row of ``runs/signoff.csv``, and its
+timing read a functional SDC whose scan budget was corrected in the work
+tree after commit ``99ae89f``.
 
 Areas are the flow's ``report_design_area`` at the stage reached, and a
 sign-off run has the area of the layout that it judged. R2's area was

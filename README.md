@@ -4,9 +4,11 @@
 controller. It reads the 4,096 unit lengths of a victim zone segment, plans
 where every live compressed unit lands, checks each unit's CRC-32, rotates
 and merges the 512-bit source beats into 16 KiB flash pages with a 16-byte
-header, and sends one mapping update per unit. It runs at 1.067 GHz in
-ASAP7, with 22 SRAM macros and 56,611 placed instances (48,216 standard
-cells besides taps and end caps), at 64 bytes a cycle. The design is
+header, and sends one mapping update per unit. It comes in two speed
+grades in ASAP7, each with 22 SRAM macros, at 64 bytes a cycle: release
+1.4 runs at 1.067 GHz with 56,611 placed instances (48,216 standard cells
+besides taps and end caps), and release 1.5, the same function, pins and
+outline, runs at 1.2 GHz with 57,060 (48,665). The design is
 described in `doc/specification.rst`, what is seen at its ports and
 registers in `doc/interface.rst`, what the chip top provides and may assume
 in `doc/integration.rst`, and the review findings and their tests in
@@ -21,6 +23,87 @@ north-east corner, and the pins of each interface in the colour of the unit
 they feed. Data runs from the source pins on the west edge to the
 destination pins on the east edge. A larger copy is
 `doc/images/gcr_packer_layout_large.png`.
+
+## Release 1.5, 1.2 GHz grade
+
+Release 1.5 is release 1.4 at the chip's faster grade, whose LPDDR5X-9600
+controller gives a 1.2 GHz core clock (`clk` at 0.833 ns, `reg_clk` at
+1.666 ns). It keeps release 1.4's function, tests, ports, pins, pin order,
+outline and port budgets, and is closed on a level of its own
+(`make LEVEL=1200mhz`, `signoff/gcr_packer_1200mhz.toml`). Release 1.4 stays
+the 1.067 GHz grade (`runs/release_1.5_layout.rst`, specification section
+16).
+
+![Routed layout of the 1.2 GHz grade](doc/images/gcr_packer_1200mhz_layout.png)
+
+The routed layout of release 1.5 (run R13), drawn as release 1.4's
+(`make LEVEL=1200mhz picture`; larger copy
+`doc/images/gcr_packer_1200mhz_layout_large.png`).
+
+- Release 1.4's layout timed by sign-off at the grade's clocks missed
+  setup at SS by 3.2 ps at 2 endpoints, on the planner's issue counter to
+  the queue's write buffer, a ripple of nine full adders (run T1). Every
+  other class met, the planner's own paths by +2.9 ps.
+- Synthesized from its own copy of release 1.4's patched RTL at 0.833 ns,
+  that path maps to 16 cells in place of 25, and the grade's first layout
+  met setup with +50.2 ps (runs R12, F17). No RTL change was needed.
+- The floorplan, macro places, pins, grid, reserved tracks, chain order,
+  clock trees and hold plan are release 1.4's, with release 1.4's core.
+  Setup repair aims 20 ps above zero, and the routing and ECO stages pad
+  hold to 10 ps, which raised sign-off's hold at FF from +3.6 ps on R12 to
+  +6.5 ps on R13 (run F18).
+- A reviewer with only the requirements, the specification and the
+  planned change worked 13 cases (design review, section 5). Of the four
+  medium ones, two were answered by measurement on R13, one mended a stale
+  core size in the specification, and one rested on a file that the
+  reviewer was not given.
+
+Release 1.5 is the commit that adds this section. Run F18, `signoff run
+signoff/gcr_packer_1200mhz.toml --record` on layout R13 in the work tree,
+ended SIGNOFF PASS with 31 checks passed and nothing pending, and the ten
+own checks and the comparison of its views with release 1.4's passed. The
+release run of all five levels from a clean clone has not run yet on this
+commit, so release 1.5 is not yet signed off under the release bars.
+
+### Targets and results
+
+Figures come from sign-off run F18 of layout R13 and the own checks on it,
+with release 1.4's (runs F15, F16) beside them.
+
+| Target | Limit | Release 1.5 (1.2 GHz) | Release 1.4 (1.067 GHz) | Source |
+|---|---|---|---|---|
+| Core clock, register clock | 0.833 ns, 1.666 ns | met | 0.937 ns, 1.874 ns | sign-off slack |
+| Workload power | at most 222 mW | 216.4 mW | 192.5 mW (goal 203) | sign-off power, goals |
+| Cell area | at most 8,200 um2 | 7,861 um2 | 7,821 um2 | sign-off goals |
+| Setup at SS | slack >= 0 | +43.2 ps | +100.8 ps | sign-off slack |
+| Hold at FF and SS | slack >= 0 | +6.5 ps at FF, +23.1 ps at SS | +5.4, +18.7 ps | sign-off slack |
+| Port budgets | as limits | met | met | sign-off slack, sdc |
+| Hold buffers | at most 2,000 | 1,342, and 570 port buffers sized as delay cells | 1,156 and 496 | own hold buffer check |
+| Clock skew over every sink | at most 80 ps | 70.3 ps at SS, 43.8 ps at FF | 66.4, 50.1 ps | own skew check |
+| Macro lead over launching flops | 45 ps at SS by design | 38.5 to 55.2 ps at SS, 25.3 to 35.9 ps at FF | 38.0 to 53.6, 19.4 to 39.6 ps | hold report |
+| Port registers near the mean arrival | 5% of the period | 16.9 ps (limit 41.7) | 12.8 ps (limit 46.9) | sign-off clocks |
+| Static IR drop per rail | at most 2.5% | 1.67% | 1.48% | sign-off ir |
+| SLVT share | at most 32% | 3.53% | 4.14% | own SLVT check |
+| Rules (clock layers, padding, free tracks) | zero violations | 0 | 0 | own rule check |
+| Scan chains | 16 within 10% | 16 of 719 or 720 flops, 2 lockup latches | same | own scan shift check |
+| Control outputs after reset | known | 14 of 14 | same | own four-state check |
+| Ports, pins, pin order, outline | release 1.4's | same | release 1.2's | sign-off frozen, view comparison |
+| DRC, LVS, routing | clean | clean, 0 router violations | clean | sign-off drc, lvs, routing |
+| Die area (goal) | at most 50,000 um2 | 49,674.6 um2 | same | sign-off goals |
+| Throughput | 64.0 bytes a cycle | 64.0 | 64.0 | bench workload |
+| Drain wait with `dst_tready` high | at most 8 cycles | 8 | 8 | bench, sign-off goals |
+| Coverage, lines and branches | as limits | 99.5%, 99.0% | same | sign-off coverage |
+| Mutants (data, control) | as limits | 100%, 95% | same | sign-off mutants |
+
+### Open in release 1.5
+
+- Setup at SS has 43.2 ps where release 1.4 had 100.8 ps. The worst class
+  is the `src_` inputs, whose delay cells hold +7.2 ps of hold at FF.
+- Hold at FF is +6.5 ps in the block alone. Flat timing inside a chip top
+  was not run; it has read 4 to 6 ps worse than the block alone.
+- The macro figures rest on typical-only views, as in release 1.4, and the
+  one surviving control mutant is release 1.4's.
+- Everything listed open under release 1.4 stays open here.
 
 ## Release 1.4
 
@@ -516,6 +599,11 @@ These stay open, each with its reason, and none of them is a sign-off item.
 
 ## Status
 
+Release 1.5, the 1.2 GHz grade, passed sign-off on its layout R13 (run
+F18, SIGNOFF PASS) and the ten own checks; its release run from a clean
+clone is still to come. The grade is recorded in
+`runs/release_1.5_layout.rst`.
+
 Release 1.4 (commit `18be31a`) is **signed off**: its layout R11 passed
 every check of the sign-off command under the release bars (runs F15 and
 F16, SIGNOFF PASS) and the ten own checks, with the workload power at
@@ -530,34 +618,39 @@ model, the RTL and its twelve-run testbench (locked since release 1.3), the
 constraints by mode, the flow from synthesis to GDS with a scripted ECO
 stage, the functional ECOs of releases 1.1 and 1.2 with one set of ECO
 stages, the clock gating of release 1.4 with its own synthesis, clock tree,
-chain order and hold repair, a sign-off configuration for each level, the
-hand-off views of release 1.4 (`make handoff`) and their committed copies
-in `views/`, the workload activity report, the ten own checks, the
-release-view comparison and the ECO's cone proofs with their failure
-tests, and the landing checks (`make ci`). Open: the items listed under
-each release.
+chain order and hold repair, the 1.2 GHz grade of release 1.5 on a level
+of its own, a sign-off configuration for each level, the hand-off views of
+release 1.4 (`make handoff`) and of release 1.5
+(`make LEVEL=1200mhz handoff`) and their committed copies in `views/` and
+`views/1200mhz/`, the workload activity report, the timing report by path
+class, the ten own checks, the release-view and grade-view comparisons and
+the ECO's cone proofs with their failure tests, and the landing checks
+(`make ci`). Open: the items listed under each release.
 
 ## Building and testing
 
 The landing test is `make ci` (run by `.ci/run`). It runs the testbench,
-coverage and the mutation check on all four configurations in the
+coverage and the mutation check on all five configurations in the
 background, while synthesis and the layout through global placement and
-stitching run with the flow's own checks on releases 1.0 and 1.4, each
-with the equivalence of its stitched netlist with its RTL, the early
+stitching run with the flow's own checks on releases 1.0, 1.4 and 1.5,
+each with the equivalence of its stitched netlist with its RTL, the early
 sign-off run on it and the floorplan check, and the early sign-off run
 reads the synthesized netlists of releases 1.1 and 1.2. In a clean clone
-of commit `a953395` it passed 19 of 19 steps in 9 min 33 s, with an empty
+of commit `72183ff` it passed 25 of 25 steps in 16 min 39 s, with an empty
 HOME.
 
-The Makefile has four levels. `LEVEL=base` (the default) is release 1.0's
+The Makefile has five levels. `LEVEL=base` (the default) is release 1.0's
 layout in `build/layout/`, `LEVEL=last_error` is the ECO of release 1.1 on
 it in `build/last_error/layout/`, `LEVEL=drain` is the ECO of release 1.2
 on release 1.1's layout in `build/drain/layout/`, and `LEVEL=recovery` is
 release 1.4's layout of its own clock-gated copy and netlist in
-`build/recovery/layout/`. Both ECO levels run the same stages
-(`scripts/eco.mk`), and the recovery level shares the stages up to the
-scan stitching with release 1.0 and has its own after them
-(`scripts/recovery.mk`).
+`build/recovery/layout/`, and `LEVEL=1200mhz` is release 1.5, the same
+function synthesized and laid out at the 1.2 GHz grade in
+`build/1200mhz/layout/`. Both ECO levels run the same stages
+(`scripts/eco.mk`), and the recovery and 1200mhz levels share the stages
+up to the scan stitching with release 1.0 and have their own after them
+(`scripts/recovery.mk`), the 1200mhz level with its own SDCs, core and
+settings (`flow/grade_1200mhz_*.tcl`).
 
 | Target | What it does |
 |---|---|
@@ -567,13 +660,16 @@ scan stitching with release 1.0 and has its own after them
 | `make LEVEL=... eco-source`, `make LEVEL=... eco-synth` | the patched copy of a level's sources under `build/last_error/src/`, `build/drain/src/` or `build/recovery/src/`, and its synthesis |
 | `make last-error`, `make drain`, `make recovery` | the layouts up to release 1.1's or 1.2's ECO or release 1.4's layout, each with the levels before it |
 | `make handoff` | the hand-off views of release 1.4 into `build/handoff/` |
+| `make LEVEL=1200mhz handoff`, `make LEVEL=1200mhz views` | release 1.5's views into `build/handoff_1200mhz/`, and their copies into `views/1200mhz/` |
+| `make LEVEL=... timing-classes` | a sign-off run's endpoint slacks by path class, with each class's worst path (`CLASS_RUN`, `CLASS_DB`) |
 | `make views` | copies the committed views from `build/handoff/` to `views/` |
 | `make LEVEL=... handoff-level` | release 1.0's, 1.1's or 1.2's views into `build/handoff_1.0/`, `build/handoff_1.1/` or `build/handoff_1.2/` |
 | `make LEVEL=recovery hold-report` | the hold buffers of release 1.4's layout by endpoint class, and the macro clock leads |
 | `make LEVEL=... activity-report` | the workload's macro, clock-gate and register activity of a level's RTL (`ACTIVITY_POWER` names a sign-off power table for the savings) |
-| `make picture` | the layout pictures in `doc/images/` (`LEVEL=recovery` for release 1.4) |
+| `make picture` | the layout pictures in `doc/images/` (`LEVEL=recovery` for release 1.4, `LEVEL=1200mhz` for release 1.5) |
 | `make checks` | the project's own sign-off scripts on a level's final layout and views |
 | `make check-release-views` | release 1.4's views against release 1.0's |
+| `make check-grade-views` | release 1.5's views against release 1.4's |
 | `make test-checks` | each own check on bad inputs, where it must fail, and the ECO's cone proofs on small netlists |
 | `make signoff` | every level from a clean checkout to the views, then the sign-off command and the own checks on each (`SIGNOFF_ARGS=--release` for the release bars) |
 | `make ci` | the landing checks |
@@ -587,9 +683,12 @@ The project needs the sign-off command `signoff` (configured in
 `signoff/gcr_packer.toml` for release 1.0's layout,
 `signoff/gcr_packer_last_error.toml` for the ECO of release 1.1 and
 `signoff/gcr_packer_drain.toml` for the ECO of release 1.2 and
-`signoff/gcr_packer_recovery.toml` for release 1.4's layout, with the shared
-settings in `signoff/gcr_packer.common.toml` and the locked limits in
-`signoff/gcr_packer.limits.toml`), the team's synthesis, place-and-route,
+`signoff/gcr_packer_recovery.toml` for release 1.4's layout and
+`signoff/gcr_packer_1200mhz.toml` for release 1.5's, with the shared
+settings in `signoff/gcr_packer.common.toml`, the modes of each grade in
+`signoff/gcr_packer.grade_1067.toml` and `signoff/gcr_packer.grade_1200mhz.toml`,
+and the locked limits in `signoff/gcr_packer.limits.toml` and
+`signoff/gcr_packer_1200mhz.limits.toml`), the team's synthesis, place-and-route,
 simulation and equivalence tools (versions and the step each runs are in
 `tools/README.rst`; the equivalence tool also proves the ECOs' cones),
 OpenROAD for the hand-off parasitics and OpenSTA for the timing-model
