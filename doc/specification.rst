@@ -1079,29 +1079,31 @@ clocks and budgets (run T1), misses setup at SS by 3.2 ps at 2 of 25,333
 endpoints, with a TNS of -4.0 ps. It meets setup at FF and hold at both
 corners, where the clocks do not enter. Every endpoint was put into the
 class of its worst path; the following table gives each class's worst
-setup slack at SS, with the worst path's logic levels, cell delay and the
-distance from start to end as the router's timer reads them on sign-off's
-parasitics. That timer reads the worst path of some classes differently
-from sign-off (the reset class's by 34 ps, through the outputs' reference
-pins), so only sign-off's slacks are given.
+setup slack at SS, with the worst path's logic levels, its cell and wire
+delay from the launching clock pin and the distance from start to end as
+the router's timer reads them on sign-off's parasitics. That timer reads
+the worst path of some classes differently from sign-off (the reset
+class's by 34 ps, through the outputs' reference pins), so only sign-off's
+slacks are given. ``runs/timing_classes_T1.txt`` has every class and unit
+pair at both corners.
 
-========================  =====  =====  ========  =======  ======  ====  =============================
-Class                     Ends   Fail   WNS (ps)  TNS      Levels  um    Cause of the worst path
-========================  =====  =====  ========  =======  ======  ====  =============================
-planner to queue          121    2      -3.2      -4.0     25      25    logic depth: the issue count
-                                                                         through the issue decision
-                                                                         into the queue's write buffer
-planner to planner        3,789  0      +2.9      0        20      25    logic depth, same start
-``map_`` port             151    0      +19.0     0        8       34    handshake into the hold count
-clock gate enables        43     0      +19.1     0        15      75    the segment table's enable
-``src_`` port             583    0      +20.4     0        9       150   tvalid to the ready register
-``dst_`` port             2,085  0      +24.0     0        8       107   tready fanout to the skid data
-running offset            76     0      +28.1     0        17      39    page-end loop, one cycle
-reset                     173    0      +54.7     0        9       203   synchronizer to the outputs
-AXI4-Lite, clk/reg_clk    288    0      +89.6     0        12      113   read address to read data
-rotate and merge          5,845  0      +99.5     0        14      83    rotate select to the masks
-macro reads and writes    2,166  0      +115.9    0        7       58    read data to the first flop
-========================  =====  =====  ========  =======  ======  ====  =============================
+========================  =====  ====  ========  =====  ======  ===============  ====  ==============================
+Class                     Ends   Fail  WNS (ps)  TNS    Levels  Cell, wire (ps)  um    Cause of the worst path
+========================  =====  ====  ========  =====  ======  ===============  ====  ==============================
+planner to queue          121    2     -3.2      -4.0   25      703, 5           25    logic depth: the issue count
+                                                                                       through an adder ripple into
+                                                                                       the queue's write buffer
+planner to planner        3,789  0     +2.9      0      20      676, 5           25    logic depth, same start
+``map_`` port             151    0     +19.0     0      8       325, 7           34    handshake into the hold count
+clock gate enables        43     0     +19.1     0      15      485, 10          75    the segment table's enable
+``src_`` port             583    0     +20.4     0      9       228, 11          150   tvalid to the ready register
+``dst_`` port             2,085  0     +24.0     0      8       268, 18          107   tready fanout to the skid data
+running offset            76     0     +28.1     0      17      625, 6           39    page-end loop, one cycle
+reset                     173    0     +54.7     0      9       156, 22          203   synchronizer to the outputs
+AXI4-Lite, clk/reg_clk    288    0     +89.6     0      12      507, 17          113   read address to read data
+rotate and merge          5,845  0     +99.5     0      14      540, 23          83    rotate select to the masks
+macro reads and writes    2,166  0     +115.9    0      7       363, 7           58    read data to the first flop
+========================  =====  ====  ========  =====  ======  ===============  ====  ==============================
 
 All other unit pairs have at least 33 ps. The failing path starts at
 ``u_planner.issue_remaining[0]``, runs 25 cells of 703 ps in all and 5 ps of

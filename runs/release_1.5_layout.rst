@@ -36,7 +36,9 @@ Sign-off read::
                  to u_queue.pending_data[0][25]$_DFFE_PP_/D; 2 of 24697 endpoints miss, by 0.003959 ns in all
 
 Setup at FF and hold at both corners passed, since the clocks do not enter
-hold (worst hold +5.4 ps at FF, as in F15). ``scripts/timing_classes.py``
+hold (worst hold +5.4 ps at FF, as in F15). The whole grouping is
+``runs/timing_classes_T1.txt``, and F18's is ``runs/timing_classes_F18.txt``,
+both written by ``make timing-classes``. ``scripts/timing_classes.py``
 puts each endpoint into the class of its worst path, from sign-off's
 endpoint slacks, and takes apart each class's worst path with the router's
 timer on sign-off's parasitics. Specification section 16.2 gives the table
