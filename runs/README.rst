@@ -57,6 +57,7 @@ R12    4542717+++  99ae89f     ECO, GDS          +34.6     0         +8.1      0
 F17    4542717+++  99ae89f     sign-off, FAIL    +50.2     0         +3.6      0         0      22,858      release_1.5_layout.rst
 R13    4542717+++  9afa185     ECO, GDS          +34.9     0         +10.1     0         0      22,872      release_1.5_layout.rst
 F18    4542717+++  9afa185     sign-off, PASS    +43.2     0         +6.5      0         0      22,872      release_1.5_layout.rst
+F19    4542717+++  21933b3     release, PASS     +43.2     0         +6.5      0         0      22,872      release_1.5.rst
 =====  ==========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
 Runs F1 to F11 give the sign-off command's figures, with extracted

@@ -58,12 +58,16 @@ The routed layout of release 1.5 (run R13), drawn as release 1.4's
   core size in the specification, and one rested on a file that the
   reviewer was not given.
 
-Release 1.5 is the commit that adds this section. Run F18, `signoff run
-signoff/gcr_packer_1200mhz.toml --record` on layout R13 in the work tree,
-ended SIGNOFF PASS with 31 checks passed and nothing pending, and the ten
-own checks and the comparison of its views with release 1.4's passed. The
-release run of all five levels from a clean clone has not run yet on this
-commit, so release 1.5 is not yet signed off under the release bars.
+Release 1.5 is commit `21933b3`, and is **signed off**. Run F18,
+`signoff run signoff/gcr_packer_1200mhz.toml --record` on layout R13 in
+the work tree, ended SIGNOFF PASS with 31 checks passed and nothing
+pending, and the ten own checks and the comparison of its views with
+release 1.4's passed. Run F19, `make signoff SIGNOFF_ARGS=--release` in a
+clean clone of `21933b3` (130 minutes), rebuilt all five layouts, with the
+DEFs of releases 1.0 to 1.4 unchanged byte for byte and the grade's equal
+to R13, and ended SIGNOFF PASS for all five levels under the release bars.
+All 47 own checks passed, and both view comparisons passed
+(`runs/release_1.5.rst`).
 
 ### Targets and results
 
@@ -599,15 +603,20 @@ These stay open, each with its reason, and none of them is a sign-off item.
 
 ## Status
 
-Release 1.5, the 1.2 GHz grade, passed sign-off on its layout R13 (run
-F18, SIGNOFF PASS) and the ten own checks; its release run from a clean
-clone is still to come. The grade is recorded in
-`runs/release_1.5_layout.rst`.
+Release 1.5, the 1.2 GHz grade (commit `21933b3`), is **signed off**: its
+layout R13 passed every check of the sign-off command under the release
+bars (runs F18 and F19, SIGNOFF PASS) and the ten own checks, with setup at
++43.2 ps at 0.833 ns and the workload power at 216.4 mW against 222 mW.
+The grade is recorded in `runs/release_1.5_layout.rst` and
+`runs/release_1.5.rst`. The figures in this README come from runs F18 and
+F19 on commit `21933b3`. The commits after it change only records and
+the first line of the class report, which now names its generator.
 
 Release 1.4 (commit `18be31a`) is **signed off**: its layout R11 passed
 every check of the sign-off command under the release bars (runs F15 and
 F16, SIGNOFF PASS) and the ten own checks, with the workload power at
-192.5 mW against 203 mW. Releases 1.0,
+192.5 mW against 203 mW, and it stays the 1.067 GHz grade, rebuilt byte
+for byte and signed off again in run F19. Releases 1.0,
 1.1 and 1.2 stay **signed off** on layouts that rebuild byte for byte, and
 release 1.3, which missed its power, is replaced by release 1.4 and kept
 as a record. The release 1.4 layout is recorded in
