@@ -60,8 +60,8 @@ with release 1.4's.
    compare_release_views: gcr_packer_func.sdc: equal but the insertion table (SS,clk 250.5 -> 244.2, SS,reg_clk 249.3 -> 251.1, FF,clk 152.7 -> 147.7, FF,reg_clk 142.1 -> 143.3), 7 of 9 grade lines differ
    compare_release_views: PASS build/handoff_1200mhz against build/handoff
 
-The commits after ``21933b3`` change only records and the first line of
-the class report, and no file that the run reads. The make target ended
-with exit 0. Release 1.5's figures equal those of run
+The commits after ``21933b3`` change only records, the specification's
+class table (cell and wire delay added) and the first line of the class
+report. The make target ended with exit 0. Release 1.5's figures equal those of run
 F18: power 216.4 mW, setup at SS +43.2 ps, hold at FF +6.5 ps, cell area
 7,861 um2. Release 1.4's equal those of runs F15 and F16.

@@ -609,8 +609,9 @@ bars (runs F18 and F19, SIGNOFF PASS) and the ten own checks, with setup at
 +43.2 ps at 0.833 ns and the workload power at 216.4 mW against 222 mW.
 The grade is recorded in `runs/release_1.5_layout.rst` and
 `runs/release_1.5.rst`. The figures in this README come from runs F18 and
-F19 on commit `21933b3`. The commits after it change only records and
-the first line of the class report, which now names its generator.
+F19 on commit `21933b3`. The commits after it change only records, the
+specification's class table (cell and wire delay added) and the first
+line of the class report, which now names its generator.
 
 Release 1.4 (commit `18be31a`) is **signed off**: its layout R11 passed
 every check of the sign-off command under the release bars (runs F15 and
