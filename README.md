@@ -646,8 +646,8 @@ stitching run with the flow's own checks on releases 1.0, 1.4 and 1.5,
 each with the equivalence of its stitched netlist with its RTL, the early
 sign-off run on it and the floorplan check, and the early sign-off run
 reads the synthesized netlists of releases 1.1 and 1.2. In a clean clone
-of commit `72183ff` it passed 25 of 25 steps in 16 min 39 s, with an empty
-HOME.
+of commit `df0b7aa` it passed 25 of 25 steps in 18 min 3 s, with an empty
+HOME (16 min 39 s on `72183ff`).
 
 The Makefile has five levels. `LEVEL=base` (the default) is release 1.0's
 layout in `build/layout/`, `LEVEL=last_error` is the ECO of release 1.1 on
