@@ -436,8 +436,8 @@ lists each case with its answer.
 | ID    | Failing case                                 | Severity   | Fix, or reason for none                | Covered by                         |
 +=======+==============================================+============+========================================+====================================+
 | H1    | The page-end loop at SS at 0.833 ns under    | none       | No fault. The RTL is unchanged, so the | running offset +49.8 ps at SS      |
-|       | its one-cycle rule. Release 1.4's netlist at |            | loop still closes in one cycle.        | (F18); eqcheck of the grade's      |
-|       | the grade's clocks read +28.1 ps over 17     |            |                                        | netlist (CI); bench                |
+|       | its one-cycle rule. Release 1.4's netlist at |            | loop still closes in one cycle.        | (F18); equivalence check of the    |
+|       | the grade's clocks read +28.1 ps over 17     |            |                                        | grade's netlist (CI); bench        |
 |       | levels (T1); about 700 ps of logic fits in   |            |                                        |                                    |
 |       | the cycle, 41 ps a level.                    |            |                                        |                                    |
 +-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
