@@ -79,8 +79,22 @@ LEVEL_SETTINGS      := flow/grade_1200mhz_settings.tcl
 OUTLINE_SETTINGS    := flow/grade_1200mhz_outline.tcl
 VIEWS_DIR           := views/1200mhz
 
+else ifeq ($(LEVEL),compact)
+# Release 1.6 lays out release 1.4's function anew in the chip top's compact
+# slot: the same patches into a copy of its own, synthesized at 0.937 ns and
+# laid out by release 1.4's stages in its own outline, with spare cells.
+ECO_NAME            := compact
+ECO_PATCHES         := eco/last_error.patch eco/drain_priority.patch eco/clock_gating.patch
+LAYOUT_DIR          := build/compact/layout
+CHECK_DIR           := build/compact/checks
+HANDOFF_DIR         := build/handoff_compact
+HANDOFF_WORK        := build/handoff_compact_work
+LEVEL_SETTINGS      := flow/compact_settings.tcl
+OUTLINE_SETTINGS    := flow/compact_outline.tcl
+VIEWS_DIR           := views/compact
+
 else
-$(error LEVEL is base, last_error, drain, recovery or 1200mhz, not $(LEVEL))
+$(error LEVEL is base, last_error, drain, recovery, 1200mhz or compact, not $(LEVEL))
 endif
 
 # The functional and flow SDCs of the level's grade
@@ -102,7 +116,7 @@ endif
 # that runs on every landing.
 EQUIV_NETLIST  ?= $(LAYOUT_DIR)/7_place.v
 
-ifneq ($(filter recovery 1200mhz,$(LEVEL)),)
+ifneq ($(filter recovery 1200mhz compact,$(LEVEL)),)
 EQUIV_RTL       = $(ECO_RTL_FILES)
 EQUIV_SYNTH     = $(ECO_SYNTH_NETLIST)
 endif
@@ -114,10 +128,10 @@ include tools/tools.mk
 # ------------------------------------------------------------------------------
 # Layout settings
 # ------------------------------------------------------------------------------
-ifneq ($(filter recovery 1200mhz,$(LEVEL)),)
+ifneq ($(filter recovery 1200mhz compact,$(LEVEL)),)
 LAYOUT_NETLIST ?= $(ECO_SYNTH_NETLIST)
 endif
-ifeq ($(LEVEL),1200mhz)
+ifneq ($(filter 1200mhz compact,$(LEVEL)),)
 LAYOUT_SDC     ?= $(ECO_SYNTH_SDC)
 endif
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
@@ -132,7 +146,7 @@ LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
 ifdef OUTLINE_SETTINGS
 LAYOUT_ENV += OUTLINE_SETTINGS=$(OUTLINE_SETTINGS)
 endif
-FLOW_COMMON := flow/settings.tcl flow/read_libraries.tcl
+FLOW_COMMON := flow/settings.tcl flow/read_libraries.tcl $(OUTLINE_SETTINGS)
 
 # ------------------------------------------------------------------------------
 # Layout stages
@@ -154,15 +168,23 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(LAYOUT_DIR)/logs/$(1).time
 endef
 
-# Releases 1.0, 1.4 and 1.5 share the stages up to the scan stitching.
-ifneq ($(filter base recovery 1200mhz,$(LEVEL)),)
+# Releases 1.0, 1.4, 1.5 and 1.6 share the stages up to the scan stitching.
+# The compact level places its spare cells before the rest.
+ifeq ($(LEVEL),compact)
+PLACE_START := $(LAYOUT_DIR)/6_spares.odb
+$(eval $(call layout_stage,6_spares,flow/spares.tcl,$(LAYOUT_DIR)/6_tracks.odb))
+else
+PLACE_START := $(LAYOUT_DIR)/6_tracks.odb
+endif
+
+ifneq ($(filter base recovery 1200mhz compact,$(LEVEL)),)
 $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,flow/read_constraints.tcl $(OUTLINE_SETTINGS) $(LAYOUT_NETLIST) $(LAYOUT_SDC)))
 $(eval $(call layout_stage,2_scan,flow/scan_swap.tcl,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_macros,flow/macros.tcl,$(LAYOUT_DIR)/2_scan.odb))
 $(eval $(call layout_stage,4_pins,flow/pins.tcl,$(LAYOUT_DIR)/3_macros.odb))
 $(eval $(call layout_stage,5_pdn,flow/pdn.tcl,$(LAYOUT_DIR)/4_pins.odb))
 $(eval $(call layout_stage,6_tracks,flow/tracks.tcl,$(LAYOUT_DIR)/5_pdn.odb))
-$(eval $(call layout_stage,7_place,flow/place.tcl,flow/read_constraints.tcl $(LAYOUT_DIR)/6_tracks.odb $(LAYOUT_SDC)))
+$(eval $(call layout_stage,7_place,flow/place.tcl,flow/read_constraints.tcl $(PLACE_START) $(LAYOUT_SDC)))
 $(eval $(call layout_stage,8_1_stitch,flow/stitch.tcl,flow/padding.tcl flow/read_constraints.tcl $(LAYOUT_DIR)/7_place.odb $(LAYOUT_SDC)))
 endif
 
@@ -173,7 +195,7 @@ $(eval $(call layout_stage,8_4_eco,flow/eco.tcl,flow/padding.tcl flow/timing_rep
 $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/8_1_stitch.odb
 endif
 
-ifneq ($(filter base recovery 1200mhz,$(LEVEL)),)
+ifneq ($(filter base recovery 1200mhz compact,$(LEVEL)),)
 
 # The picture is drawn by the open OpenROAD from the DEF, since the router
 # writes a database that it can't read.
@@ -193,7 +215,7 @@ $(LAYOUT_DIR)/8_1_stitch.v $(LAYOUT_DIR)/8_1_stitch.def: $(LAYOUT_DIR)/8_1_stitc
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/8_4_eco.odb
 endif
 
-ifneq ($(filter recovery 1200mhz,$(LEVEL)),)
+ifneq ($(filter recovery 1200mhz compact,$(LEVEL)),)
 include scripts/recovery.mk
 else ifneq ($(LEVEL),base)
 include scripts/eco.mk
@@ -249,9 +271,11 @@ $(LAYOUT_DIR)/reports/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	    || { tail -n 20 $(LAYOUT_DIR)/logs/picture_final.log; exit 1; }
 
 # The README pictures, coloured by unit and macro group from the routed DEF.
-# The 1.2 GHz grade has its own.
+# The 1.2 GHz grade and the compact outline have their own.
 ifeq ($(LEVEL),1200mhz)
 PICTURE_NAME := gcr_packer_1200mhz_layout
+else ifeq ($(LEVEL),compact)
+PICTURE_NAME := gcr_packer_compact_layout
 else
 PICTURE_NAME := gcr_packer_layout
 endif
@@ -310,6 +334,7 @@ signoff:
 	@$(MAKE) --no-print-directory LEVEL=drain eco-synth layout handoff-level
 	@$(MAKE) --no-print-directory LEVEL=recovery eco-synth layout handoff-level
 	@$(MAKE) --no-print-directory LEVEL=1200mhz eco-synth layout handoff-level
+	@$(MAKE) --no-print-directory LEVEL=compact eco-synth layout handoff-level
 	@status=0; \
 	$(SIGNOFF) run signoff/gcr_packer.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k LEVEL=base checks \
@@ -326,6 +351,9 @@ signoff:
 	$(SIGNOFF) run signoff/gcr_packer_1200mhz.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k LEVEL=1200mhz checks \
 	    CHECK_SPEF=build/signoff/gcr_packer_1200mhz/parasitics/SS.spef || status=1; \
+	$(SIGNOFF) run signoff/gcr_packer_compact.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k LEVEL=compact checks \
+	    CHECK_SPEF=build/signoff/gcr_packer_compact/parasitics/SS.spef || status=1; \
 	$(MAKE) --no-print-directory check-release-views || status=1; \
 	$(MAKE) --no-print-directory check-grade-views || status=1; \
 	exit $$status
@@ -357,7 +385,7 @@ timing-classes:
 # Floorplan check
 # ------------------------------------------------------------------------------
 CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py \
-    --settings flow/settings.tcl --platform $(PLATFORM_DIR)
+    --settings flow/settings.tcl $(if $(OUTLINE_SETTINGS),--settings $(OUTLINE_SETTINGS)) --platform $(PLATFORM_DIR)
 
 check-floorplan: $(LAYOUT_DIR)/7_place.odb
 	$(CHECK_FLOORPLAN) $(LAYOUT_DIR)/7_place.def

@@ -50,10 +50,9 @@ set core_height [expr {sqrt($core_area / $aspect_ratio)}]
 set core_width  [expr {$core_height * $aspect_ratio}]
 set core_width  [expr {round($core_width / $outline_step) * $outline_step}]
 set core_height [expr {round($core_height / $outline_step) * $outline_step}]
-# A grade that takes another release's place in the chip top keeps that
-# release's core, from its outline settings.
-if {[info exists ::env(OUTLINE_SETTINGS)]} {
-    source $::env(OUTLINE_SETTINGS)
+# A level whose slot in the chip top is set keeps that core, from its
+# outline settings.
+if {[info exists fixed_core_size]} {
     lassign $fixed_core_size core_width core_height
 }
 set die_width   [expr {$core_width + 2 * $core_margin}]

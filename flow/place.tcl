@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_db $layout_dir/6_tracks.odb
+read_db $layout_dir/$place_start.odb
 source [file join [file dirname [info script]] read_libraries.tcl]
 source [file join [file dirname [info script]] read_constraints.tcl]
 source $platform/setRC.tcl

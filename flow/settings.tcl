@@ -140,6 +140,9 @@ set m8_m9_cut_pitch     0.114
 # The platform's don't-use list, kept while repair picks cells
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
+# The stage whose database global placement starts from
+set place_start         6_tracks
+
 set pad_sites           1
 set pad_pin_count       5
 set place_density       0.60
@@ -148,6 +151,8 @@ set place_density       0.60
 # Scan stitching and port buffers
 # ============================================================================
 
+# Cells whose names start so are spares, which stay off the chains
+set spare_prefix        spare_
 set scan_chain_count    16
 set scan_lockup_master  DLLx1_ASAP7_75t_R
 set scan_enable_master  BUFx4f_ASAP7_75t_R
@@ -224,3 +229,13 @@ foreach flavour {R L SL} {
     lappend fill_masters FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
 }
 set physical_masters    {FILLER* DECAP* TAPCELL*}
+
+# ============================================================================
+# Level outline
+# ============================================================================
+
+# A level with a slot of its own in the chip top sets its core and floorplan
+# here, over the values above.
+if {[info exists ::env(OUTLINE_SETTINGS)]} {
+    source $::env(OUTLINE_SETTINGS)
+}

@@ -48,7 +48,8 @@ set flop_clock {}
 foreach clock {clk reg_clk} {
     foreach cell [all_registers -clock $clock -edge_triggered -cells] {
         set inst [$block findInst [get_full_name $cell]]
-        if {[[$inst getMaster] isBlock]} {
+        # Spare flops stay off the chains.
+        if {[[$inst getMaster] isBlock] || [string match "$::spare_prefix*" [$inst getName]]} {
             continue
         }
         if {[$inst findITerm SI] eq "NULL"} {

@@ -35,7 +35,24 @@ class CheckError(Exception):
 # Inputs
 # ============================================================================
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings of the files in order, a later file's value over an earlier one's."""
+    settings = {}
+    for path in paths:
+        if not path.is_file():
+            raise CheckError(f"cannot read {path}")
+        settings.update(read_settings_file(path))
+    needed = ["start_utilization", "aspect_ratio", "keepout_size", "keepout_layers",
+              "signal_layers", "signal_top_layer", "buffer_pattern", "buffer_pages",
+              "table_pattern", "queue_pattern", "pair_channel", "keepout_clearance",
+              "pin_layers_we", "pin_layers_ns"]
+    missing = [name for name in needed if name not in settings]
+    if missing:
+        raise CheckError(f"{', '.join(str(path) for path in paths)} lack the settings {', '.join(missing)}")
+    return settings
+
+
+def read_settings_file(path):
     settings = {}
     for line in path.read_text().splitlines():
         match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
@@ -45,13 +62,6 @@ def read_settings(path):
         if value.startswith("{") and value.endswith("}"):
             value = value[1:-1]
         settings[match.group(1)] = value
-    needed = ["start_utilization", "aspect_ratio", "keepout_size", "keepout_layers",
-              "signal_layers", "signal_top_layer", "buffer_pattern", "buffer_pages",
-              "table_pattern", "queue_pattern", "pair_channel", "keepout_clearance",
-              "pin_layers_we", "pin_layers_ns"]
-    missing = [name for name in needed if name not in settings]
-    if missing:
-        raise CheckError(f"{path} lacks the settings {', '.join(missing)}")
     return settings
 
 
@@ -560,14 +570,13 @@ def check(design, masters, settings, routed=False):
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan and scan targets.")
     parser.add_argument("def_file", type=Path)
-    parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"))
+    parser.add_argument("--settings", type=Path, action="append",
+                        help="layout settings, flow/settings.tcl first; later files override")
     parser.add_argument("--platform", type=Path, required=True)
     parser.add_argument("--routed", action="store_true", help="a routed layout: utilization is not judged")
     arguments = parser.parse_args()
     try:
-        if not arguments.settings.is_file():
-            raise CheckError(f"cannot read {arguments.settings}")
-        settings = read_settings(arguments.settings)
+        settings = read_settings(arguments.settings or [Path("flow/settings.tcl")])
         masters, vias = read_lefs(arguments.platform)
         design = read_def(arguments.def_file, vias)
         faults, notes = check(design, masters, settings, arguments.routed)

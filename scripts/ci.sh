@@ -64,12 +64,13 @@ function_run() {
 }
 
 # ------------------------------------------------------------------------------
-# Patched copies of the ECO levels, of release 1.4 and of the 1.2 GHz grade
+# Patched copies of the ECO levels, of releases 1.4 to 1.6
 # ------------------------------------------------------------------------------
 step eco_source make eco-source
 step eco_source_drain make LEVEL=drain eco-source
 step eco_source_recovery make LEVEL=recovery eco-source
 step eco_source_1200mhz make LEVEL=1200mhz eco-source
+step eco_source_compact make LEVEL=compact eco-source
 
 # ------------------------------------------------------------------------------
 # Testbench, coverage and mutants on every configuration, in the background
@@ -110,6 +111,16 @@ step equivalence_1200mhz make LEVEL=1200mhz equiv EQUIV_NETLIST=build/1200mhz/la
 step early_1200mhz signoff run signoff/gcr_packer_1200mhz.toml --early build/1200mhz/layout/8_1_stitch.def \
     --out "$ci_dir/signoff_early_1200mhz" -j 4
 step floorplan_1200mhz make LEVEL=1200mhz check-floorplan
+
+# ------------------------------------------------------------------------------
+# Release 1.6, the compact outline: its spare cells, placement and stitching
+# ------------------------------------------------------------------------------
+step flow_compact make LEVEL=compact place build/compact/layout/8_1_stitch.odb
+step equivalence_compact make LEVEL=compact equiv EQUIV_NETLIST=build/compact/layout/8_1_stitch.v \
+    EQUIV_DIR=build/ci/equiv_compact
+step early_compact signoff run signoff/gcr_packer_compact.toml --early build/compact/layout/8_1_stitch.def \
+    --out "$ci_dir/signoff_early_compact" -j 4
+step floorplan_compact make LEVEL=compact check-floorplan
 
 # ------------------------------------------------------------------------------
 # Releases 1.1 and 1.2: constraints on their synthesized netlists
