@@ -15,21 +15,23 @@ set start_utilization   0.555
 # Spare cells
 # ============================================================================
 
-# One cluster of each kind at each point of a 7 x 6 lattice over the core.
-# The kit has no two-input mux, so the mux is an AO22x1 with the cluster's
-# inverter on its select. Kind, master and count per cluster:
+# A cluster of one cell of each kind at each point of a 10 x 7 lattice over
+# the core. The kit has no two-input mux, so the mux is an AO22x1 with the
+# cluster's inverter on its select. Kind, master and count per cluster:
 set spare_cells {
-    inv     INVx2_ASAP7_75t_R        2
-    buf     BUFx2_ASAP7_75t_R        2
-    nand    NAND2x1_ASAP7_75t_R      2
-    nor     NOR2x1_ASAP7_75t_R       2
+    inv     INVx2_ASAP7_75t_R        1
+    buf     BUFx2_ASAP7_75t_R        1
+    nand    NAND2x1_ASAP7_75t_R      1
+    nor     NOR2x1_ASAP7_75t_R       1
     andor   AO21x1_ASAP7_75t_R       1
     mux     AO22x1_ASAP7_75t_R       1
-    flop    DFFASRHQNx1_ASAP7_75t_R  2
+    flop    DFFASRHQNx1_ASAP7_75t_R  1
 }
 set spare_tie_low       TIELOx1_ASAP7_75t_R
 set spare_tie_high      TIEHIx1_ASAP7_75t_R
-set spare_columns       7
-set spare_rows          6
+set spare_columns       10
+set spare_rows          7
 set spare_reach         25.0
+# Clusters that may be added where the lattice leaves a point out of reach
+set spare_fill_limit    8
 set place_start         6_spares
