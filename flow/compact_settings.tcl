@@ -14,3 +14,12 @@ source [file join [file dirname [info script]] recovery_settings.tcl]
 # some 5 ps in the chip top, and the routing and ECO stages pad to 10 ps.
 set hold_margin             10
 set port_hold_margin        16
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# The scan pins stand under the buffer array, and a chain can start at the
+# north edge, so repair times scan_in at its functional bound of half a
+# period. Sign-off read +13.7 ps on such a path of the first layout.
+set scan_in_bound           1

@@ -12,6 +12,13 @@
 # those bounds as well.
 set_output_delay {*}[at_mean_arrival clk] -max [expr {$core_period / 2.0}] [get_ports scan_out*]
 
+# The functional mode gives scan_in half a period too. A level whose chains
+# may start across the die from the scan pins sets scan_in_bound, so that
+# repair aims at it; the earlier layouts are kept as they were built.
+if {[info exists ::scan_in_bound] && $::scan_in_bound} {
+    set_input_delay {*}[at_mean_arrival clk] -max [expr {$core_period / 2.0}] [get_ports scan_in*]
+}
+
 # Under the functional case analysis the timer still passes rst_n through
 # its synchronizer's bypass (an AO222) to every reset gate, but cuts the
 # bypass of reg_rst_n, whose outputs could not meet a core period.
