@@ -215,6 +215,16 @@ $(LAYOUT_DIR)/8_1_stitch.v $(LAYOUT_DIR)/8_1_stitch.def: $(LAYOUT_DIR)/8_1_stitc
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/8_4_eco.odb
 endif
 
+# The compact level's spare cells, which the scan check leaves off the chains
+ifeq ($(LEVEL),compact)
+SPARE_PREFIX := spare_
+include scripts/spares.mk
+
+checks: check-spares
+
+test-checks: test-check-spares
+endif
+
 ifneq ($(filter recovery 1200mhz compact,$(LEVEL)),)
 include scripts/recovery.mk
 else ifneq ($(LEVEL),base)

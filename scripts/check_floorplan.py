@@ -536,16 +536,21 @@ def check(design, masters, settings, routed=False):
             return reaches_scan_enable(member_net.get((driver[0], "A")), not inverted, depth + 1)
         return False
 
+    # Spare flops for metal-only changes stay off the chains.
+    spare_prefix = settings.get("spare_prefix", "")
     scan_flops = 0
+    spare_flops = 0
     for name, component in design["components"].items():
         master = component["master"]
-        if re.match(r"DFF", master):
+        if re.match(r"DFF", master) and spare_prefix and name.startswith(spare_prefix):
+            spare_flops += 1
+        elif re.match(r"DFF", master):
             faults.append(f"flop {name} ({master}) is not a scan flop")
         elif re.match(r"SDF", master):
             scan_flops += 1
             if not reaches_scan_enable(member_net.get((name, "SE"))):
                 faults.append(f"scan flop {name} has SE off scan_en")
-    notes.append(f"{scan_flops} scan flops")
+    notes.append(f"{scan_flops} scan flops" + (f", {spare_flops} spare flops off the chains" if spare_flops else ""))
     if scan_flops == 0:
         faults.append("the design has no scan flops")
 

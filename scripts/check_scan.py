@@ -33,6 +33,7 @@ def parse_args():
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--pattern", type=int, default=96, help="bits shifted through each chain")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--spare-prefix", default="", help="name prefix of spare flops, which need no chain")
     return parser.parse_args()
 
 
@@ -331,8 +332,11 @@ def main():
                                       for vt in ("RVT", "LVT", "SLVT")])
         flops = {name for name, (master, _) in netlist.instances.items() if master in flop_masters}
         chained = {name for chain in chains for name, kind in chain["elements"] if kind == "flop"}
-        if flops - chained:
-            loose = sorted(flops - chained)
+        # Spare flops stay off the chains and are not scan-tested until a
+        # metal-only change uses them.
+        spares = {name for name in flops - chained if args.spare_prefix and name.startswith(args.spare_prefix)}
+        loose = sorted(flops - chained - spares)
+        if loose:
             raise CheckError(f"{len(loose)} flops are on no chain, such as {', '.join(loose[:3])}")
 
         listed = read_chain_file(args.chain_file, netlist.instances)
@@ -366,6 +370,8 @@ def main():
     print(f"netlist: {args.netlist}, chain order: {args.chain_file}")
     print(f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} flops, "
           f"{latches} lockup latches; traced chains agree with the chain file")
+    if args.spare_prefix:
+        print(f"{len(spares)} spare flops ({args.spare_prefix}*) are off the chains, as allowed")
 
     bench = args.work / "scan_shift_tb.sv"
     stubs = args.work / "physical_cells.v"

@@ -48,7 +48,7 @@ check-rules:
 check-scan: $(CELL_MODELS)
 	$(PYTHON) scripts/check_scan.py $(CHECK_NETLIST) --chain-file $(CHECK_CHAINS) --platform $(PLATFORM_DIR) \
 	    --cells $(CELL_MODELS) $(addprefix --model ,$(SIM_MODELS)) --simulator "$(CHECK_SIM)" \
-	    --work $(CHECK_DIR)/scan
+	    $(if $(SPARE_PREFIX),--spare-prefix $(SPARE_PREFIX)) --work $(CHECK_DIR)/scan
 
 check-xstate:
 	$(PYTHON) scripts/check_xstate.py $(CHECK_RTL) $(SIM_MODELS) --bench $(CHECK_TB_DIR)/gcr_reset_xcheck_tb.sv \

@@ -63,10 +63,14 @@ def main():
     write("gate_test_low.v", replace_once(netlist, r"(\su_gate\s*\(.*?)\.SE\(scan_en\)", r"\1.SE(1'b0)",
                                           "the test enable of the clock gate"))
 
-    def check(netlist_file, chain_list, name):
+    # A spare flop, clocked, held and tied as in a spare cell cluster
+    spare = "  DFFASRHQNx1_ASAP7_75t_R spare_r0c0_flop0 (.CLK(clk), .D(1'b0), .RESETN(1'b0), .SETN(1'b1), .QN());\n"
+    write("spare_flop.v", replace_once(netlist, r"\nendmodule", "\n" + spare + "endmodule", "the end of the module"))
+
+    def check(netlist_file, chain_list, name, *options):
         command = [sys.executable, ROOT / "scripts" / "check_scan.py", netlist_file, "--chain-file", chain_list,
                    "--platform", args.platform, "--cells", args.cells, "--simulator", args.simulator,
-                   "--work", args.work / name]
+                   "--work", args.work / name, *options]
         for model in args.model:
             command += ["--model", model]
         return command
@@ -85,6 +89,10 @@ def main():
          r"chain 0 \(6 flops\): 96 of 96 bits checked, \d+ wrong, \d+ unknown"),
         ("missing chain file", check(stitched, args.work / "missing.txt", "missing"),
          r"cannot read .*missing\.txt"),
+        ("a spare flop on no chain", check(files["spare_flop.v"], chain_file, "spare"),
+         r"1 flops are on no chain, such as spare_r0c0_flop0"),
+        ("a spare flop on no chain, spare_ excused", check(files["spare_flop.v"], chain_file, "spare_excused",
+                                                           "--spare-prefix", "spare_"), None),
     ])
 
 
