@@ -25,6 +25,11 @@ UNITS = [
 ]
 OTHER_COLOUR = 0xA0A0A0
 
+# A spare cell is drawn as a 2 um square, since its own box is a few pixels.
+SPARE_PREFIX = "spare_"
+SPARE_COLOUR = 0x1A1A1A
+SPARE_MARK = 1000
+
 # Macro groups: master, name pattern, label of one macro, legend text, fill,
 # frame. Each takes a light tint of the colour of the unit that holds it.
 MACRO_GROUPS = [
@@ -160,6 +165,8 @@ die_shapes.insert(die)
 
 other_shapes = new_layer("other", OTHER_COLOUR)
 unit_shapes = {prefix + ".": new_layer(prefix, colour) for prefix, label, colour in UNITS}
+has_spares = any(words[1].startswith(SPARE_PREFIX) for words in components)
+spare_shapes = new_layer("spares", SPARE_COLOUR) if has_spares else None
 
 macro_shapes = {}
 for master, pattern, label, legend, fill, frame in MACRO_GROUPS:
@@ -204,6 +211,11 @@ for words in components:
         continue
 
     if PHYSICAL_MASTERS.match(master):
+        continue
+    if has_spares and name.startswith(SPARE_PREFIX):
+        centre = box.center()
+        spare_shapes.insert(pya.Box(centre.x - SPARE_MARK, centre.y - SPARE_MARK,
+                                    centre.x + SPARE_MARK, centre.y + SPARE_MARK))
         continue
     prefix = name[:name.find(".") + 1] if "." in name else ""
     if prefix in unit_shapes:
@@ -334,7 +346,8 @@ ROW_PITCH = 2 * LEGEND_HEIGHT
 ITEM_GAP = LEGEND_HEIGHT
 
 legend_rows = [
-    [(label, colour, colour, 0) for prefix, label, colour in UNITS] + [("OTHER", OTHER_COLOUR, OTHER_COLOUR, 0)],
+    [(label, colour, colour, 0) for prefix, label, colour in UNITS] + [("OTHER", OTHER_COLOUR, OTHER_COLOUR, 0)]
+    + ([("SPARES", SPARE_COLOUR, SPARE_COLOUR, 0)] if has_spares else []),
     [(legend, fill, frame, 0) for master, pattern, label, legend, fill, frame in MACRO_GROUPS]
     + [("FUSE KEEP-OUT", KEEPOUT_COLOUR, KEEPOUT_COLOUR, 5)],
 ]
