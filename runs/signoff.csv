@@ -28,6 +28,21 @@ gcr_packer_1200mhz,setup_slack_ns,0.043222
 gcr_packer_1200mhz,synth_cells,41383
 gcr_packer_1200mhz,timed_endpoints,50661
 gcr_packer_1200mhz,wire_length_um,494525
+gcr_packer_compact,bench_bytes_per_cycle,64
+gcr_packer_compact,bench_drain_wait_cycles,0
+gcr_packer_compact,cell_area_um2,7882.2
+gcr_packer_compact,core_area_um2,39680.9
+gcr_packer_compact,die_area_um2,41435.2
+gcr_packer_compact,excepted_endpoints,474
+gcr_packer_compact,exceptions,6
+gcr_packer_compact,hold_slack_ns,0.009014
+gcr_packer_compact,max_delays_ns,5.937
+gcr_packer_compact,period_ns,0.937
+gcr_packer_compact,power_mw,192.663
+gcr_packer_compact,setup_slack_ns,0.128945
+gcr_packer_compact,synth_cells,41130
+gcr_packer_compact,timed_endpoints,50662
+gcr_packer_compact,wire_length_um,522447
 gcr_packer_drain,bench_bytes_per_cycle,64
 gcr_packer_drain,bench_drain_wait_cycles,0
 gcr_packer_drain,cell_area_um2,8365.01
