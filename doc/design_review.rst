@@ -510,3 +510,146 @@ lists each case with its answer.
 |       | mW, so the 222 mW goal leaves 2.5% for       |            | comment now say 2.5%.                  | (F18)                              |
 |       | upsizing, not the 3% that the plan stated.   |            |                                        |                                    |
 +-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+
+6 Release 1.6, compact outline
+==============================
+
+The plan of the compact outline (specification, section 17) was reviewed by
+a reviewer who had only the requirements, the specification with section
+17 and the planned change (the level's outline and settings, the spare
+cell stage, the shared floorplan, pin, grid, placement and stitching
+scripts, and the configuration with its locked limits), and who recomputed
+its figures from the kit's LEF and Liberty files. The reviewer ran nothing.
+It worked the eight given cases and three more (J1 to J12, X1 to X3)
+against the first compact layouts (runs C4 and C5). One case was rated
+high: J9, the spares' don't-touch mark against their supply and clock
+pins, which every stage and sign-off showed to be no fault. Of the four of
+medium severity, J11 (the spares' reach) was mended in the spare stage, J10
+(the spare flop's asynchronous reset) and X1 (the starting utilization
+against item 9 of the requirements) were answered in the specification and
+in ``signoff/pending``, and J2 (the south pins under the array) was
+answered by measurement. The following table lists each case with its
+answer.
+
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| ID    | Failing case                                 | Severity   | Fix, or reason for none                | Covered by                         |
++=======+==============================================+============+========================================+====================================+
+| J1    | The array in the new height. The four rows   | low        | Mended in 17.1. The drain's registers  | floorplan check (C6); sign-off     |
+|       | take 171.6 um at y = 2.16 to 173.76 um,      |            | need no change.                        | placement, frozen (F21)            |
+|       | which leaves 3.36 um of core above them, not |            |                                        |                                    |
+|       | the 1.2 um that the first draft of 17.1 gave |            |                                        |                                    |
+|       | (that figure belongs to the 172.80 um core). |            |                                        |                                    |
+|       | The drain's 1,572 output flops need about    |            |                                        |                                    |
+|       | 620 um2 with padding, 11% of the 5,413 um2   |            |                                        |                                    |
+|       | east strip south of the keep-out.            |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| J2    | Clock, reset and scan pins under lane 0's    | medium     | Measured, no change. Global routing    | global route and DRC (C6);         |
+|       | macros, which stand on the core's south edge |            | ends with no overflow and detailed     | sign-off routing, drc, slack       |
+|       | with no row beside 22 of the 36 pins. Their  |            | routing with no violation, the clock   | (F21); own skew check              |
+|       | port buffers and the clock roots crowd lane  |            | trees meet their skew, and the one     |                                    |
+|       | 0's channel, where global routing finds its  |            | slow path found there, scan_in[12] to  |                                    |
+|       | tightest gcell (117%). The reviewer proposed |            | the north edge (+13.7 ps at SS in      |                                    |
+|       | moving the group over the table-to-array gap |            | F20), now has +223.9 ps once repair    |                                    |
+|       | and lane 0's channel, in the same order.     |            | times scan_in at its functional bound. |                                    |
+|       |                                              |            | Listed as a weakness.                  |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| J3    | Wire demand from the rotate network to the   | low        | 17.3 says what its capacity leaves out | scripts/route_regions.py (R11,     |
+|       | array. Writes cross each row's first macro   |            | and what the router reports. Measured  | C6); global route (C6); sign-off   |
+|       | on M6, 34 to 43% of the usable tracks by     |            | with the routed layout, not the global | routing (F21)                      |
+|       | estimate. The table of 17.3 leaves out the   |            | route's gcells.                        |                                    |
+|       | rails, straps, via pads and double-spaced    |            |                                        |                                    |
+|       | trunks, which add about 16% use on M2, 7% on |            |                                        |                                    |
+|       | M5 and M6 and 3% on M7, so pair channel 2    |            |                                        |                                    |
+|       | reads about 60% on M5 and M7. No region      |            |                                        |                                    |
+|       | nears 100%. The wording on overflow was      |            |                                        |                                    |
+|       | unclear.                                     |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| J4    | Local density with padding. Global placement | low        | 17.1 says that the legalizer alone     | scripts/density_bins.py (C4);      |
+|       | does not see the padding, so a bin filled to |            | applies padding and gives the measured | sign-off placement (F21)           |
+|       | the 60% target with scan flops ends near     |            | densest flop-heavy bin with padding,   |                                    |
+|       | 64.8% with it. The west strip, with the      |            | 60.6% (60.2% in release 1.4).          |                                    |
+|       | input slots, input register and CRC pipeline |            |                                        |                                    |
+|       | (about 2,320 flops), loses 39% of its width. |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| J5    | Pin fields beside the keep-out. The last     | low        | No fault at the keep-out. 17.2 says    | sign-off drc, lvs (F21); own LEF   |
+|       | north pin is 2.65 um west of the keep-out    |            | where the slave goes (the rows over    | and pin order checks               |
+|       | and the last east pin 2.28 um south of it,   |            | the array and the top of the east      |                                    |
+|       | outside the M1 to M5 blockage, and the M5    |            | strip); its paths keep over 900 ps.    |                                    |
+|       | straps stop between two M8 stripes. Only 262 |            |                                        |                                    |
+|       | um2 of rows remain above the array for the   |            |                                        |                                    |
+|       | AXI4-Lite slave, which needs about 470 um2.  |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| J6    | Macro lead and skew. 45 ps lead, 12 ps flop  | low        | 17.4 says the budget is carried over   | own skew check (C6, F21            |
+|       | spread, 8 ps macro spread and 5 ps between   |            | and measured again, spare flops        | parasitics); sign-off clocks (F21) |
+|       | the flow and the own check give 70 ps        |            | included.                              |                                    |
+|       | against 80 ps, a budget carried over from    |            |                                        |                                    |
+|       | releases 1.3 and 1.4. The tree is shorter    |            |                                        |                                    |
+|       | and the spare flops add isolated sinks.      |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| J7    | Static IR drop. The macros and the grid over | low        | 17.4 gives 1.8 to 2.0% as an estimate  | sign-off ir (F21)                  |
+|       | them keep their size, and only the cells'    |            | on typical-only macro views.           |                                    |
+|       | current crowds into a cell region 27%        |            |                                        |                                    |
+|       | smaller, so 1.48% scales to about 2.0%,      |            |                                        |                                    |
+|       | leaving 0.5%.                                |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| J8    | Hold cells at FF. Shorter wires lower the    | low        | 17.4 rewritten. Measured: 886 hold     | own hold buffer check (C6);        |
+|       | delay of most paths, which costs hold, and   |            | buffers and 584 port buffers sized as  | sign-off slack (F21)               |
+|       | the routing and ECO margin rises from 8 to   |            | delay cells, fewer than release 1.4's. |                                    |
+|       | 10 ps, so more than release 1.4's 1,156 hold |            |                                        |                                    |
+|       | cells are to be expected. The higher port    |            |                                        |                                    |
+|       | aim costs the ``src_`` inputs about 8 ps of  |            |                                        |                                    |
+|       | setup against over 100 ps of slack.          |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| J9    | Spares under don't-touch. spares.tcl marks   | high       | No fault, by measurement. Every stage  | sign-off grid, lvs (F20, F21);     |
+|       | the spares don't-touch before the grid       |            | ran, sign-off grid and LVS found every | check-spares (C6)                  |
+|       | connects their supply pins, and the database |            | supply pin on its net, and every spare |                                    |
+|       | refuses to connect a pin of a don't-touch    |            | flop's clock pin traces through the    |                                    |
+|       | cell, so placement could stop on 1,176 open  |            | tree's leaf buffers to clk.            |                                    |
+|       | supply pins and the tree builder could leave |            |                                        |                                    |
+|       | the spare clock pins on the root net.        |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| J10   | Spare flop type. DFFASRHQNx1 resets          | medium     | 17.5 gives the rule: a spare flop      | specification 17.5; integration    |
+|       | asynchronously, while the design resets      |            | taken into use ties its reset and set  | notes section 10                   |
+|       | synchronously. A change that moved the       |            | high and takes the reset in D through  |                                    |
+|       | spare's reset pin onto a unit's reset net    |            | the cluster's NOR or AND-OR. The       |                                    |
+|       | would clear it a cycle early and add         |            | asynchronous reset serves only a       |                                    |
+|       | recovery and removal checks.                 |            | register that must clear without a     |                                    |
+|       |                                              |            | clock.                                 |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| J11   | Reach of about 25 um. The 7 x 6 lattice with | medium     | Mended. The clusters now hold one cell | check-spares and its test (C6)     |
+|       | up to 17.4 um of cluster displacement leaves |            | of each kind on a 10 x 7 lattice, and  |                                    |
+|       | the strip beside the keep-out and the        |            | the stage adds a cluster at any point  |                                    |
+|       | array's middle out of reach, 31.6 um at      |            | left beyond ``spare_reach``. The worst |                                    |
+|       | worst, and the reach setting was read by no  |            | point is 24.7 um from its nearest      |                                    |
+|       | script.                                      |            | spare, over every point of the core    |                                    |
+|       |                                              |            | outside the keep-out.                  |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| J12   | Tie-offs, scan, equivalence, padding, area   | low        | The TIELOx1 now drives 15 pins and     | check-spares, own scan check (C6); |
+|       | and count. One TIELOx1 drove 23 pins; the    |            | sign-off electrical passes. The spares | sign-off electrical, equiv, rtl,   |
+|       | chain reordering and ECO stages might drop   |            | survive every stage to the routed      | structure (F21)                    |
+|       | or chain the spares; the share figures mixed |            | layout, stay off the chains, pass      |                                    |
+|       | ties and spares.                             |            | sign-off equiv, rtl and structure, and |                                    |
+|       |                                              |            | keep their padding. 17.5 gives 1.0%    |                                    |
+|       |                                              |            | spares and 1.3% with ties, 69 um2.     |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| X1    | Item 9 of the requirements asks for 46%      | medium     | 17.1 states the conflict and the       | floorplan check at 55.5% (C6);     |
+|       | starting utilization. At 46% the core alone  |            | measured routing margin that the       | signoff/pending                    |
+|       | would need 47,867 um2, more than the slot of |            | compact level relies on, and           |                                    |
+|       | the locked limits, so the two conflict.      |            | signoff/pending lists it as an item of |                                    |
+|       |                                              |            | the locked limits that departs from    |                                    |
+|       |                                              |            | the requirements.                      |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| X2    | A 228.96 um core would give a 233.28 x       | low        | No change. The issue asks for the      | sign-off goals, die area (F21)     |
+|       | 179.28 die (41,822 um2), closer to 1.3 to 1, |            | smallest outline that closes, and the  |                                    |
+|       | with the added width in the wire-bound west  |            | compact layout closes at 226.80 um.    |                                    |
+|       | strip.                                       |            | 17.1 says so.                          |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| X3    | Stale or unclear text: the keep-out takes    | low        | Mended in 17.1 to 17.4. The SDC's      | sign-off sdc (F21)                 |
+|       | 775 um2 of the core, not 900; section 6.3    |            | 1.874 ns is shorter than the limits'   |                                    |
+|       | gives the first plan's 170 um of pin field;  |            | 1.875 ns, which sign-off's sdc check   |                                    |
+|       | run F15, not F16, is release 1.4's sign-off; |            | accepts as no easier.                  |                                    |
+|       | the limits give reg_clk as 1.875 ns where    |            |                                        |                                    |
+|       | section 4.1 gives 1.874 ns; the region table |            |                                        |                                    |
+|       | did not define the pair channels; the array  |            |                                        |                                    |
+|       | is not shorter.                              |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+

@@ -12,7 +12,8 @@ gcr_packer specification
 ``gcr_packer`` is the garbage-collection relocation packer of the SSD
 controller. It moves the live compressed units of a victim zone segment into
 new 16 KiB flash pages, at 64 bytes a cycle on a 1.067 GHz core clock (1.2 GHz
-in the faster grade of section 16). What is
+in the faster grade of section 16, and in a compact outline with spare cells
+in section 17). What is
 seen at the ports, the page and update formats and the registers are given in
 the gcr_packer interface, and this document describes how the block is built.
 
@@ -471,8 +472,9 @@ counted at the area of its scan flop. At 46% starting utilization and about
 1.3 to 1 this gave a core of 248.40 x 190.08 um. The frozen netlist of release
 1.0 has 7,230 um2 of cells at scan area, which gives one outline step more
 in height: a core of 248.40 x 192.24 um and a die of 252.72 x 196.56 um, in
-which the starting utilization is 46.1%. Every later release keeps that
-outline. Padding (section 9) adds
+which the starting utilization is 46.1%. Releases 1.1 to 1.5 keep that
+outline, and release 1.6 has a smaller one of its own (section 17).
+Padding (section 9) adds
 0.029 um2 per padded cell, and the first placement pads 22,975 cells, about
 670 um2 or 1.4 points. The low utilization is chosen because the rotate
 network is wire-bound. The outline is locked as a goal on the die area.
@@ -1184,3 +1186,253 @@ checks hold the hold buffers to 2,000, the skew over every sink to 80 ps
 with the macro lead of section 15.4, the SLVT share to 32%, the three
 manufacturability rules, the 16 chains with their shift simulation and the
 four-state reset check.
+
+17 Release 1.6, compact outline
+===============================
+
+Release 1.6 is release 1.4's function at 1.067 GHz, laid out anew in the
+smaller slot that the chip top's next floorplan gives the packer: at most
+42,500 um2, about 1.3 to 1 and wider than tall, with the same pin sides and
+pin order and the fuse bank's 30 x 30 um keep-out at the north-east corner.
+It is built on a level of its own (``make LEVEL=compact``, signed off with
+``signoff/gcr_packer_compact.toml``) from its own copy of release 1.4's
+patched RTL, synthesized at 0.937 ns. As a new base layout it also carries
+spare cells for later metal-only changes. Releases 1.0 to 1.5 are unchanged.
+
+17.1 Outline
+------------
+
+The height is set by the packing buffer. Its array is four rows of 42.0 um
+macros at a 43.2 um pitch, 171.6 um in all, and macros stand on the 2.16 um
+outline step. A 1.3 to 1 die of 42,500 um2 would be about 181 um tall, so
+the array keeps its 4 x 4 arrangement and the core is made as short as the
+array and the grid allow. A core of 172.80 um would hold the array with no
+row below it, but there the grid's via stacks at the core's north edge fell
+on reserved M7 tracks (run C3). The next step, 174.96 um, holds the array
+with 3.36 um of core above it and a clean grid. At 1.3 to 1 this gives the
+following outline.
+
+==========================  ==================  ==================
+Figure                      Release 1.4         Release 1.6
+==========================  ==================  ==================
+Die (um)                    252.72 x 196.56     231.12 x 179.28
+Die area (um2)              49,674.6            41,435.2
+Core (um)                   248.40 x 192.24     226.80 x 174.96
+Core area (um2)             47,752.4            39,680.9
+Starting utilization        46.1%               55.5%
+Standard cell region (um2)  29,854              21,783
+Cells over that region      24.3%               33.3%
+==========================  ==================  ==================
+
+The standard cell region is the core less the macros with their halos
+(2,356 um2) and the part of the keep-out inside the core (775 um2). The
+cells are the synthesized netlist's 7,252 um2 at scan area, which the
+level's synthesis gives exactly as release 1.4's did. Padding (section 9)
+adds about 670 um2, so the cells with their padding cover 36.4% of the
+region, and the spare cells add 69 um2 more. The die is 16.6% under release
+1.4's and 2.5% under the slot.
+
+Item 9 of the requirements asks for 46% starting utilization, because
+the rotate network is wire-bound. At 46% the core alone would need
+47,867 um2, more than the slot of the locked limits, so the compact level
+starts at 55.5% and leans on the measured routing margin of section 17.3
+instead. The difference is listed in ``signoff/pending``. The smallest
+outline that closes is the aim, so the die is not widened to the slot
+(a 228.96 um core would give the west strip 2.2 um more, at 41,822 um2).
+
+Global placement still spreads to a target density of 60%, so the densest
+10 um bins reach the same figure as in release 1.4 and only their number
+grows. Global placement does not see the padding, which only the
+legalizer applies, so a bin filled to the target with flops ends higher.
+In the flop-heavy bins, where flops are half or more of the cell area, the
+densest bin with padding is 60.6% against 60.2% in release 1.4, and their
+mean is 34.4% in both (run C4, ``scripts/density_bins.py`` on the placed
+DEF). The west strip, where the input slots, the input register and the
+CRC pipeline put most of their flops, loses 39% of its width, so more of
+its bins stand near the target.
+
+17.2 Macros and pins
+--------------------
+
+The arrangement is release 1.4's, from the data flow, found by the same
+queries (section 6.2). The array stands on the core's south edge
+(y = 2.16 to 173.76 um), its east side 40 um from the die's east edge, which
+keeps it 10 um from the keep-out. The length table's two pairs stand north
+of the queue pair, west of the array, and the queue pair on the south edge.
+The west strip, from the core edge to the table and queue column, is
+33.5 um wide against 55.1 um in release 1.4, and the rotate network sits
+between the queue and the tables (y = 28 to 88.6 um).
+
+Both stream edges keep one span, so byte lane b of ``src_tdata`` and
+``dst_tdata`` lands at the same height. The span runs from 2.16 um to
+2.16 um below the keep-out, 144.96 um for 579 pins: 0.25 um a pin, 5.2 M4
+tracks, with the two pin layers alternating so that each layer carries a
+pin every 0.50 um. Release 1.4 had 162.2 um and 5.8 tracks a pin. Lanes 16j to
+16j + 15 take about 36 um of edge and row j of the array 43.2 um, so rows 0
+and 1 lie beside their pins, while rows 2 and 3 lie up to 27 um north of
+them. The drain's output registers stay in the east strip beside their
+pins, all south of the keep-out, which starts at y = 149.28 um. The
+length-load pins span the north edge over the table and planner (0.52 um a
+pin), and the register pins run from the array's west side to the
+keep-out. The AXI4-Lite slave takes the 3.4 um of rows over the array and
+the top of the east strip beside the keep-out, and its paths have over
+900 ps. The clock, reset and scan pins stay at the middle of the south
+edge, now under lane 0's macros, whose channel takes their port buffers
+and the clock roots.
+
+17.3 Routing demand
+-------------------
+
+The following table gives the routed signal wire against track capacity
+by region, over M2 to M7, on release 1.4's routed layout (run R11) and on
+the compact one (run C6), as ``scripts/route_regions.py`` reads them from
+the DEFs. Capacity counts only M5 to M7 over macros, which block M1 to M4,
+and leaves out one track in four on M6 and M7. It does not take off the
+M2 rails, the M5 straps, the keep-out's blockages or the clock trunks'
+double spacing, so the true use is somewhat higher.
+
+=====================  ===========  ===========  ===============================
+Region                 Release 1.4  Release 1.6  Busiest layers, release 1.6
+=====================  ===========  ===========  ===============================
+west strip             7.7%         12.4%        M3 16.3%, M4 15.3%
+table-queue gap        15.4%        18.1%        M4 33.7%
+tables                 12.9%        13.6%        M3 26.3%
+channel to the array   15.5%        12.7%        M5 17.0%
+buffer array           10.2%        12.1%        M6 40.0%, crossing the macros
+pair channel 2         31.7%        36.9%        M5 55.4%, M7 53.4%
+pair channels 3 to 5   27.5-30.8%   27.2-33.6%   M5 and M7 42.0-52.0%
+pair channels 0, 1     16.7, 13.1%  22.8, 22.8%  M5 35.9%
+east strip south       5.9%         8.2%         M4 12.0%
+=====================  ===========  ===========  ===============================
+
+Each pair channel lies between a lane's facing macros (pair channel 2 is
+lane 2's, in row 1 of the array). The middle pair channels are the densest
+region in both releases. Each carries its lane's write and read registers
+and read mux, and the rotate network's outputs reach the array's rows over
+M5 and M7 from the west. The array itself is unchanged, so the channels'
+demand rises only with the wire that the shorter outline moves onto them.
+The buffer buses to the macros run on M6 over the macros, where the
+reserved tracks leave three of four free. Global routing of the compact
+layout ended with no overflow on any layer. The router also reports the
+share of the die whose gcells ask more than detailed routing can fill:
+3.5% against 2.3% in release 1.4, with the tightest gcell (116%) beside the
+south pins under the array.
+
+17.4 Grid, clocks and hold
+--------------------------
+
+The grid keeps section 8's layers, widths and pitches, on the same track
+grid. The M5 straps run over every macro and the M8 and M9 stripes cover the
+die. With the same power on about 17% less area the mesh carries the same
+current through fewer stacks. The macros and the grid over them keep
+their size, and the cells' current crowds into a cell region 27% smaller,
+so from release 1.4's 1.48% (run F15) a drop of 1.8 to 2.0% is expected,
+an estimate on typical-only macro views.
+
+The trees keep section 7's plan: register trees of BUFx4f leaves on M6 and
+M7 trunks, and the macro branch from the ``clk`` port with its 45 ps lead
+at SS. The clock port stays at the middle of the south edge, now under
+the array, so the branch's hub and columns stand closer to the port. The
+skew limit stays at 80 ps over every sink, which the spare flops join. The
+budget of section 7.2 (45 ps lead, 12 ps flop spread, 8 ps macro spread
+and 5 ps between the flow and the own check) leaves 10 ps, carried over
+from releases 1.3 and 1.4 and measured again here.
+
+The hold plan is section 7.4's with two margins raised. The input ports'
+delay cells aim at 16 ps at FF instead of 12 ps. Flat timing of a block in a
+chip top has read hold 4 to 6 ps worse than the block alone, and sign-off
+has read the port inputs up to 5 ps below the flow, so the ports should
+keep about 5 ps in the chip top. The ``src_`` inputs can pay for this,
+because their setup slack at SS was over 100 ps in release 1.4 against the
+470 ps budget. The routing and ECO stages pad every endpoint to 10 ps in
+place of 8 ps, as in release 1.5. Shorter wires lower the delay of most
+paths, which costs hold, and the higher margin pads more endpoints, so the
+hold cells are expected above release 1.4's 1,156 and release 1.5's
+1,342, under the limit of 2,000. The ``src_`` delay cells (HB1xp67 to
+HB4xp67, 20 to 45 ps at FF) cost about 8 ps of setup for the 4 ps higher
+aim, against over 100 ps of slack.
+
+17.5 Spare cells
+----------------
+
+The base layout carries spare cells so that a later functional change can
+be made in metal alone. They are placed in clusters before global
+placement and fixed, each cluster in the free row span nearest to its
+point of a lattice of 10 columns and 7 rows over the core. A cluster
+holds one cell of each kind in one row, in the order of the following
+table.
+
+=========  =========================  ===============================
+Kind       Master                     Use
+=========  =========================  ===============================
+inv        INVx2_ASAP7_75t_R          inverter, and the mux's select
+buf        BUFx2_ASAP7_75t_R          buffer
+nand       NAND2x1_ASAP7_75t_R        two-input NAND
+nor        NOR2x1_ASAP7_75t_R         two-input NOR
+andor      AO21x1_ASAP7_75t_R         AND-OR
+mux        AO22x1_ASAP7_75t_R         two-input mux with an inverter
+flop       DFFASRHQNx1_ASAP7_75t_R    flop with reset
+tielo      TIELOx1_ASAP7_75t_R        ties the inputs low
+tiehi      TIEHIx1_ASAP7_75t_R        ties the flop's set high
+=========  =========================  ===============================
+
+The kit has no two-input mux, so the mux is an AO22x1 with the cluster's
+inverter on its select. The 70 clusters hold 490 spare cells and 140 tie
+cells, 1.0% and 1.3% of the 48,552 standard cells of the routed layout
+(filler, decaps and taps left out), and 69 um2. The lattice pitch is
+22.7 x 25.0 um, so every point lies within 16.9 um of a lattice point, but
+a lattice point on a macro moves its cluster to the nearest free span. The
+stage therefore measures every point of the core outside the keep-out, on
+a 2 um grid, against the nearest cell of each kind, and adds a cluster at
+the worst point while any lies more than 25 um away. On the release
+layout the worst point lies 24.7 um from its nearest spare (a nand, over
+the array's middle), and no cluster was added. An earlier set of 42
+clusters with two cells of most kinds on a 7 x 6 lattice left points up to
+31.9 um away.
+
+Every spare input is tied low by its cluster's TIELOx1, which drives 15
+pins, except the flop's set pin, which the cluster's TIEHIx1 holds high.
+The flop's reset pin is thus held low, so the flop stays in reset and its
+output is known from power-up. Its clock pin is on ``clk``, so the tree
+builder gives the spare flops leaves like any other flop, a change that
+uses one finds its clock already balanced, and sign-off finds no unclocked
+register. Outputs stay open. A spare flop costs its clock pin's switching
+and a spare gate only its leakage. The spare flops have no scan input and
+stay off the chains, and the scan and floorplan checks excuse them by name,
+so a flop taken into use is not scan-tested.
+
+The design resets synchronously (section 4.2). A change that uses a spare
+flop for a register of the design ties its reset and set pins high from a
+tie cell and builds the reset into D with the cluster's NOR or AND-OR, so
+the register keeps the synchronous reset of its unit and adds no recovery
+or removal check. The asynchronous reset serves only a register that must
+clear without a clock. Every spare's name starts with ``spare_``,
+followed by its lattice point (``r2c5``) or, for an added cluster, ``f``
+and a count, then its kind and index (``spare_r2c5_nand0``). The tie nets
+are ``spare_r2c5_low`` and ``spare_r2c5_high``.
+
+Neighbours in a cluster stand two sites apart, so the padded cells (the
+flop and the AO22x1) keep one free site on each side, as section 9 asks.
+The spares and their tie nets are marked don't-touch, so that repair
+neither resizes nor buffers them. Equivalence and sign-off's structure
+check take them as logic with no observable output. ``make LEVEL=compact
+spare-report`` writes the report that a metal-only change starts from
+(kinds, clusters, cells and places, and the reach of each kind), and
+``make LEVEL=compact check-spares`` holds the set to this section.
+
+17.6 Targets
+------------
+
+The level's configuration holds the locked limits (setup and hold at SS and
+FF in both modes, the port budgets, IR drop, layers, cells, throughput and
+the die area of 42,500 um2) and adds: workload power at most 195 mW
+(release 1.4's 192.5 mW with room for the spares), cell area at most
+8,150 um2 with the spares, hold slack at least 0, a drain wait of at most 8
+cycles, and release 1.4's ports and pin order (edge and order). The outline,
+the pin shapes, the macro places, the grid and the trees are the level's
+own. The own checks hold the floorplan with this outline (aspect ratio,
+keep-out, pin sides, macro orientation, layers, starting utilization of
+55.5%), the hold buffers to 2,000, the skew over every sink to 80 ps with
+the macro lead, the SLVT share to 32%, the three rules at zero, the 16
+chains with their shift simulation, the four-state reset check and the
+spare set of section 17.5.

@@ -58,6 +58,14 @@ F17    4542717+++  99ae89f     sign-off, FAIL    +50.2     0         +3.6      0
 R13    4542717+++  9afa185     ECO, GDS          +34.9     0         +10.1     0         0      22,872      release_1.5_layout.rst
 F18    4542717+++  9afa185     sign-off, PASS    +43.2     0         +6.5      0         0      22,872      release_1.5_layout.rst
 F19    4542717+++  21933b3     release, PASS     +43.2     0         +6.5      0         0      22,872      release_1.5.rst
+C1     4542717+++  391b4ec     ECO, GDS (11)     +118.0    0         +8.1      0         5      22,809      release_1.6_layout.rst
+C2     4542717+++  391b4ec     ECO, GDS (11)     +115.1    0         +8.1      0         5      n/a (12)    release_1.6_layout.rst
+C3     4542717+++  391b4ec     grid (11)         n/a       n/a       n/a       n/a       n/a    n/a         release_1.6_layout.rst
+C4     4542717+++  391b4ec     ECO, GDS (11)     +118.4    0         +8.1      0         0      22,876      release_1.6_layout.rst
+C5     4542717+++  391b4ec     ECO, GDS          +113.7    0         +10.2     0         0      22,886      release_1.6_layout.rst
+F20    4542717+++  391b4ec     sign-off, FAIL    +13.7     0         +8.1      0         0      22,886      release_1.6_layout.rst
+C6     4542717+++  cb95f68     ECO, GDS          +122.2    0         +10.1     0         0      22,871      release_1.6_layout.rst
+F21    4542717+++  cb95f68     sign-off, PASS    +128.9    0         +9.0      0         0      22,871      release_1.6_layout.rst
 =====  ==========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
 Runs F1 to F11 give the sign-off command's figures, with extracted
@@ -73,7 +81,8 @@ workload activity of the RTL of releases 1.2 and 1.3 with F12's power
 table. The RTL ``4542717+++`` adds the clock gating patch of release 1.4,
 and R10 and R11 lay it out on the recovery level. T1 is sign-off's timing
 of R11 at the 1.2 GHz grade's clocks (10), and R12 and R13 lay the same
-RTL out at 1.2 GHz on the grade's level.
+RTL out at 1.2 GHz on the grade's level. C1 to C6 lay out the same RTL
+again in the compact outline of release 1.6, on the compact level.
 
 (1) The RTL of 13:45, before its first commit, with the flow of commit
 ``66ba632`` less electrical repair. (2) A trial global route outside the
@@ -93,7 +102,12 @@ removed. (10) Sign-off's timing alone (``--only timing``) on R11's
 database with the grade's configuration. F17 failed only on the
 uncommitted views and the missing row of ``runs/signoff.csv``, and its
 timing read a functional SDC whose scan budget was corrected in the work
-tree after commit ``99ae89f``.
+tree after commit ``99ae89f``. (11) The working tree before commit
+``391b4ec``, with the outlines and spare sets that section 1 of the
+record gives. F20 failed only on the missing row of ``runs/signoff.csv``.
+C6 and F21 ran with the files of commits ``f9f55f4`` and ``cb95f68`` before
+they were committed. (12) C2's area was not written down before a later run
+replaced its database.
 
 Areas are the flow's ``report_design_area`` at the stage reached, and a
 sign-off run has the area of the layout that it judged. R2's area was
