@@ -20,7 +20,9 @@ gates, was never signed off, and release 1.4 replaces it. Release 1.2 was
 the functional ECO of run E2 that bounds the destination's wait after
 back-pressure (section 13), on release 1.1, the ECO that added the
 LAST_ERROR register. The figures below come from R11 and its sign-off run
-F15 unless a line says otherwise.
+F15 unless a line says otherwise. Section 9 gives what the 1.2 GHz grade
+changes, and section 10 what release 1.6, the compact outline with spare
+cells, changes.
 Figures on macro paths rest on the macros' typical views and are estimates.
 
 1 Clocks
@@ -252,3 +254,70 @@ in the workload run at the typical corner, and its own static drop is
 top's grid 0.83% (5.8 mV) of each rail's 2.5%. Hold inside the block has
 +6.5 ps at FF, which the top's flat timing, if it runs one, reads a few
 picoseconds worse than the block alone.
+
+10 The compact outline
+======================
+
+Release 1.6 is the block laid out anew for the chip top's smaller slot
+(gcr_packer specification, section 17). Its function, ports, clocks, modes,
+port budgets and register map are release 1.4's, and its pins keep release
+1.4's edges and order, so the top reconnects the same nets in the same
+order. The top changes the following:
+
+* The outline. The die is 231.12 x 179.28 um (41,435 um2) in place of
+  252.72 x 196.56 um, placed unmirrored with its origin at the south-west
+  corner. The fuse keep-out stays at the north-east corner, 30 x 30 um, now
+  from (201.12, 149.28) to (231.12, 179.28), with the same blockages.
+* The pin places. Every pin keeps its edge, layer pair and place in the
+  order, but the places are new: the stream pins span 2.16 to 147.12 um on
+  the west and east edges, 0.25 um a pin, and the north and south fields
+  follow the new table, array and queue places. ``views/compact/
+  gcr_packer_pins.csv`` gives every pin's edge, layer and centre.
+* The views. ``views/compact/`` holds the LEF, pin table, SDC files and
+  Liberty models of release 1.6 (built by ``make LEVEL=compact handoff`` into
+  ``build/handoff_compact/`` with the GDS, netlist and parasitics), with the
+  same file names as ``views/``. The M9 supply stripes keep the pitch of
+  section 5 over the new core, and the reserved tracks keep the phase of
+  section 6, counted from the new die origin.
+* The insertion delays, in the following table, measured as in section 1.
+
+============  ==========  ==============  ==============
+Clock         Period      Insertion, SS   Insertion, FF
+============  ==========  ==============  ==============
+``clk``       0.937 ns    248.8 ps        149.8 ps
+``reg_clk``   1.874 ns    255.7 ps        145.5 ps
+============  ==========  ==============  ==============
+
+The block draws 192.7 mW in the workload run at the typical corner, and its
+own static drop is 1.52% (10.6 mV) on the worse rail in sign-off run F21,
+which leaves the top's grid 0.98% (6.9 mV) of each rail's 2.5%. Hold at the
+input ports has +10.1 ps at FF in the block alone, and +9.0 ps is the
+block's worst.
+
+10.1 Spare cells
+----------------
+
+The layout carries 70 clusters of spare cells for metal-only changes, one
+of each kind in a row: INVx2, BUFx2, NAND2x1, NOR2x1, AO21x1 (AND-OR),
+AO22x1 (a two-input mux with the inverter on its select, since the kit has
+no mux), DFFASRHQNx1 (a flop with set and reset), and one TIELOx1 and one
+TIEHIx1. Every point of the core outside the keep-out lies within 25 um of
+a cell of each kind. ``make LEVEL=compact spare-report`` writes the list of
+clusters, cells and places from the routed layout.
+
+Every spare input is on its cluster's low tie net, except the flop's set
+pin on the high tie net and its clock pin on ``clk``, so the spare flops are
+held in reset and clocked and balanced by the tree like every other flop.
+Outputs are open. The spares and their tie nets are fixed and marked
+don't-touch. A metal-only change uses them as follows:
+
+* It disconnects the inputs that it needs from the tie net and wires them,
+  and wires the output. The tie cells stay for the inputs left tied.
+* A flop taken into use for a register of the design ties its reset and set
+  pins high and takes its unit's synchronous reset in D through the
+  cluster's NOR or AND-OR, since the design resets synchronously. Its clock
+  pin is already on the tree.
+* The spare flops are not on the scan chains, so a register moved onto one
+  is not scan-tested unless the change also stitches it.
+* The change's scripts must leave every other cell named ``spare_`` in
+  place, because a step that removes cells without loads would take them.
