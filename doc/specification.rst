@@ -1208,7 +1208,9 @@ outline step. A 1.3 to 1 die of 42,500 um2 would be about 181 um tall, so
 the array keeps its 4 x 4 arrangement and the core is made as short as the
 array and the grid allow. A core of 172.80 um would hold the array with no
 row below it, but there the grid's via stacks at the core's north edge fell
-on reserved M7 tracks (run C3). The next step, 174.96 um, holds the array
+on reserved M7 tracks (run C3), and with those stacks dropped the layout
+kept seven spacing violations between supply pads and reserved tracks and
+twice the congested area (run C7). The next step, 174.96 um, holds the array
 with 3.36 um of core above it and a clean grid. At 1.3 to 1 this gives the
 following outline.
 

@@ -66,6 +66,7 @@ C5     4542717+++  391b4ec     ECO, GDS          +113.7    0         +10.2     0
 F20    4542717+++  391b4ec     sign-off, FAIL    +13.7     0         +8.1      0         0      22,886      release_1.6_layout.rst
 C6     4542717+++  cb95f68     ECO, GDS          +122.2    0         +10.1     0         0      22,871      release_1.6_layout.rst
 F21    4542717+++  cb95f68     sign-off, PASS    +128.9    0         +9.0      0         0      22,871      release_1.6_layout.rst
+C7     4542717+++  cb95f68     ECO, GDS (13)     +112.3    0         +10.1     0         7      22,886      release_1.6_layout.rst
 =====  ==========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
 Runs F1 to F11 give the sign-off command's figures, with extracted
@@ -107,7 +108,8 @@ tree after commit ``99ae89f``. (11) The working tree before commit
 record gives. F20 failed only on the missing row of ``runs/signoff.csv``.
 C6 and F21 ran with the files of commits ``f9f55f4`` and ``cb95f68`` before
 they were committed. (12) C2's area was not written down before a later run
-replaced its database.
+replaced its database. (13) The core of 172.80 um with a trial grid stage
+that was not committed.
 
 Areas are the flow's ``report_design_area`` at the stage reached, and a
 sign-off run has the area of the layout that it judged. R2's area was

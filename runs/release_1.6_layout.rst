@@ -194,13 +194,39 @@ add 70 clock sinks, and the clock network grew by 0.13 mW. Hold cells fell
 by 270 and the ports' delay cells rose by 88. The hold margin and the port
 aim changed together, so their shares were not separated.
 
-4 What was not done or not checked
+4 The next outline step (run C7)
+================================
+
+C7 tried the core of 172.80 um again (die 228.96 x 177.12 um, 40,553.9 um2,
+56.7% starting utilization) on C6's flow, with a trial extension of the
+grid stage that also drops stacks whose M7 shapes fall on reserved tracks.
+The grid stage then passed, removing five shapes, and the flow read
++112.3 ps of setup at SS and +10.1 ps of hold at FF. Global routing ended
+with no overflow, but its first routes were short on 8,694 gcell edges
+against C6's 5,288, and 7.5% of the die stood over 100% of what detailed
+routing can fill against 3.5%, with the tightest gcell in lane 5's pair
+channel (115%). Detailed routing left seven spacing violations, all
+between supply pads and the reserved tracks' blockages: six on M6 at the
+keep-out's south edge (y = 146.9 um) and one on M7 at the core's north
+edge::
+
+    violation type: Metal Spacing
+        srcs: net:VSS obstruction:
+        bbox = (83.1680, 172.8450) - (83.1800, 172.9150) on Layer M7
+
+The outline is limited there by the grid's stacks beside the reserved
+tracks at two edges that this height brings onto the stacks, and by the
+doubled share of congested gcells. Mending the grid would take a rule for
+stacks within spacing of a reserved track, and the release keeps C6's
+outline, the smallest that closed, 2.2% larger than C7's. The trial grid
+stage was not kept, so C7 does not rebuild from the committed files.
+
+5 What was not done or not checked
 ==================================
 
-- The core of 172.80 um (run C3) would save 881 um2 more. It needs the
-  grid stage to drop stacks whose M7 shapes fall on reserved tracks, as it
-  does for M6, and was not pursued; C4's outline is the smallest that
-  closed.
+- The core of 172.80 um (runs C3 and C7) would save 881 um2 more. It was
+  left with seven grid spacing violations and twice C6's congested area
+  (section 4); C6's outline is the smallest that closed.
 - The reviewer's proposal to move the clock, reset and scan pins off lane
   0's macros (design review, J2) was not tried. The measured routing and
   timing there pass.
