@@ -86,10 +86,12 @@ background function_1200mhz function_run signoff/gcr_packer_1200mhz.toml "$ci_di
 # Release 1.0: flow through global placement and stitching, equivalence,
 # constraints and taps, and the floorplan targets
 # ------------------------------------------------------------------------------
+# The constraint and tap runs (--early) go to the background once their
+# level is placed, beside the function runs.
 step flow make place build/layout/8_1_stitch.odb
 step equivalence make equiv EQUIV_NETLIST=build/layout/8_1_stitch.v EQUIV_DIR=build/ci/equiv
-step early signoff run signoff/gcr_packer.toml --early build/layout/8_1_stitch.def \
-    --out "$ci_dir/signoff_early" -j 4
+background early signoff run signoff/gcr_packer.toml --early build/layout/8_1_stitch.def \
+    --out "$ci_dir/signoff_early" -j 2
 step floorplan make check-floorplan test-check-floorplan
 
 # ------------------------------------------------------------------------------
@@ -98,8 +100,8 @@ step floorplan make check-floorplan test-check-floorplan
 step flow_recovery make LEVEL=recovery place build/recovery/layout/8_1_stitch.odb
 step equivalence_recovery make LEVEL=recovery equiv EQUIV_NETLIST=build/recovery/layout/8_1_stitch.v \
     EQUIV_DIR=build/ci/equiv_recovery
-step early_recovery signoff run signoff/gcr_packer_recovery.toml --early build/recovery/layout/8_1_stitch.def \
-    --out "$ci_dir/signoff_early_recovery" -j 4
+background early_recovery signoff run signoff/gcr_packer_recovery.toml --early build/recovery/layout/8_1_stitch.def \
+    --out "$ci_dir/signoff_early_recovery" -j 2
 step floorplan_recovery make LEVEL=recovery check-floorplan
 
 # ------------------------------------------------------------------------------
@@ -108,8 +110,8 @@ step floorplan_recovery make LEVEL=recovery check-floorplan
 step flow_1200mhz make LEVEL=1200mhz place build/1200mhz/layout/8_1_stitch.odb
 step equivalence_1200mhz make LEVEL=1200mhz equiv EQUIV_NETLIST=build/1200mhz/layout/8_1_stitch.v \
     EQUIV_DIR=build/ci/equiv_1200mhz
-step early_1200mhz signoff run signoff/gcr_packer_1200mhz.toml --early build/1200mhz/layout/8_1_stitch.def \
-    --out "$ci_dir/signoff_early_1200mhz" -j 4
+background early_1200mhz signoff run signoff/gcr_packer_1200mhz.toml --early build/1200mhz/layout/8_1_stitch.def \
+    --out "$ci_dir/signoff_early_1200mhz" -j 2
 step floorplan_1200mhz make LEVEL=1200mhz check-floorplan
 
 # ------------------------------------------------------------------------------
@@ -118,8 +120,8 @@ step floorplan_1200mhz make LEVEL=1200mhz check-floorplan
 step flow_compact make LEVEL=compact place build/compact/layout/8_1_stitch.odb
 step equivalence_compact make LEVEL=compact equiv EQUIV_NETLIST=build/compact/layout/8_1_stitch.v \
     EQUIV_DIR=build/ci/equiv_compact
-step early_compact signoff run signoff/gcr_packer_compact.toml --early build/compact/layout/8_1_stitch.def \
-    --out "$ci_dir/signoff_early_compact" -j 4
+background early_compact signoff run signoff/gcr_packer_compact.toml --early build/compact/layout/8_1_stitch.def \
+    --out "$ci_dir/signoff_early_compact" -j 2
 step floorplan_compact make LEVEL=compact check-floorplan
 
 # ------------------------------------------------------------------------------
@@ -127,13 +129,14 @@ step floorplan_compact make LEVEL=compact check-floorplan
 # ------------------------------------------------------------------------------
 step synth_last_error make LEVEL=last_error eco-synth
 step synth_drain make LEVEL=drain eco-synth
-step early_last_error signoff run signoff/gcr_packer_last_error.toml --early build/last_error/synth/gcr_packer.v \
-    --out "$ci_dir/signoff_early_last_error" -j 4
-step early_drain signoff run signoff/gcr_packer_drain.toml --early build/drain/synth/gcr_packer.v \
-    --out "$ci_dir/signoff_early_drain" -j 4
+background early_last_error signoff run signoff/gcr_packer_last_error.toml --early build/last_error/synth/gcr_packer.v \
+    --out "$ci_dir/signoff_early_last_error" -j 2
+background early_drain signoff run signoff/gcr_packer_drain.toml --early build/drain/synth/gcr_packer.v \
+    --out "$ci_dir/signoff_early_drain" -j 2
 
 wait
 collect function function_last_error function_drain function_recovery function_1200mhz
+collect early early_recovery early_1200mhz early_compact early_last_error early_drain
 
 echo "ci: $passed passed, $failed failed"
 if ((failed)); then
