@@ -66,6 +66,7 @@ C5     4542717+++  391b4ec     ECO, GDS          +113.7    0         +10.2     0
 F20    4542717+++  391b4ec     sign-off, FAIL    +13.7     0         +8.1      0         0      22,886      release_1.6_layout.rst
 C6     4542717+++  cb95f68     ECO, GDS          +122.2    0         +10.1     0         0      22,871      release_1.6_layout.rst
 F21    4542717+++  cb95f68     sign-off, PASS    +128.9    0         +9.0      0         0      22,871      release_1.6_layout.rst
+F22    4542717+++  cb95f68     sign-off, PASS    +128.9    0         +9.0      0         0      22,871      release_1.6_layout.rst
 C7     4542717+++  cb95f68     ECO, GDS (13)     +112.3    0         +10.1     0         7      22,886      release_1.6_layout.rst
 =====  ==========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 

@@ -115,6 +115,12 @@ on C6 with its views committed (18 min 14 s), ended::
     figures: ... die_area_um2=41435 ... cell_area_um2=7882.2 ... power_mw=192.66 ... setup_slack_ns=0.12895 hold_slack_ns=0.009014 ...
     SIGNOFF PASS gcr_packer_compact: 31 passed; not applicable: antenna, levels, record
 
+Run F22 repeated F21 under the release bars with the one row of
+``signoff/pending`` (the starting utilization against item 9 of the
+requirements), ``signoff run signoff/gcr_packer_compact.toml --release``
+(18 min 56 s), and ended ``SIGNOFF PASS gcr_packer_compact: 32 passed``,
+its record check within 2% of F21's figures.
+
 The worst ``scan_in`` path now has +223.9 ps. The own checks (``make
 LEVEL=compact checks`` with F21's parasitics) all passed: spares, hold
 buffers, skew, SLVT, rules, scan with its shift simulation, four-state

@@ -8,7 +8,10 @@ header, and sends one mapping update per unit. It comes in two speed
 grades in ASAP7, each with 22 SRAM macros, at 64 bytes a cycle: release
 1.4 runs at 1.067 GHz with 56,611 placed instances (48,216 standard cells
 besides taps and end caps), and release 1.5, the same function, pins and
-outline, runs at 1.2 GHz with 57,060 (48,665). The design is
+outline, runs at 1.2 GHz with 57,060 (48,665). Release 1.6 is the compact
+derivative: release 1.4's function at 1.067 GHz laid out anew in a die of
+41,435 um2 in place of 49,675 um2, with 56,188 placed instances (48,552)
+of which 630 are spare cells for metal-only changes. The design is
 described in `doc/specification.rst`, what is seen at its ports and
 registers in `doc/interface.rst`, what the chip top provides and may assume
 in `doc/integration.rst`, and the review findings and their tests in
@@ -23,6 +26,102 @@ north-east corner, and the pins of each interface in the colour of the unit
 they feed. Data runs from the source pins on the west edge to the
 destination pins on the east edge. A larger copy is
 `doc/images/gcr_packer_layout_large.png`.
+
+## Release 1.6, compact outline
+
+Release 1.6 is release 1.4's function, clocks, ports and pin order in the
+chip top's next slot of at most 42,500 um2, about 1.3 to 1 with the fuse
+bank's keep-out at the north-east corner, on a level of its own
+(`make LEVEL=compact`, `signoff/gcr_packer_compact.toml`). As a new base
+layout it carries spare cells, so that a later functional change can be
+made in metal alone (`runs/release_1.6_layout.rst`, specification section
+17, integration notes section 10).
+
+![Routed layout of the compact outline](doc/images/gcr_packer_compact_layout.png)
+
+The routed layout of release 1.6 (run C6), drawn as release 1.4's with the
+spare cells as dark squares (`make LEVEL=compact picture`; larger copy
+`doc/images/gcr_packer_compact_layout_large.png`).
+
+- The buffer array's four rows (171.6 um) set the height. The smallest
+  outline that closed is a core of 226.80 x 174.96 um and a die of
+  231.12 x 179.28 um (41,435 um2, 16.6% under release 1.4's, 55.5%
+  starting utilization), with release 1.4's macro arrangement. One step
+  wider (run C1) left five grid spacing violations at the keep-out's edge;
+  one step shorter (runs C3, C7) left seven and twice the congested area.
+- Global routing ends with no overflow, and 3.5% of the die asks more than
+  detailed routing can fill (release 1.4: 2.3%). The densest region is a
+  pair channel of the array at 36.9% of its tracks (31.7%).
+- 70 clusters of one inverter, buffer, NAND2, NOR2, AO21, AO22 (the mux),
+  flop with reset and two tie cells are placed on a 10 x 7 lattice before
+  global placement and fixed, so that every point of the core lies within
+  25 um of each kind (24.7 um at worst). `make LEVEL=compact spare-report`
+  lists them.
+- The first sign-off (F20) read setup +13.7 ps on a scan input crossing
+  the die, which the flow had never timed against its functional bound;
+  repair now times `scan_in` as it did `scan_out`, and the path has
+  +223.9 ps. The ports' hold aim is 16 ps, for flat timing in the chip top.
+- A reviewer with only the requirements, the specification and the planned
+  change worked 15 cases (design review, section 6). The one rated high
+  was shown to be no fault, one medium was mended in the spare stage, two
+  were answered in the specification and one by measurement.
+
+Release 1.6 is **signed off** on its own level: run F21,
+`signoff run signoff/gcr_packer_compact.toml --record` on layout C6, ended
+SIGNOFF PASS with 31 checks passed, and the eleven own checks passed on it.
+Run F22 on the same layout with `--release` and the pending row below
+ended SIGNOFF PASS with 32 checks passed. The release run of all six levels from a clean clone
+is recorded in `runs/release_1.6.rst`.
+
+### Targets and results
+
+Figures come from sign-off run F21 of layout C6 and the own checks on it,
+with release 1.4's (runs F15, F16) beside them.
+
+| Target | Limit | Release 1.6 (compact) | Release 1.4 | Source |
+|---|---|---|---|---|
+| Die area (goal) | at most 42,500 um2 | 41,435.2 um2 | 49,674.6 um2 (goal 50,000) | sign-off goals |
+| Core clock, register clock | 0.937 ns, 1.874 ns | met | met | sign-off slack |
+| Workload power | at most 195 mW | 192.7 mW | 192.5 mW (goal 203) | sign-off power, goals |
+| Cell area, spares included | at most 8,150 um2 | 7,882 um2 | 7,821 um2 | sign-off goals |
+| Setup at SS | slack >= 0 | +128.9 ps | +100.8 ps | sign-off slack |
+| Hold at FF and SS | slack >= 0 | +9.0 ps at FF, +26.8 ps at SS | +5.4, +18.7 ps | sign-off slack |
+| Port budgets | as limits | met | met | sign-off slack, sdc |
+| Hold buffers | at most 2,000 | 886, and 584 port buffers sized as delay cells | 1,156 and 496 | own hold buffer check |
+| Clock skew over every sink | at most 80 ps | 69.5 ps at SS, 48.3 ps at FF | 66.4, 50.1 ps | own skew check |
+| Macro lead over launching flops | 45 ps at SS by design | 36.9 to 55.5 ps at SS, 20.0 to 40.1 ps at FF | 38.0 to 53.6, 19.4 to 39.6 ps | hold report |
+| Port registers near the mean arrival | 5% of the period | 14.5 ps (limit 46.9) | 12.8 ps | sign-off clocks |
+| Static IR drop per rail | at most 2.5% | 1.52% | 1.48% | sign-off ir |
+| SLVT share | at most 32% | 2.83% | 4.14% | own SLVT check |
+| Rules (clock layers, padding, free tracks) | zero violations | 0 | 0 | own rule check |
+| Scan chains | 16 within 10% | 16 of 719 or 720 flops, 2 lockup latches, 70 spare flops off the chains | 16, no spares | own scan shift check |
+| Control outputs after reset | known | 14 of 14 | same | own four-state check |
+| Floorplan (aspect, keep-out, pin sides, macros, layers, utilization) | as the outline | 1.296, 55.5% starting | 1.292, 46.1% | own floorplan check |
+| Spare cells | each kind within about 25 um, about 1% | 24.7 um, 490 spares (1.0%) and 140 ties | none | own spare check |
+| Ports and pin order | release 1.4's | same | release 1.2's | sign-off frozen |
+| DRC, LVS, routing | clean | clean, 0 router violations | clean | sign-off drc, lvs, routing |
+| Throughput | 64.0 bytes a cycle | 64.0 | 64.0 | bench workload |
+| Drain wait with `dst_tready` high | at most 8 cycles | 8 | 8 | bench, sign-off goals |
+| Coverage, lines and branches | as limits | 99.5%, 99.0% | same | sign-off coverage |
+| Mutants (data, control) | as limits | 100%, 95% | same | sign-off mutants |
+
+### Open in release 1.6
+
+- The starting utilization is 55.5% where item 9 of the requirements asks
+  for 46%, which the locked slot of 42,500 um2 cannot hold (47,867 um2 of
+  core). It stands in `signoff/pending` as a departure of the locked limits
+  from the requirements.
+- The clock, reset and scan pins stand under lane 0's macros, where the
+  tightest gcell lies (design review, J2). Routing and timing there pass,
+  and moving them was not tried.
+- The next outline step down (run C7) was not closed.
+- Flat timing inside a chip top was not run. The ports keep +10.1 ps of
+  hold at FF in the block alone.
+- A spare flop taken into use is not on a scan chain, and the spares' use
+  rests on the rules of integration notes section 10.1, which no change has
+  exercised yet.
+- The macro figures rest on typical-only views, and the one surviving
+  control mutant is release 1.4's.
 
 ## Release 1.5, 1.2 GHz grade
 
@@ -603,6 +702,17 @@ These stay open, each with its reason, and none of them is a sign-off item.
 
 ## Status
 
+Release 1.6, the compact outline, is **signed off** on its own level: its
+layout C6 passed every check of the sign-off command (run F21, SIGNOFF
+PASS, and run F22 under the release bars) and the eleven own checks, with
+a die of 41,435 um2 against the slot's 42,500 um2, setup at +128.9 ps and
+the workload power at 192.7 mW against 195 mW. It is recorded in
+`runs/release_1.6_layout.rst`, and the figures of its section come from
+runs F21 and F22. The release run of all six levels from a clean clone
+and the commit it ran on are recorded in `runs/release_1.6.rst`. One item
+stands in `signoff/pending`: the compact level's starting utilization
+against item 9 of the requirements.
+
 Release 1.5, the 1.2 GHz grade (commit `21933b3`), is **signed off**: its
 layout R13 passed every check of the sign-off command under the release
 bars (runs F18 and F19, SIGNOFF PASS) and the ten own checks, with setup at
@@ -629,38 +739,46 @@ constraints by mode, the flow from synthesis to GDS with a scripted ECO
 stage, the functional ECOs of releases 1.1 and 1.2 with one set of ECO
 stages, the clock gating of release 1.4 with its own synthesis, clock tree,
 chain order and hold repair, the 1.2 GHz grade of release 1.5 on a level
-of its own, a sign-off configuration for each level, the hand-off views of
-release 1.4 (`make handoff`) and of release 1.5
-(`make LEVEL=1200mhz handoff`) and their committed copies in `views/` and
-`views/1200mhz/`, the workload activity report, the timing report by path
-class, the ten own checks, the release-view and grade-view comparisons and
+of its own, the compact outline of release 1.6 with its spare cells on
+another, a sign-off configuration for each level, the hand-off views of
+release 1.4 (`make handoff`), of release 1.5
+(`make LEVEL=1200mhz handoff`) and of release 1.6
+(`make LEVEL=compact handoff`) and their committed copies in `views/`,
+`views/1200mhz/` and `views/compact/`, the workload activity report, the
+timing report by path class, the routing and density reports by region,
+the ten own checks and the spare check, the release-view and grade-view
+comparisons and
 the ECO's cone proofs with their failure tests, and the landing checks
 (`make ci`). Open: the items listed under each release.
 
 ## Building and testing
 
 The landing test is `make ci` (run by `.ci/run`). It runs the testbench,
-coverage and the mutation check on all five configurations in the
-background, while synthesis and the layout through global placement and
-stitching run with the flow's own checks on releases 1.0, 1.4 and 1.5,
-each with the equivalence of its stitched netlist with its RTL, the early
-sign-off run on it and the floorplan check, and the early sign-off run
-reads the synthesized netlists of releases 1.1 and 1.2. In a clean clone
-of commit `df0b7aa` it passed 25 of 25 steps in 18 min 3 s, with an empty
-HOME (16 min 39 s on `72183ff`).
+coverage and the mutation check on the five configurations of releases 1.0
+to 1.5 in the background (release 1.6 has release 1.4's RTL and bench),
+while synthesis and the layout through global placement and stitching run
+with the flow's own checks on releases 1.0, 1.4, 1.5 and 1.6, each with the
+equivalence of its stitched netlist with its RTL and the floorplan check.
+The early sign-off runs on those four layouts and on the synthesized
+netlists of releases 1.1 and 1.2 go to the background as their inputs are
+built. The time of its last run on a clean clone is in
+`runs/release_1.6.rst`.
 
-The Makefile has five levels. `LEVEL=base` (the default) is release 1.0's
+The Makefile has six levels. `LEVEL=base` (the default) is release 1.0's
 layout in `build/layout/`, `LEVEL=last_error` is the ECO of release 1.1 on
 it in `build/last_error/layout/`, `LEVEL=drain` is the ECO of release 1.2
 on release 1.1's layout in `build/drain/layout/`, and `LEVEL=recovery` is
 release 1.4's layout of its own clock-gated copy and netlist in
 `build/recovery/layout/`, and `LEVEL=1200mhz` is release 1.5, the same
 function synthesized and laid out at the 1.2 GHz grade in
-`build/1200mhz/layout/`. Both ECO levels run the same stages
-(`scripts/eco.mk`), and the recovery and 1200mhz levels share the stages
-up to the scan stitching with release 1.0 and have their own after them
-(`scripts/recovery.mk`), the 1200mhz level with its own SDCs, core and
-settings (`flow/grade_1200mhz_*.tcl`).
+`build/1200mhz/layout/`, and `LEVEL=compact` is release 1.6, the same
+function laid out in the compact outline with spare cells in
+`build/compact/layout/`. Both ECO levels run the same stages
+(`scripts/eco.mk`), and the recovery, 1200mhz and compact levels share the
+stages up to the scan stitching with release 1.0 and have their own after
+them (`scripts/recovery.mk`), the 1200mhz level with its own SDCs, core and
+settings (`flow/grade_1200mhz_*.tcl`) and the compact level with its own
+core, spare stage and settings (`flow/compact_*.tcl`, `flow/spares.tcl`).
 
 | Target | What it does |
 |---|---|
@@ -671,12 +789,14 @@ settings (`flow/grade_1200mhz_*.tcl`).
 | `make last-error`, `make drain`, `make recovery` | the layouts up to release 1.1's or 1.2's ECO or release 1.4's layout, each with the levels before it |
 | `make handoff` | the hand-off views of release 1.4 into `build/handoff/` |
 | `make LEVEL=1200mhz handoff`, `make LEVEL=1200mhz views` | release 1.5's views into `build/handoff_1200mhz/`, and their copies into `views/1200mhz/` |
+| `make LEVEL=compact handoff`, `make LEVEL=compact views` | release 1.6's views into `build/handoff_compact/`, and their copies into `views/compact/` |
+| `make LEVEL=compact spare-report`, `check-spares` | the spare cells of release 1.6's layout by kind and cluster, and their check |
 | `make LEVEL=... timing-classes` | a sign-off run's endpoint slacks by path class, with each class's worst path (`CLASS_RUN`, `CLASS_DB`) |
 | `make views` | copies the committed views from `build/handoff/` to `views/` |
 | `make LEVEL=... handoff-level` | release 1.0's, 1.1's or 1.2's views into `build/handoff_1.0/`, `build/handoff_1.1/` or `build/handoff_1.2/` |
 | `make LEVEL=recovery hold-report` | the hold buffers of release 1.4's layout by endpoint class, and the macro clock leads |
 | `make LEVEL=... activity-report` | the workload's macro, clock-gate and register activity of a level's RTL (`ACTIVITY_POWER` names a sign-off power table for the savings) |
-| `make picture` | the layout pictures in `doc/images/` (`LEVEL=recovery` for release 1.4, `LEVEL=1200mhz` for release 1.5) |
+| `make picture` | the layout pictures in `doc/images/` (`LEVEL=recovery` for release 1.4, `LEVEL=1200mhz` for release 1.5, `LEVEL=compact` for release 1.6) |
 | `make checks` | the project's own sign-off scripts on a level's final layout and views |
 | `make check-release-views` | release 1.4's views against release 1.0's |
 | `make check-grade-views` | release 1.5's views against release 1.4's |
@@ -694,11 +814,13 @@ The project needs the sign-off command `signoff` (configured in
 `signoff/gcr_packer_last_error.toml` for the ECO of release 1.1 and
 `signoff/gcr_packer_drain.toml` for the ECO of release 1.2 and
 `signoff/gcr_packer_recovery.toml` for release 1.4's layout and
-`signoff/gcr_packer_1200mhz.toml` for release 1.5's, with the shared
+`signoff/gcr_packer_1200mhz.toml` for release 1.5's and
+`signoff/gcr_packer_compact.toml` for release 1.6's, with the shared
 settings in `signoff/gcr_packer.common.toml`, the modes of each grade in
 `signoff/gcr_packer.grade_1067.toml` and `signoff/gcr_packer.grade_1200mhz.toml`,
-and the locked limits in `signoff/gcr_packer.limits.toml` and
-`signoff/gcr_packer_1200mhz.limits.toml`), the team's synthesis, place-and-route,
+and the locked limits in `signoff/gcr_packer.limits.toml`,
+`signoff/gcr_packer_1200mhz.limits.toml` and
+`signoff/gcr_packer_compact.limits.toml`), the team's synthesis, place-and-route,
 simulation and equivalence tools (versions and the step each runs are in
 `tools/README.rst`; the equivalence tool also proves the ECOs' cones),
 OpenROAD for the hand-off parasitics and OpenSTA for the timing-model
@@ -718,9 +840,9 @@ and the GDS merge, Verilator, GNU patch, and Python 3 with tkinter. The ASAP7 pl
 | `flow/` | layout scripts, one per stage |
 | `scripts/` | the project's own checks and the CI script |
 | `signoff/` | sign-off configuration and locked limits |
-| `views/` | committed hand-off views: LEF abstract, Liberty models, SDC, pin order |
+| `views/` | committed hand-off views of release 1.4 (LEF abstract, Liberty models, SDC, pin order), with those of releases 1.5 and 1.6 in `views/1200mhz/` and `views/compact/` |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `eco/` | the patches of releases 1.1 (LAST_ERROR), 1.2 (drain priority) and 1.4 (clock gating) and the design files of their patched copies |
-| `tests/` | inputs written by the project, the failure tests of the own checks, the bench patch of run B2 and the planted faults of the drain and recovery levels' sign-off |
+| `eco/` | the patches of releases 1.1 (LAST_ERROR), 1.2 (drain priority) and 1.4 (clock gating) and the design files of the patched copies of each level |
+| `tests/` | inputs written by the project, the failure tests of the own checks, the bench patch of run B2 and the planted faults of the later levels' sign-off |
 | `tools/` | everything that names the team's tools |
 | `doc/` | specification, interface, integration notes and design review |
