@@ -1328,8 +1328,10 @@ grid. The M5 straps run over every macro and the M8 and M9 stripes cover the
 die. With the same power on about 17% less area the mesh carries the same
 current through fewer stacks. The macros and the grid over them keep
 their size, and the cells' current crowds into a cell region 27% smaller,
-so from release 1.4's 1.48% (run F15) a drop of 1.8 to 2.0% is expected,
-an estimate on typical-only macro views.
+so from release 1.4's 1.48% (run F15) a drop of 1.8 to 2.0% was expected,
+an estimate on typical-only macro views. Sign-off read 1.52% on the worse
+rail of the release layout (run F21), with the worst drop at the queue
+macros.
 
 The trees keep section 7's plan: register trees of BUFx4f leaves on M6 and
 M7 trunks, and the macro branch from the ``clk`` port with its 45 ps lead
@@ -1338,7 +1340,9 @@ the array, so the branch's hub and columns stand closer to the port. The
 skew limit stays at 80 ps over every sink, which the spare flops join. The
 budget of section 7.2 (45 ps lead, 12 ps flop spread, 8 ps macro spread
 and 5 ps between the flow and the own check) leaves 10 ps, carried over
-from releases 1.3 and 1.4 and measured again here.
+from releases 1.3 and 1.4 and measured again here. On the release layout
+the skew over every sink is 69.5 ps at SS and 48.3 ps at FF, and the macro
+leads are 36.9 to 55.5 ps at SS.
 
 The hold plan is section 7.4's with two margins raised. The input ports'
 delay cells aim at 16 ps at FF instead of 12 ps. Flat timing of a block in a
@@ -1349,10 +1353,19 @@ because their setup slack at SS was over 100 ps in release 1.4 against the
 470 ps budget. The routing and ECO stages pad every endpoint to 10 ps in
 place of 8 ps, as in release 1.5. Shorter wires lower the delay of most
 paths, which costs hold, and the higher margin pads more endpoints, so the
-hold cells are expected above release 1.4's 1,156 and release 1.5's
-1,342, under the limit of 2,000. The ``src_`` delay cells (HB1xp67 to
-HB4xp67, 20 to 45 ps at FF) cost about 8 ps of setup for the 4 ps higher
-aim, against over 100 ps of slack.
+hold cells were expected above release 1.4's 1,156, under the limit of
+2,000. The release layout has 886 hold cells and 584 port buffers sized as
+delay cells (release 1.4: 496), so the ports' delay cells took more of the
+hold and the count fell. Sign-off reads +10.1 ps at FF at the ``src_``
+inputs (release 1.4: +5.4 ps) and +9.0 ps for the block, inside the
+planner. The ``src_`` delay cells (HB1xp67 to HB4xp67, 20 to 45 ps at FF)
+cost about 8 ps of setup for the 4 ps higher aim, against over 100 ps of
+slack, and the ``src_`` class reads +138.5 ps at SS.
+
+Repair also times ``scan_in`` at its functional bound of half a period, as
+it did ``scan_out``. The scan pins stand under the array and a chain can
+start at the north edge, and the first layout's sign-off read +13.7 ps on
+such a path (run F20), which the release layout has at +223.9 ps.
 
 17.5 Spare cells
 ----------------
