@@ -68,6 +68,7 @@ C6     4542717+++  cb95f68     ECO, GDS          +122.2    0         +10.1     0
 F21    4542717+++  cb95f68     sign-off, PASS    +128.9    0         +9.0      0         0      22,871      release_1.6_layout.rst
 F22    4542717+++  cb95f68     sign-off, PASS    +128.9    0         +9.0      0         0      22,871      release_1.6_layout.rst
 C7     4542717+++  cb95f68     ECO, GDS (13)     +112.3    0         +10.1     0         7      22,886      release_1.6_layout.rst
+F23    4542717+++  f70ddb3     release, PASS     +128.9    0         +9.0      0         0      22,871      release_1.6.rst
 =====  ==========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
 Runs F1 to F11 give the sign-off command's figures, with extracted

@@ -66,12 +66,16 @@ spare cells as dark squares (`make LEVEL=compact picture`; larger copy
   was shown to be no fault, one medium was mended in the spare stage, two
   were answered in the specification and one by measurement.
 
-Release 1.6 is **signed off** on its own level: run F21,
+Release 1.6 is commit `f70ddb3`, and is **signed off**. Run F21,
 `signoff run signoff/gcr_packer_compact.toml --record` on layout C6, ended
 SIGNOFF PASS with 31 checks passed, and the eleven own checks passed on it.
 Run F22 on the same layout with `--release` and the pending row below
-ended SIGNOFF PASS with 32 checks passed. The release run of all six levels from a clean clone
-is recorded in `runs/release_1.6.rst`.
+ended SIGNOFF PASS with 32 checks passed. Run F23,
+`make signoff SIGNOFF_ARGS=--release` in a clean clone of `f70ddb3`
+(171 minutes), rebuilt all six layouts, with the DEFs of releases 1.0 to
+1.5 unchanged byte for byte and the compact level's equal to C6, and ended
+SIGNOFF PASS for all six levels under the release bars. All 58 own checks
+and both view comparisons passed (`runs/release_1.6.rst`).
 
 ### Targets and results
 
@@ -702,23 +706,26 @@ These stay open, each with its reason, and none of them is a sign-off item.
 
 ## Status
 
-Release 1.6, the compact outline, is **signed off** on its own level: its
+Release 1.6, the compact outline, is **signed off**: its
 layout C6 passed every check of the sign-off command (run F21, SIGNOFF
 PASS, and run F22 under the release bars) and the eleven own checks, with
 a die of 41,435 um2 against the slot's 42,500 um2, setup at +128.9 ps and
-the workload power at 192.7 mW against 195 mW. It is recorded in
-`runs/release_1.6_layout.rst`, and the figures of its section come from
-runs F21 and F22. The release run of all six levels from a clean clone
-and the commit it ran on are recorded in `runs/release_1.6.rst`. One item
+the workload power at 192.7 mW against 195 mW. Release 1.6 is commit
+`f70ddb3`, which run F23 signed off with all six levels in a clean clone.
+It is recorded in `runs/release_1.6_layout.rst` and `runs/release_1.6.rst`,
+and the figures of its section come from runs F21 and F22 on layout C6,
+which run F23 rebuilt byte for byte from `f70ddb3`. The commits after it change only the records, this README and the
+specification's section 17.4, which adds the measured figures. One item
 stands in `signoff/pending`: the compact level's starting utilization
 against item 9 of the requirements.
 
-Release 1.5, the 1.2 GHz grade (commit `21933b3`), is **signed off**: its
+Release 1.5, the 1.2 GHz grade (commit `21933b3`), is **signed off**, and
+was signed off again with the other levels in run F23: its
 layout R13 passed every check of the sign-off command under the release
 bars (runs F18 and F19, SIGNOFF PASS) and the ten own checks, with setup at
 +43.2 ps at 0.833 ns and the workload power at 216.4 mW against 222 mW.
 The grade is recorded in `runs/release_1.5_layout.rst` and
-`runs/release_1.5.rst`. The figures in this README come from runs F18 and
+`runs/release_1.5.rst`. The figures of its section come from runs F18 and
 F19 on commit `21933b3`. The commits after it change only records, the
 specification's class table (cell and wire delay added) and the first
 line of the class report, which now names its generator.
