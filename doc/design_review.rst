@@ -639,10 +639,12 @@ answer.
 |       |                                              |            | the locked limits that departs from    |                                    |
 |       |                                              |            | the requirements.                      |                                    |
 +-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
-| X2    | A 228.96 um core would give a 233.28 x       | low        | No change. The issue asks for the      | sign-off goals, die area (F21)     |
-|       | 179.28 die (41,822 um2), closer to 1.3 to 1, |            | smallest outline that closes, and the  |                                    |
-|       | with the added width in the wire-bound west  |            | compact layout closes at 226.80 um.    |                                    |
-|       | strip.                                       |            | 17.1 says so.                          |                                    |
+| X2    | A 228.96 um core would give a 233.28 x       | low        | No change. In the compact slot the     | sign-off goals, die area (F21)     |
+|       | 179.28 die (41,822 um2), closer to 1.3 to 1, |            | smallest outline that closes is the    |                                    |
+|       | with the added width in the wire-bound west  |            | aim (specification, section 17.1), so  |                                    |
+|       | strip.                                       |            | the die is not widened to the slot.    |                                    |
+|       |                                              |            | The compact layout closes at a core    |                                    |
+|       |                                              |            | width of 226.80 um.                    |                                    |
 +-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
 | X3    | Stale or unclear text: the keep-out takes    | low        | Mended in 17.1 to 17.4. The SDC's      | sign-off sdc (F21)                 |
 |       | 775 um2 of the core, not 900; section 6.3    |            | 1.874 ns is shorter than the limits'   |                                    |
