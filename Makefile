@@ -93,8 +93,27 @@ LEVEL_SETTINGS      := flow/compact_settings.tcl
 OUTLINE_SETTINGS    := flow/compact_outline.tcl
 VIEWS_DIR           := views/compact
 
+else ifeq ($(LEVEL),error_clear)
+# Release 1.7 adds a clearable VALID to LAST_ERROR and the revision to ID, as
+# a metal-only ECO on release 1.6's routed database: the fourth patch goes
+# onto the compact level's three, into a copy and a synthesis of the level's
+# own, and the spare cells of release 1.6 carry the change.
+ECO_NAME            := error_clear
+ECO_PATCHES         := eco/last_error.patch eco/drain_priority.patch eco/clock_gating.patch \
+                       eco/error_clear.patch
+ECO_START_DIR       := build/compact/layout
+SPARE_TABLE         := eco/error_clear_spares.txt
+LAYOUT_DIR          := build/error_clear/layout
+CHECK_DIR           := build/error_clear/checks
+HANDOFF_DIR         := build/handoff_error_clear
+HANDOFF_WORK        := build/handoff_error_clear_work
+HANDOFF_START_LEF   := views/compact/gcr_packer.lef
+LEVEL_SETTINGS      := flow/compact_settings.tcl
+OUTLINE_SETTINGS    := flow/compact_outline.tcl
+VIEWS_DIR           := views/error_clear
+
 else
-$(error LEVEL is base, last_error, drain, recovery, 1200mhz or compact, not $(LEVEL))
+$(error LEVEL is base, last_error, drain, recovery, 1200mhz, compact or error_clear, not $(LEVEL))
 endif
 
 # The functional and flow SDCs of the level's grade
@@ -116,7 +135,7 @@ endif
 # that runs on every landing.
 EQUIV_NETLIST  ?= $(LAYOUT_DIR)/7_place.v
 
-ifneq ($(filter recovery 1200mhz compact,$(LEVEL)),)
+ifneq ($(filter recovery 1200mhz compact error_clear,$(LEVEL)),)
 EQUIV_RTL       = $(ECO_RTL_FILES)
 EQUIV_SYNTH     = $(ECO_SYNTH_NETLIST)
 endif
@@ -131,7 +150,7 @@ include tools/tools.mk
 ifneq ($(filter recovery 1200mhz compact,$(LEVEL)),)
 LAYOUT_NETLIST ?= $(ECO_SYNTH_NETLIST)
 endif
-ifneq ($(filter 1200mhz compact,$(LEVEL)),)
+ifneq ($(filter 1200mhz compact error_clear,$(LEVEL)),)
 LAYOUT_SDC     ?= $(ECO_SYNTH_SDC)
 endif
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
@@ -215,18 +234,23 @@ $(LAYOUT_DIR)/8_1_stitch.v $(LAYOUT_DIR)/8_1_stitch.def: $(LAYOUT_DIR)/8_1_stitc
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/8_4_eco.odb
 endif
 
-# The compact level's spare cells, which the scan check leaves off the chains
-ifeq ($(LEVEL),compact)
+# The spare cells of the compact level and of its metal-only ECO, which the
+# scan check leaves off the chains until they are used
+ifneq ($(filter compact error_clear,$(LEVEL)),)
 SPARE_PREFIX := spare_
 include scripts/spares.mk
 
 checks: check-spares
+endif
 
+ifeq ($(LEVEL),compact)
 test-checks: test-check-spares
 endif
 
 ifneq ($(filter recovery 1200mhz compact,$(LEVEL)),)
 include scripts/recovery.mk
+else ifeq ($(LEVEL),error_clear)
+include scripts/spare_eco.mk
 else ifneq ($(LEVEL),base)
 include scripts/eco.mk
 
@@ -344,7 +368,8 @@ signoff:
 	@$(MAKE) --no-print-directory LEVEL=drain eco-synth layout handoff-level
 	@$(MAKE) --no-print-directory LEVEL=recovery eco-synth layout handoff-level
 	@$(MAKE) --no-print-directory LEVEL=1200mhz eco-synth layout handoff-level
-	@$(MAKE) --no-print-directory LEVEL=compact eco-synth layout handoff-level
+	@$(MAKE) --no-print-directory LEVEL=compact eco-synth layout handoff-level spare-report
+	@$(MAKE) --no-print-directory LEVEL=error_clear eco-synth layout handoff-level
 	@status=0; \
 	$(SIGNOFF) run signoff/gcr_packer.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k LEVEL=base checks \
@@ -364,8 +389,12 @@ signoff:
 	$(SIGNOFF) run signoff/gcr_packer_compact.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k LEVEL=compact checks \
 	    CHECK_SPEF=build/signoff/gcr_packer_compact/parasitics/SS.spef || status=1; \
+	$(SIGNOFF) run signoff/gcr_packer_error_clear.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k LEVEL=error_clear checks \
+	    CHECK_SPEF=build/signoff/gcr_packer_error_clear/parasitics/SS.spef || status=1; \
 	$(MAKE) --no-print-directory check-release-views || status=1; \
 	$(MAKE) --no-print-directory check-grade-views || status=1; \
+	$(MAKE) --no-print-directory check-eco-views || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -493,6 +522,17 @@ GRADE_VIEWS := build/handoff_1200mhz
 
 check-grade-views:
 	$(PYTHON) scripts/compare_release_views.py $(RELEASE_VIEWS) $(GRADE_VIEWS) --grade
+
+# Release 1.7, a metal-only change, keeps release 1.6's LEF, pins and pin
+# order, and its SDCs differ only in the insertion delays.
+ECO_START_VIEWS := build/handoff_compact
+ECO_VIEWS       := build/handoff_error_clear
+
+.PHONY: check-eco-views
+
+check-eco-views:
+	$(PYTHON) scripts/compare_release_views.py $(ECO_START_VIEWS) $(ECO_VIEWS)
+	cmp $(ECO_START_VIEWS)/gcr_packer.lef $(ECO_VIEWS)/gcr_packer.lef
 
 test-check-release-views:
 	$(PYTHON) tests/checks/test_release_views.py $(VIEWS_DIR) --work $(CHECK_DIR)/tests/release_views

@@ -42,10 +42,24 @@ $(LEF_WORK_DIR)/merged.lef $(LEF_WORK_DIR)/exact.lef &: $(LAYOUT_DIR)/final.odb 
 	    > $(LEF_WORK_DIR)/abstract.log 2>&1 \
 	    || { tail -n 20 $(LEF_WORK_DIR)/abstract.log; rm -f $(LEF_WORK_DIR)/*.lef; exit 1; }
 
-$(HANDOFF_DIR)/gcr_packer.lef: $(LEF_WORK_DIR)/merged.lef $(LEF_WORK_DIR)/exact.lef $(LAYOUT_DIR)/final.def \
+LAYOUT_LEF := $(if $(HANDOFF_START_LEF),$(HANDOFF_WORK)/layout_abstract.lef,$(HANDOFF_DIR)/gcr_packer.lef)
+
+$(LAYOUT_LEF): $(LEF_WORK_DIR)/merged.lef $(LEF_WORK_DIR)/exact.lef $(LAYOUT_DIR)/final.def \
         flow/settings.tcl scripts/write_abstract.py scripts/handoff_files.py
+	@mkdir -p $(@D)
 	$(PYTHON) scripts/write_abstract.py --merged $(LEF_WORK_DIR)/merged.lef --exact $(LEF_WORK_DIR)/exact.lef \
 	    --def $(LAYOUT_DIR)/final.def --settings flow/settings.tcl --platform $(PLATFORM_DIR) --out $@
+
+# A metal-only change hands off the LEF of the layout it started from, since
+# the chip top keeps it. The chip routes over the block only in the keep-out
+# and on the reserved tracks, which the rule check holds free, so the start's
+# LEF stays a valid abstract once the new layout's own abstract has the same
+# outline and pins; the two differ only in obstructions elsewhere.
+ifdef HANDOFF_START_LEF
+$(HANDOFF_DIR)/gcr_packer.lef: $(LAYOUT_LEF) $(HANDOFF_START_LEF) scripts/compare_release_views.py
+	$(PYTHON) scripts/compare_release_views.py --lef $(HANDOFF_START_LEF) $(LAYOUT_LEF)
+	cp $(HANDOFF_START_LEF) $@
+endif
 
 # ------------------------------------------------------------------------------
 # Parasitics
