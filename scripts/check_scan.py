@@ -45,13 +45,51 @@ class Tracer:
     def __init__(self, netlist, lef):
         self.netlist = netlist
         self.lef = lef
+        self.muxed = set()
+        self.scan_enable = self.buffered("scan_en")
 
     def master(self, instance):
         return self.lef.master(self.netlist.instances[instance][0])
 
+    def buffered(self, port):
+        """Nets that carry a port's value through buffers and inverter pairs."""
+        seen = set()
+        found = set()
+        front = [(self.netlist.net(port), 0)]
+        while front:
+            net, parity = front.pop()
+            if (net, parity) in seen:
+                continue
+            seen.add((net, parity))
+            if parity == 0:
+                found.add(net)
+            for instance, pin in self.netlist.loads.get(net, []):
+                kind = self.kind(instance)
+                if kind in ("buffer", "inverter") and pin in signal_pins(self.master(instance), "INPUT"):
+                    following = self.netlist.instances[instance][1].get(signal_pins(self.master(instance), "OUTPUT")[0])
+                    if following is not None:
+                        front.append((following, parity ^ (kind == "inverter")))
+        return found
+
+    def muxed_flop(self, instance, pin):
+        """The plain flop behind an AO22 scan mux, when pin is the scan data
+        input of the product whose other input is the scan enable."""
+        master_name, pins = self.netlist.instances[instance]
+        if not re.match(r"AO22x", master_name):
+            return None
+        partner = {"A1": "A2", "A2": "A1", "B1": "B2", "B2": "B1"}.get(pin)
+        if partner is None or pins.get(partner) not in self.scan_enable:
+            return None
+        output = pins.get("Y")
+        for load, load_pin in self.netlist.loads.get(output, []):
+            load_master = self.netlist.instances[load][0]
+            if load_pin == "D" and re.match(r"DFF", load_master):
+                return load
+        return None
+
     def kind(self, instance):
         name = self.netlist.instances[instance][0]
-        if re.match(r"SDF", name):
+        if re.match(r"SDF", name) or instance in self.muxed:
             return "flop"
         if re.match(r"(DLL|DHL)x", name):
             return "latch"
@@ -79,6 +117,10 @@ class Tracer:
                 kind = self.kind(instance)
                 if kind == "flop" and pin == "SI":
                     found.append(("flop", instance, parity))
+                elif kind == "other" and self.muxed_flop(instance, pin) is not None:
+                    flop = self.muxed_flop(instance, pin)
+                    self.muxed.add(flop)
+                    found.append(("flop", flop, parity))
                 elif kind == "latch" and pin == "D":
                     found.append(("latch", instance, parity))
                 elif kind in ("buffer", "inverter") and pin in signal_pins(self.master(instance), "INPUT"):
@@ -333,8 +375,17 @@ def main():
         flops = {name for name, (master, _) in netlist.instances.items() if master in flop_masters}
         chained = {name for chain in chains for name, kind in chain["elements"] if kind == "flop"}
         # Spare flops stay off the chains and are not scan-tested until a
-        # metal-only change uses them.
-        spares = {name for name in flops - chained if args.spare_prefix and name.startswith(args.spare_prefix)}
+        # metal-only change uses them. A spare in use, whose D is no longer
+        # on a tie cell, must be on a chain like any other flop.
+        def tied(name):
+            net = netlist.instances[name][1].get("D")
+            if net is None or net.startswith("CONSTANT:"):
+                return True
+            return any(re.match(r"TIE(LO|HI)x", netlist.instances[other][0])
+                       for other, _ in netlist.loads.get(net, []) if other in netlist.instances)
+
+        spares = {name for name in flops - chained
+                  if args.spare_prefix and name.startswith(args.spare_prefix) and tied(name)}
         loose = sorted(flops - chained - spares)
         if loose:
             raise CheckError(f"{len(loose)} flops are on no chain, such as {', '.join(loose[:3])}")
@@ -371,7 +422,10 @@ def main():
     print(f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} flops, "
           f"{latches} lockup latches; traced chains agree with the chain file")
     if args.spare_prefix:
-        print(f"{len(spares)} spare flops ({args.spare_prefix}*) are off the chains, as allowed")
+        print(f"{len(spares)} spare flops ({args.spare_prefix}*) with a tied D are off the chains, as allowed")
+    if tracer.muxed:
+        print(f"{len(tracer.muxed)} plain flops behind an AO22 scan mux are on the chains: "
+              f"{', '.join(sorted(tracer.muxed))}")
 
     bench = args.work / "scan_shift_tb.sv"
     stubs = args.work / "physical_cells.v"

@@ -56,6 +56,9 @@ def parse_args():
     parser.add_argument("--reach", type=float, default=25.0, help="largest distance to a spare of each kind (um)")
     parser.add_argument("--keepout", type=float, default=30.0, help="side of the fuse keep-out (um)")
     parser.add_argument("--clock-port", default="clk")
+    parser.add_argument("--used", type=Path,
+                        help="spares that a metal-only change took into use, a line each (name, gate): "
+                             "their connections are the change's, and reach is then a figure of the rest")
     return parser.parse_args()
 
 
@@ -447,10 +450,22 @@ def check_padding(layout, lef, spares, site_width, row_height):
 # ============================================================================
 
 def write_report(path, args, layout, lef, clusters, spares, standard, share, figures, coverage_summary,
-                 padded, results):
+                 padded, results, used):
     dbu = layout.dbu
     row_orientation = {row[1]: row[2] for row in layout.rows}
     lines = [f"Spare cells of {args.def_file}", ""]
+
+    if used:
+        lines.append(f"Spares in use ({len(used)})")
+        lines.append(f"{'spare':<28} {'kind':<6} {'gate':<18} {'x (um)':>9} {'y (um)':>9}")
+        cell_of = {name: cell for cells in clusters.values() for cell, name in cells.items()}
+        for name, gate in sorted(used.items()):
+            _, x, y, _, _ = layout.components[name]
+            kind = kind_of(cell_of[name])
+            lines.append(f"{name:<28} {kind:<6} {gate:<18} {x / dbu:>9.3f} {y / dbu:>9.3f}")
+        remaining = len(spares) - len(used) - 2 * len(clusters)
+        lines.append(f"{remaining} spare gates and flops remain free, besides the ties")
+        lines.append("")
 
     lines.append("Cells by kind")
     lines.append(f"{'kind':<8} {'master':<26} {'count':>6}")
@@ -513,11 +528,38 @@ def main():
         layout = read_layout(args.def_file)
         core, site_width, row_height = core_area(layout, lef)
         spares, clusters, name_faults = find_spares(layout, args.prefix)
+        used = {}
+        if args.used is not None:
+            # Lines 'spare gate [name]': a spare in use may carry its register's
+            # name, and then counts for its cluster under that name.
+            if not args.used.is_file():
+                raise CheckError(f"cannot read {args.used}: no such file")
+            for line in args.used.read_text().splitlines():
+                words = line.split()
+                if not words:
+                    continue
+                name = words[2] if len(words) > 2 else words[0]
+                if name != words[0]:
+                    match = re.match(rf"^{re.escape(args.prefix)}(\w+)_([a-z]+\d+)$", words[0])
+                    if words[0] in layout.components or name not in layout.components or not match:
+                        raise CheckError(f"{args.used}: {words[0]} is not renamed to {name} in the layout")
+                    clusters[match.group(1)][match.group(2)] = name
+                    spares.append(name)
+                if name not in spares:
+                    raise CheckError(f"{args.used} names {name}, which is no spare of the layout")
+                used[name] = words[1] if len(words) > 1 else ""
+            if not used:
+                raise CheckError(f"{args.used} names no spare")
         count_faults, standard, share = check_counts(layout, lef, spares, clusters, args)
         status_faults = [f"{name} is {layout.components[name][4]}, not FIXED" for name in spares
                          if layout.components[name][4] != "FIXED"]
-        connection_faults = check_connections(layout, lef, clusters, args.prefix, args.clock_port)
-        figures, coverage_faults, coverage_summary = check_coverage(layout, lef, clusters, core, args)
+        free = {cluster: {cell: name for cell, name in cells.items() if name not in used}
+                for cluster, cells in clusters.items()}
+        connection_faults = check_connections(layout, lef, free, args.prefix, args.clock_port)
+        figures, coverage_faults, coverage_summary = check_coverage(layout, lef, free, core, args)
+        if used:
+            # With spares in use, the reach of the rest is a figure of the report.
+            coverage_faults = [fault for fault in coverage_faults if "no spare of this kind" in fault]
         padded, padding_faults = check_padding(layout, lef, spares, site_width, row_height)
     except CheckError as error:
         print(f"check_spares: FAIL: {error}")
@@ -533,7 +575,7 @@ def main():
     ]
     if args.report is not None:
         write_report(args.report, args, layout, lef, clusters, spares, standard, share, figures,
-                     coverage_summary, padded, results)
+                     coverage_summary, padded, results, used)
 
     failed = [(title, faults) for title, faults in results if faults]
     where = f" (report {args.report})" if args.report is not None else ""

@@ -142,9 +142,21 @@ def main():
     parser.add_argument("--grade", action="store_true",
                         help="the new views are another speed grade: the functional SDC may also differ in "
                              "its source, title, clock periods, scan budgets and reset bound")
+    parser.add_argument("--lef", action="store_true",
+                        help="compare the outline and pins of two LEF files in place of two folders")
     arguments = parser.parse_args()
     faults = []
     notes = []
+    if arguments.lef:
+        try:
+            faults, note = compare_lef(arguments.old, arguments.new)
+        except CompareError as error:
+            print(f"compare_release_views: FAIL: {error}")
+            return 1
+        for fault in faults[:40]:
+            print(f"compare_release_views: FAIL: {fault}")
+        print(f"compare_release_views: {note}, {'FAIL' if faults else 'PASS'} {arguments.new} against {arguments.old}")
+        return 1 if faults else 0
     try:
         for compare, name in [(compare_lef, "gcr_packer.lef"), (compare_pins, "gcr_packer_pins.csv")] + \
                 [(lambda old, new: compare_sdc(old, new, arguments.grade), f"gcr_packer_{mode}.sdc")

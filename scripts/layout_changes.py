@@ -17,6 +17,10 @@ def parse_args():
     parser = argparse.ArgumentParser(description="Compares a routed DEF with the one it started from.")
     parser.add_argument("start", help="DEF of the start layout")
     parser.add_argument("final", help="DEF of the changed layout")
+    parser.add_argument("--touched", help="nets that the change may reconnect or reroute, a line each; "
+                                          "any other net that changed fails")
+    parser.add_argument("--renamed", help="cells that the change renamed, a line each with the start name "
+                                          "first and the final name last; they count as the same cells")
     return parser.parse_args()
 
 
@@ -65,8 +69,27 @@ def read_def(path):
                 name = text.split()[1]
                 route = text.split("+ ROUTED", 1)[1] if "+ ROUTED" in text else ""
                 pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split("+", 1)[0])
-                wiring[name] = (hashlib.sha1(route.encode()).hexdigest(), tuple(sorted(pins)))
+                wiring[name] = (hashlib.sha1(route.encode()).hexdigest(), tuple(sorted(pins)), route)
     return components, wiring, kept
+
+
+def shapes(route):
+    """Wire pieces and vias of a net's routing, by layer: a via named
+    VIAab lies on cut layer Va."""
+    found = Counter()
+    for piece in route.split(" NEW "):
+        words = piece.replace(";", " ").split()
+        if not words:
+            continue
+        layer = words[0]
+        rest = " ".join(words[1:])
+        via = re.search(r"\)\s+(VIA(\d)\d\w*)", rest)
+        points = re.findall(r"\(([^)]*)\)", rest.split(" RECT ")[0])
+        if " RECT " in rest or len(points) > 1:
+            found[(layer, rest.split(" VIA")[0].strip())] += 1
+        if via:
+            found[(f"V{via.group(2)}", f"{points[-1] if points else ''} {via.group(1)}")] += 1
+    return found
 
 
 def kind(master):
@@ -86,6 +109,20 @@ def main():
     start_cells, start_nets, start_kept = read_def(args.start)
     final_cells, final_nets, final_kept = read_def(args.final)
 
+    renames = {}
+    if args.renamed:
+        for line in open(args.renamed):
+            words = line.split()
+            if len(words) >= 2 and words[0] != words[-1]:
+                renames[words[-1]] = words[0]
+        for new_name, old_name in renames.items():
+            if new_name not in final_cells or old_name not in start_cells or old_name in final_cells:
+                raise SystemExit(f"{args.final}: {old_name} is not renamed to {new_name}")
+            final_cells[old_name] = final_cells.pop(new_name)
+        for name, (digest, pins, route) in final_nets.items():
+            pins = tuple(sorted((renames.get(instance, instance), pin) for instance, pin in pins))
+            final_nets[name] = (digest, pins, route)
+
     added = [name for name in final_cells if name not in start_cells]
     removed = [name for name in start_cells if name not in final_cells]
     common = [name for name in final_cells if name in start_cells]
@@ -103,6 +140,7 @@ def main():
     print(f"final  {args.final}")
     print()
     print(f"{'figure':<28} {'count':>8}")
+    print(f"{'cells renamed':<28} {len(renames):>8}")
     for label, items in (("cells added", added), ("cells removed", removed),
                          ("start cells resized", resized), ("start cells moved", moved),
                          ("nets added", new_nets), ("nets removed", gone_nets),
@@ -116,12 +154,35 @@ def main():
         print(f"{name:<20} {added_kinds[name]:>8} {removed_kinds[name]:>8}")
     print()
 
+    # Shapes added and removed on each layer, which tell the masks that change
+    added_shapes = Counter()
+    removed_shapes = Counter()
+    for name in set(rerouted) | set(new_nets) | set(gone_nets):
+        before = shapes(start_nets[name][2]) if name in start_nets else Counter()
+        after = shapes(final_nets[name][2]) if name in final_nets else Counter()
+        for (layer, _), count in (after - before).items():
+            added_shapes[layer] += count
+        for (layer, _), count in (before - after).items():
+            removed_shapes[layer] += count
+    layers = sorted(set(added_shapes) | set(removed_shapes), key=lambda name: (name[1:], name[0]))
+    print(f"{'layer':<8} {'shapes added':>13} {'removed':>8}")
+    for layer in layers:
+        print(f"{layer:<8} {added_shapes[layer]:>13} {removed_shapes[layer]:>8}")
+    print()
+
     faults = []
     for section in KEPT:
         same = start_kept[section] == final_kept[section]
         print(f"{section:<12} {'unchanged' if same else 'CHANGED'} ({len(final_kept[section])} lines)")
         if not same:
             faults.append(f"{section} changed")
+    if args.touched:
+        allowed = {line.strip() for line in open(args.touched) if line.strip()}
+        print()
+        print(f"touched nets listed: {len(allowed)}")
+        for name in sorted(set(rerouted) | set(reconnected) | set(new_nets)):
+            if name not in allowed:
+                faults.append(f"net {name} changed but is not a touched net")
     for name in resized[:10]:
         faults.append(f"{name} resized from {start_cells[name][0]} to {final_cells[name][0]}")
     for name in moved[:10]:

@@ -67,6 +67,38 @@ def main():
     spare = "  DFFASRHQNx1_ASAP7_75t_R spare_r0c0_flop0 (.CLK(clk), .D(1'b0), .RESETN(1'b0), .SETN(1'b1), .QN());\n"
     write("spare_flop.v", replace_once(netlist, r"\nendmodule", "\n" + spare + "endmodule", "the end of the module"))
 
+    # A spare flop taken into use, behind an AO22 scan mux between the first
+    # two flops of chain 3, with the chain file to match
+    link = re.search(r"\s" + re.escape(listed[3][1]) + r"\s*\(\.SI\(([^)]*)\)", netlist).group(1)
+    used = (f"  AO22x1_ASAP7_75t_R spare_r0c1_mux0 (.A1(scan_en), .A2({link}), .B1(1'b0), .B2(1'b0), "
+            f".Y(spare_d));\n"
+            f"  DFFASRHQNx1_ASAP7_75t_R spare_r0c1_flop0 (.CLK(clk), .D(spare_d), .RESETN(1'b1), .SETN(1'b1), "
+            f".QN(spare_q));\n")
+    muxed = replace_once(netlist, r"(\s" + re.escape(listed[3][1]) + r"\s*\()\.SI\([^)]*\)", r"\1.SI(spare_q)",
+                         f"the scan input of {listed[3][1]}")
+    muxed = replace_once(muxed, r"\nendmodule", "\n" + used + "endmodule", "the end of the module")
+    write("used_spare.v", muxed)
+    rows = []
+    for line in chains.splitlines():
+        words = line.split()
+        rows.append(words)
+        if words[0] == "3" and words[-1] == listed[3][0]:
+            rows.append(["3", "", words[2], "QN", "spare_r0c1_flop0"])
+    position = {}
+    renumbered = [chains.splitlines()[0]]
+    for words in rows[1:]:
+        chain = words[0]
+        words[1] = str(position.get(chain, 0))
+        position[chain] = position.get(chain, 0) + 1
+        renumbered.append(" ".join(words))
+    write("used_spare_chains.txt", "\n".join(renumbered) + "\n")
+    write("used_spare_no_enable.v", replace_once(muxed, r"\.A1\(scan_en\), \.A2", ".A1(1'b0), .A2",
+                                                 "the scan enable of the spare's mux"))
+    off_chain = replace_once(muxed, r"(\s" + re.escape(listed[3][1]) + r"\s*\()\.SI\(spare_q\)", rf"\1.SI({link})",
+                             "the spare's place in chain 3")
+    write("used_spare_off_chain.v", replace_once(off_chain, rf"(spare_r0c1_mux0 \(\.A1\(scan_en\), )\.A2\({re.escape(link)}\)",
+                                                 r"\1.A2(1'b0)", "the scan input of the spare's mux"))
+
     def check(netlist_file, chain_list, name, *options):
         command = [sys.executable, ROOT / "scripts" / "check_scan.py", netlist_file, "--chain-file", chain_list,
                    "--platform", args.platform, "--cells", args.cells, "--simulator", args.simulator,
@@ -93,6 +125,15 @@ def main():
          r"1 flops are on no chain, such as spare_r0c0_flop0"),
         ("a spare flop on no chain, spare_ excused", check(files["spare_flop.v"], chain_file, "spare_excused",
                                                            "--spare-prefix", "spare_"), None),
+        ("a used spare flop behind a scan mux in chain 3",
+         check(files["used_spare.v"], files["used_spare_chains.txt"], "used", "--spare-prefix", "spare_"), None),
+        ("the used spare's mux without its scan enable",
+         check(files["used_spare_no_enable.v"], files["used_spare_chains.txt"], "used_no_enable",
+               "--spare-prefix", "spare_"),
+         rf"chain 3 breaks after {listed[3][0]}"),
+        ("a used spare flop taken off the chain, spare_ not excused",
+         check(files["used_spare_off_chain.v"], chain_file, "used_off_chain", "--spare-prefix", "spare_"),
+         r"1 flops are on no chain, such as spare_r0c1_flop0"),
     ])
 
 
