@@ -23,7 +23,7 @@ gate lower_match     nor    ec_lower_match      A=ec_bit0_lane_low B=ec_bit3_dat
 gate clear_command   andor  ec_clear_command    A1=ec_upper_match A2=ec_lower_match B=@low
 
 # Clear request (reg_clk), cleared by the register reset
-gate request_enable  nor    ec_request_enable   A=@scan_en B=u_registers._0794_
+gate request_enable  nor    ec_request_enable   A=@scan_en B=net1376
 gate request_scan    mux    ec_request_next     A1=@scan_en A2=@chain B1=ec_request_enable B2=ec_clear_command
 gate request         flop   ec_request_low      D=ec_request_next CLK=@reg_clk RESETN=@high
 rename request u_registers.clear_request$_SDFF_PP0_

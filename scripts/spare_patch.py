@@ -303,7 +303,8 @@ def main():
                 for (_, clock_a, out_a, cell_a), (_, clock_b, _, cell_b) in zip(rows, rows[1:]):
                     if clock_a != clock or clock_b != clock or out_a != "QN":
                         continue
-                    if "lockup" in cell_a or "lockup" in cell_b:
+                    # Lockup latches and reset synchronizer stages keep their links.
+                    if any(word in cell for cell in (cell_a, cell_b) for word in ("lockup", "_stage")):
                         continue
                     link_net = layout.pin_net.get((cell_b, "SI"))
                     if link_net is None or layout.pin_net.get((cell_a, "QN")) != link_net:
