@@ -536,21 +536,33 @@ def check(design, masters, settings, routed=False):
             return reaches_scan_enable(member_net.get((driver[0], "A")), not inverted, depth + 1)
         return False
 
-    # Spare flops for metal-only changes stay off the chains.
+    def behind_scan_mux(name):
+        """A plain flop whose D comes from an AO22 with scan_en in one product."""
+        driver = drivers.get(member_net.get((name, "D")))
+        if driver is None or driver[0] == "PIN" or not re.match(r"AO22x", design["components"][driver[0]]["master"]):
+            return False
+        return any(reaches_scan_enable(member_net.get((driver[0], pin))) for pin in ("A1", "A2", "B1", "B2"))
+
+    # Spare flops for metal-only changes stay off the chains, and a spare
+    # taken into use joins one through a scan mux.
     spare_prefix = settings.get("spare_prefix", "")
     scan_flops = 0
     spare_flops = 0
+    muxed_flops = 0
     for name, component in design["components"].items():
         master = component["master"]
         if re.match(r"DFF", master) and spare_prefix and name.startswith(spare_prefix):
             spare_flops += 1
+        elif re.match(r"DFF", master) and behind_scan_mux(name):
+            muxed_flops += 1
         elif re.match(r"DFF", master):
             faults.append(f"flop {name} ({master}) is not a scan flop")
         elif re.match(r"SDF", master):
             scan_flops += 1
             if not reaches_scan_enable(member_net.get((name, "SE"))):
                 faults.append(f"scan flop {name} has SE off scan_en")
-    notes.append(f"{scan_flops} scan flops" + (f", {spare_flops} spare flops off the chains" if spare_flops else ""))
+    notes.append(f"{scan_flops} scan flops" + (f", {spare_flops} spare flops off the chains" if spare_flops else "")
+                 + (f", {muxed_flops} flops behind a scan mux" if muxed_flops else ""))
     if scan_flops == 0:
         faults.append("the design has no scan flops")
 

@@ -75,7 +75,7 @@ def read_def(path):
 
 def shapes(route):
     """Wire pieces and vias of a net's routing, by layer: a via named
-    VIAab lies on cut layer Va."""
+    VIAab lies on cut layer Va and puts a pad on Ma and on Mb."""
     found = Counter()
     for piece in route.split(" NEW "):
         words = piece.replace(";", " ").split()
@@ -88,7 +88,10 @@ def shapes(route):
         if " RECT " in rest or len(points) > 1:
             found[(layer, rest.split(" VIA")[0].strip())] += 1
         if via:
-            found[(f"V{via.group(2)}", f"{points[-1] if points else ''} {via.group(1)}")] += 1
+            place = f"{points[-1] if points else ''} {via.group(1)}"
+            bottom = int(via.group(2))
+            for name in (f"V{bottom}", f"M{bottom}", f"M{bottom + 1}"):
+                found[(name, place)] += 1
     return found
 
 

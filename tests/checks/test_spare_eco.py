@@ -38,6 +38,23 @@ def main():
     write("used_less_one.txt", [line for line in used if line.split()[0] != dropped_spare])
     write("used_stranger.txt", used + ["u_registers._2880_ stranger"])
 
+    # The scan mux of the request flop with its scan enable pin moved to
+    # the cluster's low tie
+    mux = next(line.split()[0] for line in used if line.split()[1] == "request_scan")
+    cluster = mux.rsplit("_", 1)[0]
+    text = args.final.read_text()
+    pin = f"( {mux} A1 )"
+    if text.count(pin) != 1 or f"- {cluster}_low " not in text:
+        sys.exit(f"cannot make the broken input: {pin} or net {cluster}_low not found")
+    text = text.replace(pin, "", 1).replace(f"- {cluster}_low ", f"- {cluster}_low {pin} ", 1)
+    files["mux_unselected.def"] = args.work / "mux_unselected.def"
+    files["mux_unselected.def"].write_text(text)
+    settings = ["--settings", ROOT / "flow" / "settings.tcl", "--settings", ROOT / "flow" / "compact_outline.tcl"]
+
+    def floorplan(def_file):
+        return [sys.executable, ROOT / "scripts" / "check_floorplan.py", *settings, "--platform", args.platform,
+                "--routed", def_file]
+
     def changes(touched, renames):
         return [sys.executable, ROOT / "scripts" / "layout_changes.py", args.start, args.final,
                 "--touched", touched, "--renamed", renames]
@@ -57,6 +74,9 @@ def main():
          rf"{dropped_spare} \w+ (drives|is on)"),
         ("used spares with a cell that is no spare", spares(files["used_stranger.txt"]),
          r"names u_registers\._2880_, which is no spare of the layout"),
+        ("floorplan with the flops behind their scan muxes", floorplan(args.final), None),
+        ("floorplan with the request's mux off scan_en", floorplan(files["mux_unselected.def"]),
+         r"flop u_registers\.clear_request\S* \(DFFASRHQNx1_ASAP7_75t_R\) is not a scan flop"),
     ])
 
 
