@@ -64,13 +64,14 @@ function_run() {
 }
 
 # ------------------------------------------------------------------------------
-# Patched copies of the ECO levels, of releases 1.4 to 1.6
+# Patched copies of the ECO levels, of releases 1.4 to 1.7
 # ------------------------------------------------------------------------------
 step eco_source make eco-source
 step eco_source_drain make LEVEL=drain eco-source
 step eco_source_recovery make LEVEL=recovery eco-source
 step eco_source_1200mhz make LEVEL=1200mhz eco-source
 step eco_source_compact make LEVEL=compact eco-source
+step eco_source_error_clear make LEVEL=error_clear eco-source
 
 # ------------------------------------------------------------------------------
 # Testbench, coverage and mutants on every configuration, in the background
@@ -81,6 +82,8 @@ background function_last_error function_run signoff/gcr_packer_last_error.toml \
 background function_drain function_run signoff/gcr_packer_drain.toml "$ci_dir/signoff_function_drain"
 background function_recovery function_run signoff/gcr_packer_recovery.toml "$ci_dir/signoff_function_recovery"
 background function_1200mhz function_run signoff/gcr_packer_1200mhz.toml "$ci_dir/signoff_function_1200mhz"
+background function_error_clear function_run signoff/gcr_packer_error_clear.toml \
+    "$ci_dir/signoff_function_error_clear"
 
 # ------------------------------------------------------------------------------
 # Release 1.0: flow through global placement and stitching, equivalence,
@@ -125,6 +128,16 @@ background early_compact signoff run signoff/gcr_packer_compact.toml --early bui
 step floorplan_compact make LEVEL=compact check-floorplan
 
 # ------------------------------------------------------------------------------
+# Release 1.7, the metal-only ECO: its own synthesis, its equivalence with the
+# patched RTL and its constraints
+# ------------------------------------------------------------------------------
+step synth_error_clear make LEVEL=error_clear eco-synth
+step equivalence_error_clear make LEVEL=error_clear equiv EQUIV_NETLIST=build/error_clear/synth/gcr_packer.v \
+    EQUIV_DIR=build/ci/equiv_error_clear
+background early_error_clear signoff run signoff/gcr_packer_error_clear.toml --early build/error_clear/synth/gcr_packer.v \
+    --out "$ci_dir/signoff_early_error_clear" -j 2
+
+# ------------------------------------------------------------------------------
 # Releases 1.1 and 1.2: constraints on their synthesized netlists
 # ------------------------------------------------------------------------------
 step synth_last_error make LEVEL=last_error eco-synth
@@ -135,8 +148,8 @@ background early_drain signoff run signoff/gcr_packer_drain.toml --early build/d
     --out "$ci_dir/signoff_early_drain" -j 2
 
 wait
-collect function function_last_error function_drain function_recovery function_1200mhz
-collect early early_recovery early_1200mhz early_compact early_last_error early_drain
+collect function function_last_error function_drain function_recovery function_1200mhz function_error_clear
+collect early early_recovery early_1200mhz early_compact early_error_clear early_last_error early_drain
 
 echo "ci: $passed passed, $failed failed"
 if ((failed)); then
