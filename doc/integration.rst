@@ -21,8 +21,9 @@ the functional ECO of run E2 that bounds the destination's wait after
 back-pressure (section 13), on release 1.1, the ECO that added the
 LAST_ERROR register. The figures below come from R11 and its sign-off run
 F15 unless a line says otherwise. Section 9 gives what the 1.2 GHz grade
-changes, and section 10 what release 1.6, the compact outline with spare
-cells, changes.
+changes, section 10 what release 1.6, the compact outline with spare
+cells, changes, and section 11 what release 1.7, its metal-only change,
+changes.
 Figures on macro paths rest on the macros' typical views and are estimates.
 
 1 Clocks
@@ -321,3 +322,41 @@ don't-touch. A metal-only change uses them as follows:
   is not scan-tested unless the change also stitches it.
 * The change's scripts must leave every other cell named ``spare_`` in
   place, because a step that removes cells without loads would take them.
+
+11 Release 1.7, metal-only change
+=================================
+
+Release 1.7 is release 1.6 with a clearable VALID in LAST_ERROR and the
+revision 0x02 in bits 7:0 of ID (gcr_packer specification, section 18).
+It is made in metal alone with release 1.6's spare cells, so every cell
+keeps release 1.6's master and place.
+
+Firmware reads ID to tell the releases apart: 0x47435201 for releases 1.1
+to 1.6 and 0x47435202 from release 1.7, which has the clearable VALID.
+Writing 1 to bit 31 of LAST_ERROR with byte lane 3 enabled clears VALID one
+``clk`` cycle after the write takes effect, so a read issued after the
+write's response shows VALID 0 unless a new error has been counted since.
+Software that handled one error clears VALID and polls for the next, in
+place of comparing SLOT and the error counters. On releases before 1.7 the
+write is ignored, as a write to a read-only register.
+
+The chip top keeps the following:
+
+* The LEF. ``views/error_clear/gcr_packer.lef`` is release 1.6's file. The
+  change's wiring stays out of the fuse keep-out and off the reserved
+  tracks (section 6), the only places where the top routes over the block,
+  and the new layout's own abstract has release 1.6's outline and pins.
+* The pins, pin order, supply pins, outline and the base layers (every
+  cell, tap, filler and decap in its place).
+* The masks of M7 to M9 and of the vias V6 to V8. The change reroutes 49
+  nets on M2 to M6, so the masks of M1 (via pads at cell pins), M2 to M6
+  and V1 to V5 change.
+
+The top takes the new GDS, netlist, parasitics, SDC files and Liberty
+models from ``views/error_clear/`` and ``build/handoff_error_clear/``
+(``make LEVEL=error_clear handoff``). The ``reg_clk`` leaf that reaches the
+new register gains a sink, so the ``reg_clk`` insertion delays rise to
+259.6 ps at SS and 148.0 ps at FF, and the ``clk`` figures stay release
+1.6's. The top must take the new SDC files, whose port budgets use these
+values.
+

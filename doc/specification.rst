@@ -1451,3 +1451,266 @@ keep-out, pin sides, macro orientation, layers, starting utilization of
 the macro lead, the SLVT share to 32%, the three rules at zero, the 16
 chains with their shift simulation, the four-state reset check and the
 spare set of section 17.5.
+
+18 Release 1.7, clearable LAST_ERROR
+====================================
+
+Release 1.7 lets firmware clear VALID of LAST_ERROR, so that a new error can
+be told from one already handled, and gives ID the revision 0x02 in bits 7:0
+(gcr_packer interface, sections 7.1 and 10). The chip top has frozen the
+base layers of release 1.6, so the change is made in metal alone: with
+release 1.6's spare cells and new wiring, every cell of release 1.6 in its
+place and none added, removed, resized or moved. It is built on a level of
+its own (``make LEVEL=error_clear``, signed off with
+``signoff/gcr_packer_error_clear.toml``). The RTL, model and testbench change
+is ``eco/error_clear.patch``, applied after release 1.4's three patches to a
+copy of the sources. The layout is a scripted ECO on release 1.6's routed
+database, so ``make LEVEL=compact`` still rebuilds release 1.6 byte for
+byte.
+
+18.1 Function
+-------------
+
+A write to LAST_ERROR with ``axil_wstrb[3]`` and ``axil_wdata[31]`` set
+raises ``clear_command`` in the register domain. The register flop
+``clear_request`` takes it at the ``reg_clk`` edge E at which the write takes
+effect and holds it for one ``reg_clk`` cycle, which spans two ``clk``
+edges. The core flop ``clear_armed`` loads the inverse of the request at
+every ``clk`` edge, so the clear ``error_clear = clear_request &
+clear_armed`` is true only before the first ``clk`` edge after E. VALID
+therefore clears at the ``clk`` edge one ``clk`` period after E, with this
+priority: the core reset, then an errored update, then the clear. The
+following table gives VALID around a clear that takes effect at E, with T
+the ``clk`` period.
+
+=====================================  ==========================================
+Errored update counted at              VALID after E + 2T, fields
+=====================================  ==========================================
+none                                   0, fields kept
+E (one ``clk`` edge before the clear)  0, fields of that update
+E + T (the clear's edge)               1, fields of that update
+E + 2T (the edge after the clear)      1, fields of that update
+=====================================  ==========================================
+
+A read whose AR is taken at E + 2T samples the values just before that edge
+and reads VALID 0, unless an update was counted at E + T. The slave takes a
+write at most at every second ``reg_clk`` edge (section 7.1 of the
+interface), so the request is low for at least one ``reg_clk`` cycle between
+two clears and each clear acts once.
+
+The register reset clears the request at the edge after the synchronized
+reset rises and never sets it, so it issues no clear and leaves VALID, as it
+issues no START or FLUSH. A clear that takes effect at the edge at which the
+synchronized reset rises saw no reset before that edge and is issued. The
+START and FLUSH toggles need the core's mask of the register reset (section
+4.3) because a reset flips a toggle back. The request is a level that a
+reset only lowers, so the clear needs no mask. A core reset holds VALID at 0
+and wins over the clear. The register domain reads the core reset directly
+(section 4.3), so a clear written while CORE_IN_RESET is 1 acts at E + T,
+at most one ``clk`` cycle after the core leaves reset, on a VALID that the
+reset has cleared. The reset empties the queue, and its first update needs
+a START written after the reset, taken by the planner and carried through
+the datapath, many cycles later, so the clear has no effect.
+``clear_armed`` has no reset: it follows the request at every ``clk`` edge
+and is known one edge after the register reset has cleared the request.
+
+ID reads 0x47435202, so the read mux changes in bits 0 and 1 of word 0.
+
+18.2 Nets of release 1.6 that the change taps
+---------------------------------------------
+
+Release 1.6's netlist has no net for the decode of word 0x00E or for
+``write_data[31]``, so the change builds them from the partial decodes that
+it holds. Each tapped net was found by comparing net functions of the
+routed netlist with the patched synthesis under random patterns, and the
+equivalence checks of section 18.7 prove the result. The following table
+lists them (an inverted net carries the complement).
+
+==================================  ==============================  ========
+Function                            Net of release 1.6              Inverted
+==================================  ==============================  ========
+``write_now``, address bits 9:8 0   ``u_registers._0436_``          no
+address bits 7:4 all 0              ``u_registers._0419_``          no
+address bit 3                       ``u_registers._0425_``          yes
+address bit 2                       ``u_registers._0422_``          no
+address bit 1                       ``u_registers._0408_``          no
+address bit 0                       ``u_registers._1479_``          yes
+``write_strobe[3]``                 ``u_registers._0595_``          no
+``data_held``                       ``net998``                      no
+``data_held`` (flop output)         ``u_registers._0360_``          yes
+``held_data[31]`` (flop output)     ``u_registers._0096_``          yes
+``axil_wdata[31]``                  ``u_registers._0621_``          yes
+register reset of the unit          ``net1376``                     no
+VALID                               ``u_registers._1563_``          no
+read address bits 11:4, any set     ``u_registers._0789_``          no
+read address bits 3:2, any set      ``u_registers._0736_``          no
+read data bit 0 before the enable   ``u_registers._0803_``          yes
+read data bit 1 before the enable   ``u_registers._0812_``          yes
+==================================  ==============================  ========
+
+Three pins of release 1.6 move to new nets: input A2 of the AND-OR
+``u_registers._2880_`` that forms VALID's next state (VALID gated by the
+clear in place of VALID), input A2 of ``u_registers._2119_`` (read data bit
+0) and input A1 of ``u_registers._2128_`` (read data bit 1). The AND-OR
+keeps its other terms, so the core reset and the update keep their priority.
+The ID bits come from ``id_select``, the NOR of the two read address nets:
+bit 0 is ORed with it (ID bit 0 goes from 1 to 0) and bit 1 is ANDed with
+its inverse (ID bit 1 goes from 0 to 1), both on inverted data.
+
+18.3 Gates in spare cells
+-------------------------
+
+The 18 gates of the change, listed in ``eco/error_clear_spares.txt``, use
+every spare kind but the buffer. ``scripts/spare_patch.py`` reads that
+table and release 1.6's spare report and gives each gate, in the table's
+order, the nearest free spare of its kind to the middle of the cells that it
+joins. The following table gives the result, with the distance from that
+middle.
+
+==================  =====  ========================  ==================  ============
+Gate                Kind   Spare                     Function            Distance (um)
+==================  =====  ========================  ==================  ============
+data31_low          mux    spare_r6c6_mux0           ~write_data[31]     14.9
+bit3_data_low       andor  spare_r6c6_andor0         OR of the inverses  12.6
+upper_low           nand   spare_r6c6_nand0          address 9:4 0       18.0
+bits21_low          nand   spare_r6c5_nand0          address 2:1 set     24.0
+bit0_lane_low       nand   spare_r6c7_nand0          address 0, lane 3   31.2
+upper_match         nor    spare_r6c5_nor0           AND of two NANDs    18.7
+lower_match         nor    spare_r6c6_nor0           AND of two NANDs    15.7
+clear_command       andor  spare_r6c5_andor0         AND, B tied low     18.7
+request_enable      nor    spare_r6c7_nor0           no scan, no reset   14.8
+request_scan        mux    spare_r6c5_mux0           scan mux            24.2
+request             flop   spare_r6c5_flop0          ``clear_request``   0.6
+valid_kept          mux    spare_r6c7_mux0           VALID and no clear  10.4
+armed_scan          mux    spare_r6c4_mux0           scan mux            7.6
+armed               flop   spare_r6c6_flop0          ``clear_armed``     17.6
+scan_enable_low     inv    spare_r6c4_inv0           scan enable, low    2.0
+id_select           nor    spare_r6c8_nor0           read word 0         27.0
+read0_low           andor  spare_r6c8_andor0         bit 0 OR select     15.3
+read1_low           mux    spare_r6c8_mux0           bit 1 AND no select 30.9
+==================  =====  ========================  ==================  ============
+
+The register unit lies along the north edge, so all 18 spares come from
+clusters r6c4 to r6c8 of the top lattice row. A used spare's inputs leave
+its cluster's tie nets, and only the used spares and the nets they join lose
+don't-touch. Every other spare stays in place and tied, and 472 spare gates
+and flops remain. With the used ones gone, the farthest point of the core
+lies 42.9 um from a free mux and 39.4 um from a free nand, near the
+register unit (``make LEVEL=error_clear spare-report``).
+
+VALID's next state takes VALID AND (NOT ``clear_request`` OR NOT
+``clear_armed``) from one AO22, since both flops give inverted outputs.
+``clear_request``'s D is ``clear_command`` AND NOT the register reset,
+which keeps the synchronous reset of its unit.
+
+18.4 Clocks and resets of the new flops
+---------------------------------------
+
+Both flops tie their reset and set pins high from their cluster's TIEHI, so
+their asynchronous pins never act and sign-off sees no recovery or removal
+check. The spare flops sit on ``clk`` leaves. ``clear_armed`` keeps its leaf
+(``clknet_leaf_232_clk``), and ``clear_request``'s clock pin moves from
+``clknet_leaf_226_clk`` to the nearest ``reg_clk`` leaf,
+``clknet_leaf_2_reg_clk``, which is a metal change. That leaf gains one
+sink and is routed again, so the ``reg_clk`` arrivals rise by about 4 ps at
+SS in the router's extraction (255.1 to 259.5 ps mean), and the timing
+sign-off judges the result.
+
+18.5 Timing of the new paths
+----------------------------
+
+``clear_request`` is launched by ``reg_clk`` and read by ``clear_armed`` and
+VALID on ``clk``. The two clocks are related with aligned rising edges, so
+these are ordinary paths to the next ``clk`` edge, one ``clk`` period
+(0.937 ns) for setup at SS and the same edge for hold at FF. Their delay is
+the flop's clock-to-output and one spare AO22 with its wire, and no buffer
+was added. The router's extraction of the ECO layout gives the following
+worst slacks through the new nets (ps).
+
+==================  ========  =======  =======  =============  ======  ======
+Net                 Wire um   SS setup SS hold  FF hold        Slew ps Load fF
+==================  ========  =======  =======  =============  ======  ======
+ec_request_low      72.9      492.3    149.3    66.1           196.6   12.4
+ec_armed_low        68.3      520.0    154.7    66.3           217.4   13.8
+ec_armed_next       49.8      426.8    145.4    67.3           145.8   9.2
+ec_request_enable   49.4      410.2    292.6    156.4          165.4   10.4
+ec_lower_match      43.0      432.0    177.9    76.6           142.3   8.8
+ec_valid_kept       31.0      492.3    200.8    90.7           74.8    4.4
+ec_read0_low        30.4      178.2    114.7    50.5           75.0    4.8
+ec_read1_low        34.5      214.2    139.5    60.7           126.4   8.1
+==================  ========  =======  =======  =============  ======  ======
+
+The write decode from ``axil_wdata[31]`` runs through six spare gates into
+``clear_request`` within one ``reg_clk`` period and keeps 410 ps at SS. The
+worst hold through a new net at FF is 41.0 ps (``ec_request_next``, the
+scan path into ``clear_request``), so no hold cell is needed, and spare
+buffers and inverter pairs would serve for hold only if sign-off
+disagreed. The hold of the crossing rests on the ``reg_clk`` and ``clk``
+trees arriving within 13 ps of each other at the flops concerned. The
+longest new net is ``ec_request_low`` at 72.9 um, and the worst slew is
+217 ps on ``ec_armed_low`` at SS, within the library's 320 ps.
+
+18.6 Scan
+---------
+
+The spare flops have no scan input, so each takes its D through a spare
+AO22 as a scan mux: ``scan_en`` AND the previous chain element, OR the
+functional term AND NOT ``scan_en``. ``clear_armed``'s mux takes NOT
+``scan_en`` from the cluster's inverter. ``clear_request``'s functional
+product is NOT ``scan_en`` AND NOT the register reset from one NOR, so no
+inverter is needed there. Each flop joins the nearest chain link between
+two flops of its own clock: ``clear_request`` between ``axil_copy`` and
+``register_copy`` among the ``reg_clk`` flops of chain 10, ahead of its
+lockup latch, and ``clear_armed`` between ``segment_pending`` and
+``flush_seen`` among its ``clk`` flops. Their QN outputs invert, which the
+chain's parity takes. Chain 10 grows from 719 to 721 flops, the longest
+chain of the block, and the shift simulation runs every chain at its new
+length. Hold in shift is judged by the shift mode's timing.
+
+18.7 Equivalence and the frozen layout
+--------------------------------------
+
+Sign-off's equivalence pairs registers by instance name. With the spare
+names kept, it found no partner for ``clear_request`` and ``clear_armed``
+and failed VALID's next state (run E4), and with the register part of the
+name alone it found none either. The two flops therefore take the instance
+names that synthesis gives the registers,
+``u_registers.clear_request$_SDFF_PP0_`` and
+``u_registers.clear_armed$_DFF_P_``, in the ECO's edit (a rename row of the
+table), and the change report counts them as renamed, not as added and
+removed. ``[frozen]`` compares the layout with release 1.6's final DEF and
+keeps the base layers (every cell in its place, fill too), the ports, the
+pin shapes, the pin order and the outline, and the layers V6, M7, V7, M8,
+V8 and M9.
+
+18.8 Masks
+----------
+
+The change is routed on M2 to M6 among release 1.6's wiring held as fixed
+shapes, so only the 49 touched nets are routed again: the 18 new nets and
+31 nets of release 1.6 that gain or lose a pin. These are the 17 tapped
+nets of section 18.2 (which hold the three moved pins' nets), the two clock
+leaves of section 18.4, three leaves of the scan enable tree, seven tie nets
+of clusters r6c4 to r6c8 and the two chain links of section 18.6. The map
+writes their names, and the change report fails on any other net that
+changed. None of the 31 had wiring above M6 in release 1.6, so shapes change on M2
+to M6, V1 to V5 and M1, where each V1 via to a cell pin has its pad (the
+first run of the frozen comparison with M1 kept failed on those pads, run
+E7). M7 to M9, V6 to V8 and every base layer keep release 1.6's masks,
+which the frozen comparison holds.
+
+The level rebuilds the GDS, netlist, parasitics, SDC files (new ``reg_clk``
+insertion delays) and Liberty models, and hands off release 1.6's LEF and
+pin table unchanged, since its own abstract has the same outline and pins
+and its wiring stays out of the keep-out and off the reserved tracks.
+
+18.9 Targets
+------------
+
+The level's configuration holds release 1.6's locked limits and adds:
+workload power at most 195 mW, cell area at most 8,150 um2, hold slack at
+least 0, a drain wait of at most 8 cycles, no cell added, removed (the two
+renamed flops aside), resized or moved, and at most 49 nets rerouted, the
+touched nets of section 18.8. The own checks are those of release 1.6 on the
+ECO layout, with the two used flops on the chains and the spare report of
+the used and remaining spares.
