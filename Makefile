@@ -310,6 +310,9 @@ ifeq ($(LEVEL),1200mhz)
 PICTURE_NAME := gcr_packer_1200mhz_layout
 else ifeq ($(LEVEL),compact)
 PICTURE_NAME := gcr_packer_compact_layout
+else ifeq ($(LEVEL),error_clear)
+PICTURE_NAME := gcr_packer_error_clear_layout
+PICTURE_USED  = $(SPARE_USED)
 else
 PICTURE_NAME := gcr_packer_layout
 endif
@@ -323,7 +326,7 @@ $(PICTURES): $(LAYOUT_DIR)/final.def flow/picture_units.py
 	@echo "layout: picture $(@F)"
 	@$(KLAYOUT) -zz -r flow/picture_units.py \
 	    -rd def_file=$(LAYOUT_DIR)/final.def -rd platform=$(PLATFORM_DIR) \
-	    -rd image=$@ -rd pixels=$(PICTURE_PIXELS) \
+	    -rd image=$@ -rd pixels=$(PICTURE_PIXELS) $(if $(PICTURE_USED),-rd used=$(PICTURE_USED)) \
 	    > $(LAYOUT_DIR)/logs/picture_$(PICTURE_PIXELS).log 2>&1 \
 	    || { tail -n 20 $(LAYOUT_DIR)/logs/picture_$(PICTURE_PIXELS).log; exit 1; }
 

@@ -30,6 +30,15 @@ SPARE_PREFIX = "spare_"
 SPARE_COLOUR = 0x1A1A1A
 SPARE_MARK = 1000
 
+# Spares that a metal-only change took into use (klayout -rd used=FILE, the
+# change's list with each cell's final name last) are drawn in cyan.
+USED_COLOUR = 0x00B8F0
+used_file = globals().get("used", "")
+used_names = set()
+if used_file:
+    with open(used_file) as listing:
+        used_names = {line.split()[-1] for line in listing if line.strip()}
+
 # Macro groups: master, name pattern, label of one macro, legend text, fill,
 # frame. Each takes a light tint of the colour of the unit that holds it.
 MACRO_GROUPS = [
@@ -167,6 +176,7 @@ other_shapes = new_layer("other", OTHER_COLOUR)
 unit_shapes = {prefix + ".": new_layer(prefix, colour) for prefix, label, colour in UNITS}
 has_spares = any(words[1].startswith(SPARE_PREFIX) for words in components)
 spare_shapes = new_layer("spares", SPARE_COLOUR) if has_spares else None
+used_shapes = new_layer("spares in use", USED_COLOUR) if used_names else None
 
 macro_shapes = {}
 for master, pattern, label, legend, fill, frame in MACRO_GROUPS:
@@ -211,6 +221,11 @@ for words in components:
         continue
 
     if PHYSICAL_MASTERS.match(master):
+        continue
+    if name in used_names:
+        centre = box.center()
+        used_shapes.insert(pya.Box(centre.x - SPARE_MARK, centre.y - SPARE_MARK,
+                                   centre.x + SPARE_MARK, centre.y + SPARE_MARK))
         continue
     if has_spares and name.startswith(SPARE_PREFIX):
         centre = box.center()
@@ -347,7 +362,8 @@ ITEM_GAP = LEGEND_HEIGHT
 
 legend_rows = [
     [(label, colour, colour, 0) for prefix, label, colour in UNITS] + [("OTHER", OTHER_COLOUR, OTHER_COLOUR, 0)]
-    + ([("SPARES", SPARE_COLOUR, SPARE_COLOUR, 0)] if has_spares else []),
+    + ([("SPARES", SPARE_COLOUR, SPARE_COLOUR, 0)] if has_spares else [])
+    + ([("IN USE", USED_COLOUR, USED_COLOUR, 0)] if used_names else []),
     [(legend, fill, frame, 0) for master, pattern, label, legend, fill, frame in MACRO_GROUPS]
     + [("FUSE KEEP-OUT", KEEPOUT_COLOUR, KEEPOUT_COLOUR, 5)],
 ]
