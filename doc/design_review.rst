@@ -655,3 +655,113 @@ answer.
 |       | did not define the pair channels; the array  |            |                                        |                                    |
 |       | is not shorter.                              |            |                                        |                                    |
 +-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+
+7 Release 1.7, metal-only change
+================================
+
+The plan of release 1.7 (specification, section 18) was reviewed by a
+reviewer who had only the requirements, that section and the interface
+change, and who recomputed its timing and logic from the plan's figures and
+the kit's Liberty files. The reviewer ran nothing. It worked the eleven
+given cases and eight more (K1 to K19). No case was rated high. The two of
+medium severity, K12 (the interface's clear edge) and K13 (the layers that
+the frozen comparison keeps), were mended in the interface and in the
+configuration, and four of low severity were mended in section 18. The
+following table lists each case with its answer.
+
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| ID    | Failing case                                 | Severity   | Fix, or reason for none                | Covered by                         |
++=======+==============================================+============+========================================+====================================+
+| K1    | a) A clear and an errored update at the      | none       | No fault. The update term of VALID's   | bench, registers test, updates at  |
+|       | clear's clk edge (E + T), one edge before    |            | next state is untouched and the clear  | E - 2T to E + 2T around a clear    |
+|       | (E) and after (E + 2T), traced edge by edge. |            | gates only its hold term, so an update | (F24)                              |
+|       |                                              |            | at E + T wins, and clear_armed stops a |                                    |
+|       |                                              |            | second clear at E + 2T.                |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| K2    | b) The register reset alone with VALID at 1, | none       | No fault. The request lasts one        | bench, registers test, clears at   |
+|       | started in each state of clear_request and   |            | reg_clk cycle and the reset only       | eight offsets beside a register    |
+|       | clear_armed and at the clear's edge.         |            | lowers it, so a falling request gives  | reset (F24)                        |
+|       |                                              |            | no clear and no mask is needed.        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| K3    | c) The core reset alone with a clear in      | none       | No fault. clear_armed has no reset, so | bench, registers test, clears      |
+|       | flight, a clear while CORE_IN_RESET is 1 and |            | the core reset leaves the crossing     | beside and after core resets (F24) |
+|       | a clear in the first reg_clk cycle after     |            | alone, and the reset term wins in      |                                    |
+|       | each reset.                                  |            | VALID's next state.                    |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| K4    | d) axil_wstrb[3] or axil_wdata[31] at 0, a   | none       | No fault. The decode gives no clear in | bench, registers test, strobe,     |
+|       | write with every bit set, and two clears at  |            | the first two cases, and the request   | data and back-to-back cases (F24)  |
+|       | the slave's closest spacing (E and E + 4T).  |            | is low for one reg_clk cycle between   |                                    |
+|       |                                              |            | the two clears, so both act.           |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| K5    | e) A read whose AR is taken at E + 2T.       | none       | No fault. It samples VALID after E +   | bench, registers test (F24)        |
+|       |                                              |            | T.                                     |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| K6    | f) Setup and hold of clear_request into clk  | none       | No fault. About 500 ps of setup and 41 | sign-off slack in both modes at SS |
+|       | flops at SS and FF, recomputed from the      |            | to 67 ps of hold at FF before OCV.     | and FF (F24)                       |
+|       | plan's figures and the library. The hold     |            | Section 18.5 now gives the decode path |                                    |
+|       | margin rests on the skew between the two     |            | and the tree condition.                |                                    |
+|       | trees, and the plan's table gave 7 of the 18 |            |                                        |                                    |
+|       | new nets.                                    |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| K7    | g) The AO22 scan mux of each spare flop, the | none       | No fault.                              | own scan shift check, 16 chains    |
+|       | NOR of scan enable and register reset, the   |            |                                        | (F24); sign-off shift mode         |
+|       | inverting output, chain 10 at 721 flops, and |            |                                        |                                    |
+|       | hold in shift.                               |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| K8    | h) Register names in equivalence and         | none       | No fault once the spares take the      | sign-off equiv, rtl and frozen     |
+|       | instance names in the frozen comparison.     |            | synthesized names; the renames count   | (E7, F24)                          |
+|       |                                              |            | as two cells added and removed.        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| K9    | i) Spare places, net lengths, load and slew. | none       | No fault. 217 ps against the library's | sign-off electrical (F24)          |
+|       | The worst slew is on ec_armed_low, not on    |            | 320 ps. Section 18.5 says so.          |                                    |
+|       | the longest net.                             |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| K10   | j) ID and every other word through the two   | none       | No fault. Word 0 reads bits 1:0 as 10, | bench, registers test ID read;     |
+|       | changed read data bits.                      |            | every other word is unchanged.         | sign-off equiv (F24)               |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| K11   | k) Switching of the used spares and IR drop. | none       | No fault. Below 30 uW, and the         | sign-off power and ir (F24)        |
+|       |                                              |            | request's clock pin moves to a clock   |                                    |
+|       |                                              |            | at half the rate.                      |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| K12   | l) The interface change leaves the clk edge  | medium     | Mended. The interface's register       | bench, registers test (F24)        |
+|       | of the clear to the specification, so a      |            | section and its table of requests that |                                    |
+|       | testbench written from the interface alone   |            | meet give the clear's edge and the     |                                    |
+|       | cannot tell the outcome of an update at E.   |            | outcome of updates at E, E + T and E + |                                    |
+|       |                                              |            | 2T.                                    |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| K13   | m) The frozen comparison kept only M8, V8    | medium     | Mended. The comparison keeps V6 to M9. | sign-off frozen (E7, F24)          |
+|       | and M9, while section 18.8 said that M1, V6, |            | Its first run with M1 failed on the V1 |                                    |
+|       | M7 and V7 also keep their masks.             |            | vias' pads (E7), so section 18.8 now   |                                    |
+|       |                                              |            | says that M1 changes with V1.          |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| K14   | n) The plan's categories of touched nets did | low        | Mended. Section 18.8 gives 17 tapped   | change report and its failure      |
+|       | not add up to 31.                            |            | nets, 2 clock leaves, 3 scan enable    | test; sign-off nets_rerouted 49    |
+|       |                                              |            | leaves, 7 tie nets and 2 chain links,  | (F24)                              |
+|       |                                              |            | the map writes their names, and the    |                                    |
+|       |                                              |            | change report fails on any other net   |                                    |
+|       |                                              |            | that changed.                          |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| K15   | o) The claim that no errored update can be   | low        | Mended. Section 18.1 gives the lag     | bench, registers test, clears      |
+|       | counted in the first core cycles after a     |            | (the register domain reads the core    | beside core resets (F24)           |
+|       | core reset had no number behind it.          |            | reset directly, so the clear acts at   |                                    |
+|       |                                              |            | most one clk cycle after the reset     |                                    |
+|       |                                              |            | ends) and why the emptied queue sends  |                                    |
+|       |                                              |            | no update that early.                  |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| K16   | p) The tests of the new crossing and its     | low        | Mended. They are the clear cases of    | bench (F24)                        |
+|       | resets were not named.                       |            | the registers test in the patched      |                                    |
+|       |                                              |            | testbench, listed in the release       |                                    |
+|       |                                              |            | record.                                |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| K17   | q) The plan did not say which hand-off views | low        | Mended in section 18.8: GDS, netlist,  | sign-off rebuilt; view comparison  |
+|       | the level rebuilds.                          |            | parasitics, SDC files and Liberty      | in make signoff                    |
+|       |                                              |            | models are rebuilt, and release 1.6's  |                                    |
+|       |                                              |            | LEF and pin table are handed off.      |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| K18   | r) Clock gating on the clock pins of the two | none       | No fault. Both leaves trace to their   | sign-off equiv (clock gates proved |
+|       | new flops and VALID.                         |            | clock ports through buffers alone.     | as enables) (F24)                  |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| K19   | s) The plan's priority order, the claim that | none       | No fault.                              | bench, registers test (F24)        |
+|       | the clear needs no mask, and the missing     |            |                                        |                                    |
+|       | reset of clear_armed.                        |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
