@@ -360,7 +360,9 @@ come from the core and show their reset values while the core is in reset.
 ======  =============  ======  ==========  ==================================
 Offset  Name           Access  Reset       Fields
 ======  =============  ======  ==========  ==================================
-0x000   ID             RO      0x47435201  block identifier
+0x000   ID             RO      0x47435202  block identifier, bits 7:0 the
+                                           revision (0x02, changed in release
+                                           1.7)
 0x004   CONTROL        WO      0           bit 0 START, bit 1 FLUSH, issued by
                                            writing 1, reads 0
 0x008   STATUS         RO      0x00000004  bit 0 ACTIVE, bit 1 START_PENDING,
@@ -378,15 +380,32 @@ Offset  Name           Access  Reset       Fields
 0x034   OPEN_PAGE      RO      0           bits 19:0, number of the open page
 0x038   LAST_ERROR     RO      0           bits 11:0 SLOT, bit 12 CRC, bit 13
                                            LENGTH, bit 14 PARITY, bit 31
-                                           VALID (added in release 1.1)
+                                           VALID (W1C), added in release 1.1
+                                           and changed in release 1.7
 ======  =============  ======  ==========  ==================================
 
 LAST_ERROR describes the latest update sent with bit 62 or 63 set, so that a
 failed unit can be read again from the victim without a search of the
 mapping stream. At the ``clk`` edge at which CRC_ERRORS or LENGTH_ERRORS
 counts such an update, SLOT, CRC, LENGTH and PARITY take its bits 11:0, 62,
-63 and 61, and VALID is set. Like the counters, LAST_ERROR is cleared only by
-the core reset, and the register reset alone leaves it.
+63 and 61, and VALID is set.
+
+Software clears VALID by a write with ``axil_wstrb[3]`` set and
+``axil_wdata[31]`` at 1. The write is answered OKAY, SLOT, CRC, LENGTH and
+PARITY keep their values, and the other bits of the write are ignored. A
+write with ``axil_wstrb[3]`` or ``axil_wdata[31]`` at 0 changes nothing.
+VALID clears at the ``clk`` edge one ``clk`` period after the ``reg_clk`` edge
+at which the write takes effect, half-way to the next ``reg_clk`` edge, so a
+read whose AR is taken at that next edge returns VALID 0 unless an errored
+update is counted at the clear's own edge. Section 10 gives the outcome when
+a clear and an errored update meet. Each write clears VALID once, also when
+two such writes follow back to back.
+
+The core reset clears all of LAST_ERROR. A clear written while CORE_IN_RESET
+is 1 is answered OKAY and has no effect. The register reset alone leaves
+LAST_ERROR and issues no clear, in the same way as it issues no START or
+FLUSH. Like a command (section 7.3), a clear that takes effect at the edge
+at which the register domain's synchronized reset rises is issued.
 
 The STATUS bits mean the following.
 
@@ -538,6 +557,14 @@ address or resource.
 +------------------------------------+------------------------------------------------------+
 | STATUS bit 8 set and cleared at    | Set wins.                                            |
 | one edge                           |                                                      |
++------------------------------------+------------------------------------------------------+
+| Clear of VALID in LAST_ERROR and   | The update wins. VALID stays 1, and SLOT, CRC,       |
+| an errored update counted at the   | LENGTH and PARITY take the update's values. An       |
+| same ``clk`` edge                  | update counted one ``clk`` edge before the clear, at |
+|                                    | the ``reg_clk`` edge of the write, is cleared in     |
+|                                    | VALID only, so VALID reads 0 with that update's      |
+|                                    | fields. An update counted one ``clk`` edge after the |
+|                                    | clear sets VALID again.                              |
 +------------------------------------+------------------------------------------------------+
 | AW before W, or W before AW        | Same result. The write takes effect when both have   |
 |                                    | been taken.                                          |
