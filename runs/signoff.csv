@@ -58,6 +58,21 @@ gcr_packer_drain,setup_slack_ns,0.090548
 gcr_packer_drain,synth_cells,41065
 gcr_packer_drain,timed_endpoints,50615
 gcr_packer_drain,wire_length_um,521875
+gcr_packer_error_clear,bench_bytes_per_cycle,64
+gcr_packer_error_clear,bench_drain_wait_cycles,0
+gcr_packer_error_clear,cell_area_um2,7882.2
+gcr_packer_error_clear,core_area_um2,39680.9
+gcr_packer_error_clear,die_area_um2,41435.2
+gcr_packer_error_clear,excepted_endpoints,478
+gcr_packer_error_clear,exceptions,6
+gcr_packer_error_clear,hold_slack_ns,0.009015
+gcr_packer_error_clear,max_delays_ns,5.937
+gcr_packer_error_clear,period_ns,0.937
+gcr_packer_error_clear,power_mw,192.669
+gcr_packer_error_clear,setup_slack_ns,0.129119
+gcr_packer_error_clear,synth_cells,41112
+gcr_packer_error_clear,timed_endpoints,50668
+gcr_packer_error_clear,wire_length_um,523314
 gcr_packer_last_error,bench_bytes_per_cycle,64
 gcr_packer_last_error,cell_area_um2,8363.66
 gcr_packer_last_error,core_area_um2,47752.4
