@@ -19,30 +19,4 @@ $(eval $(call layout_stage,8_4_eco,flow/eco.tcl,flow/repair_bounds.tcl $(RECOVER
 # stages hold that order.
 $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/8_2_2_restitch.odb
 
-# ------------------------------------------------------------------------------
-# Hold buffers
-# ------------------------------------------------------------------------------
-# The release's target on the hold report's count
-HOLD_BUFFER_LIMIT := 2000
-HOLD_REPORT       := $(CHECK_DIR)/hold/hold_report.rpt
-
-.PHONY: hold-report check-hold-buffers test-check-hold-buffers
-
-$(HOLD_REPORT): $(LAYOUT_DIR)/final.odb flow/hold_report.tcl
-	@mkdir -p $(@D)
-	@echo "layout: hold buffers by endpoint class"
-	@$(LAYOUT_ENV) HOLD_REPORT=$@ $(PNR) -no_init -threads $(LAYOUT_THREADS) -exit flow/hold_report.tcl \
-	    > $(@D)/hold_report.log 2>&1 || { tail -n 20 $(@D)/hold_report.log; rm -f $@; exit 1; }
-
-hold-report: $(HOLD_REPORT)
-	@cat $<
-
-check-hold-buffers: $(HOLD_REPORT)
-	$(PYTHON) scripts/check_hold_buffers.py $(HOLD_REPORT) --limit $(HOLD_BUFFER_LIMIT)
-
-test-check-hold-buffers: $(HOLD_REPORT)
-	$(PYTHON) tests/checks/test_hold_buffers.py $(HOLD_REPORT) --work $(CHECK_DIR)/tests/hold_buffers
-
-checks: check-hold-buffers
-
-test-checks: test-check-hold-buffers
+include scripts/hold.mk

@@ -94,6 +94,12 @@ spare-eco: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(SPARE_CHANGES)
 layout: spare-eco
 
 # ------------------------------------------------------------------------------
+# Hold buffers of the changed layout
+# ------------------------------------------------------------------------------
+LAYOUT_ENV += LAYOUT_SETTINGS=$(LEVEL_SETTINGS)
+include scripts/hold.mk
+
+# ------------------------------------------------------------------------------
 # Failure tests
 # ------------------------------------------------------------------------------
 .PHONY: test-check-spare-eco
