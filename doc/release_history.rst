@@ -11,16 +11,88 @@ controller, a hard block in ASAP7 with 22 SRAM macros that moves 64 bytes a
 cycle. Release 1.0 is its first layout, and releases 1.1 and 1.2 are
 functional ECOs on that layout. Releases 1.3 and 1.4 lay release 1.2's
 function out anew behind the same pins and outline, release 1.4 with clock
-gating. Release 1.5 is the 1.2 GHz grade of release 1.4, and release 1.6 is
-release 1.4 in a compact outline with spare cells. Each release is given here
+gating. Release 1.5 is the 1.2 GHz grade of release 1.4, release 1.6 is
+release 1.4 in a compact outline with spare cells, and release 1.7 is a
+metal-only change of release 1.6. Each release is given here
 with its commit, its sign-off runs, its targets and results and the items it
 leaves open, newest first.
 
-1 Release 1.7
-=============
+1 Release 1.7, metal-only change
+================================
 
-Release 1.7 is the metal-only ECO described in the gcr_packer specification,
-section 18.
+Release 1.7 lets firmware clear VALID in LAST_ERROR by writing 1 to bit 31,
+and gives ID the revision 0x02 in bits 7:0. The chip top had frozen release
+1.6's base layers, so the change is made in metal alone on release 1.6's
+routed database: 18 of its spare cells take the new gates and flops, every
+other cell keeps its master and place, and the LEF, pins and outline stay
+release 1.6's. It is built on a level of its own (``make
+LEVEL=error_clear``, ``signoff/gcr_packer_error_clear.toml``), whose
+patched RTL, model and testbench come from ``eco/error_clear.patch``. The
+design is given in the gcr_packer specification, section 18, its review in
+the gcr_packer design review, section 7, what firmware and the chip top see
+in the gcr_packer integration notes, section 11, and the runs in the run
+record of release 1.7's ECO.
+
+.. image:: images/gcr_packer_error_clear_layout.png
+   :alt: Routed layout of release 1.7
+
+The routed layout of release 1.7 (run E7) is drawn as release 1.6's, with
+the 18 spares in use in cyan by the register unit on the north edge.
+
+The change rerouted 49 nets (18 new and 31 that gained or lost a pin) on M2
+to M6 among release 1.6's wiring held in place, so the masks of M1 (via
+pads), M2 to M6 and V1 to V5 change, and M7 to M9, V6 to V8 and every base
+layer keep release 1.6's. The ECO's stages take about 40 s, against 2 min
+37 s for release 1.6's whole layout.
+
+1.1 Targets and results
+-----------------------
+
+The following table gives the figures of sign-off run F24 on layout E7
+beside release 1.6's (run F21), with the own checks on each.
+
+==============================  ====================  ====================
+Figure                          Release 1.6 (F21)     Release 1.7 (F24)
+==============================  ====================  ====================
+Verdict                         SIGNOFF PASS, 32      SIGNOFF PASS, 31
+Setup at SS                     +128.9 ps             +129.1 ps
+Hold at FF, at SS               +9.0 ps, +26.8 ps     +9.0 ps, +27.0 ps
+Workload power (at most 195)    192.66 mW             192.67 mW
+Cell area (at most 8,150)       7,882.2 um2           7,882.2 um2
+Static IR drop                  1.52%                 1.52%
+Clock skew, own check           69.5 ps, 48.3 ps      69.5 ps, 48.3 ps
+``reg_clk`` insertion, SS, FF   255.9 ps, 145.4 ps    259.8 ps, 148.0 ps
+Cells added, removed            new layout            2, 2 (the renames)
+Cells resized, moved            new layout            0, 0
+Nets rerouted (at most 49)      new layout            49
+DRC, router violations          0, 0                  0, 0
+Antennas                        no rules in the kit   no rules in the kit
+Coverage, lines and branches    99.5%, 99.0%          99.5%, 98.3%
+Mutants, data and control       100%, 95%             100%, 95%
+Scan chains                     719 to 720 flops      719 to 721 flops
+Hold buffers, port cells        886, 584              886, 584
+==============================  ====================  ====================
+
+F24 has one check fewer than F21 because its record check wrote the
+level's first rows into ``runs/signoff.csv``.
+
+1.2 Open items
+--------------
+
+These items stay open in release 1.7.
+
+* Coverage lost three branch points that release 1.6's bench reached: the
+  in-reset arms of three counter reads, since no run of the patched bench
+  reads those counters while CORE_IN_RESET is 1. Coverage passes its limit.
+* None of the drawn mutants falls in the new clear logic, since the draw is
+  release 1.6's. Fourteen planted faults of the clear each failed a named
+  case of the testbench, and one of them is the configuration's fault.
+* After a core reset VALID is 0 for many cycles, so a clear that acts there
+  can be judged at the ports only by its response.
+* The ``reg_clk`` insertion delay rose by 3.9 ps at SS and 2.6 ps at FF, so
+  the chip top must take the new SDC files.
+* The items of release 1.6 (section 2.2) stay open but one: the spare flops
+  in use are on a scan chain and shift-tested.
 
 2 Release 1.6, compact outline
 ==============================

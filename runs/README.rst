@@ -69,6 +69,12 @@ F21    4542717+++  cb95f68     sign-off, PASS    +128.9    0         +9.0      0
 F22    4542717+++  cb95f68     sign-off, PASS    +128.9    0         +9.0      0         0      22,871      release_1.6_layout.rst
 C7     4542717+++  cb95f68     ECO, GDS (13)     +112.3    0         +10.1     0         7      22,886      release_1.6_layout.rst
 F23    4542717+++  f70ddb3     release, PASS     +128.9    0         +9.0      0         0      22,871      release_1.6.rst
+E3     (14)        (15)        ECO, GDS          +122.2    0         +10.1     n/a (7)   0      22,871      release_1.7_eco.rst
+E4     (14)        (15)        ECO, GDS          +122.2    0         +10.1     n/a (16)  0      22,871      release_1.7_eco.rst
+E5     (14)        (15)        sign-off, FAIL    n/a       n/a       n/a       n/a (16)  0      22,871      release_1.7_eco.rst
+E6     (14)        (15)        sign-off, FAIL    n/a       n/a       n/a       n/a (16)  0      22,871      release_1.7_eco.rst
+E7     (14)        c8b1578     ECO, GDS          +122.2    0         +10.1     n/a (16)  0      22,871      release_1.7_eco.rst
+F24    c788992     4a1f264     sign-off, PASS    +129.1    0         +9.0      n/a (16)  0      22,871      release_1.7_eco.rst
 =====  ==========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
 Runs F1 to F11 give the sign-off command's figures, with extracted
@@ -111,7 +117,13 @@ record gives. F20 failed only on the missing row of ``runs/signoff.csv``.
 C6 and F21 ran with the files of commits ``f9f55f4`` and ``cb95f68`` before
 they were committed. (12) C2's area was not written down before a later run
 replaced its database. (13) The core of 172.80 um with a trial grid stage
-that was not committed.
+that was not committed. (14) Release 1.6's RTL with the fourth patch,
+``eco/error_clear.patch``, whose RTL part is that of commit ``2546b05``;
+its model and testbench parts were committed in ``c788992``. (15) The work
+tree before commit ``2546b05``; E5 and E6 ran sign-off's frozen,
+equivalence and rtl checks alone. (16) The change's nets are routed in a
+session of their own among held wiring, whose global route prints no
+overflow figure.
 
 Areas are the flow's ``report_design_area`` at the stage reached, and a
 sign-off run has the area of the layout that it judged. R2's area was
