@@ -1567,28 +1567,28 @@ order, the nearest free spare of its kind to the middle of the cells that it
 joins. The following table gives the result, with the distance from that
 middle.
 
-==================  =====  ========================  ==================  ============
-Gate                Kind   Spare                     Function            Distance (um)
-==================  =====  ========================  ==================  ============
-data31_low          mux    spare_r6c6_mux0           ~write_data[31]     14.9
-bit3_data_low       andor  spare_r6c6_andor0         OR of the inverses  12.6
-upper_low           nand   spare_r6c6_nand0          address 9:4 0       18.0
-bits21_low          nand   spare_r6c5_nand0          address 2:1 set     24.0
-bit0_lane_low       nand   spare_r6c7_nand0          address 0, lane 3   31.2
-upper_match         nor    spare_r6c5_nor0           AND of two NANDs    18.7
-lower_match         nor    spare_r6c6_nor0           AND of two NANDs    15.7
-clear_command       andor  spare_r6c5_andor0         AND, B tied low     18.7
-request_enable      nor    spare_r6c7_nor0           no scan, no reset   14.8
-request_scan        mux    spare_r6c5_mux0           scan mux            24.2
-request             flop   spare_r6c5_flop0          ``clear_request``   0.6
-valid_kept          mux    spare_r6c7_mux0           VALID and no clear  10.4
-armed_scan          mux    spare_r6c4_mux0           scan mux            7.6
-armed               flop   spare_r6c6_flop0          ``clear_armed``     17.6
-scan_enable_low     inv    spare_r6c4_inv0           scan enable, low    2.0
-id_select           nor    spare_r6c8_nor0           read word 0         27.0
-read0_low           andor  spare_r6c8_andor0         bit 0 OR select     15.3
-read1_low           mux    spare_r6c8_mux0           bit 1 AND no select 30.9
-==================  =====  ========================  ==================  ============
+==================  =====  ========================  ====================  =============
+Gate                Kind   Spare                     Function              Distance (um)
+==================  =====  ========================  ====================  =============
+data31_low          mux    spare_r6c6_mux0           ~write_data[31]       14.9
+bit3_data_low       andor  spare_r6c6_andor0         OR of the inverses    12.6
+upper_low           nand   spare_r6c6_nand0          address 9:4 0         18.0
+bits21_low          nand   spare_r6c5_nand0          address 2:1 set       24.0
+bit0_lane_low       nand   spare_r6c7_nand0          address 0, lane 3     31.2
+upper_match         nor    spare_r6c5_nor0           AND of two NANDs      18.7
+lower_match         nor    spare_r6c6_nor0           AND of two NANDs      15.7
+clear_command       andor  spare_r6c5_andor0         AND, B tied low       18.7
+request_enable      nor    spare_r6c7_nor0           no scan, no reset     13.8
+request_scan        mux    spare_r6c5_mux0           scan mux              24.2
+request             flop   spare_r6c5_flop0          ``clear_request``     0.6
+valid_kept          mux    spare_r6c7_mux0           VALID and no clear    10.4
+armed_scan          mux    spare_r6c4_mux0           scan mux              7.6
+armed               flop   spare_r6c6_flop0          ``clear_armed``       17.6
+scan_enable_low     inv    spare_r6c4_inv0           scan enable, low      2.0
+id_select           nor    spare_r6c8_nor0           read word 0           27.0
+read0_low           andor  spare_r6c8_andor0         bit 0 OR select       15.3
+read1_low           mux    spare_r6c8_mux0           bit 1 AND no select   30.9
+==================  =====  ========================  ====================  =============
 
 The register unit lies along the north edge, so all 18 spares come from
 clusters r6c4 to r6c8 of the top lattice row. A used spare's inputs leave
@@ -1627,18 +1627,18 @@ the flop's clock-to-output and one spare AO22 with its wire, and no buffer
 was added. The router's extraction of the ECO layout gives the following
 worst slacks through the new nets (ps).
 
-==================  ========  =======  =======  =============  ======  ======
-Net                 Wire um   SS setup SS hold  FF hold        Slew ps Load fF
-==================  ========  =======  =======  =============  ======  ======
-ec_request_low      72.9      492.3    149.3    66.1           196.6   12.4
-ec_armed_low        68.3      520.0    154.7    66.3           217.4   13.8
-ec_armed_next       49.8      426.8    145.4    67.3           145.8   9.2
-ec_request_enable   49.4      410.2    292.6    156.4          165.4   10.4
-ec_lower_match      43.0      432.0    177.9    76.6           142.3   8.8
-ec_valid_kept       31.0      492.3    200.8    90.7           74.8    4.4
-ec_read0_low        30.4      178.2    114.7    50.5           75.0    4.8
-ec_read1_low        34.5      214.2    139.5    60.7           126.4   8.1
-==================  ========  =======  =======  =============  ======  ======
+==================  ========  =========  ========  ========  ========  ========
+Net                 Wire um   SS setup   SS hold   FF hold   Slew ps   Load fF
+==================  ========  =========  ========  ========  ========  ========
+ec_request_low      72.9      492.3      149.3     66.1      196.6     12.4
+ec_armed_low        68.3      520.0      154.7     66.3      217.4     13.8
+ec_armed_next       49.8      426.8      145.4     67.3      145.8     9.2
+ec_request_enable   49.4      410.2      292.6     156.4     165.4     10.4
+ec_lower_match      43.0      432.0      177.9     76.6      142.3     8.8
+ec_valid_kept       31.0      492.3      200.8     90.7      74.8      4.4
+ec_read0_low        30.4      178.2      114.7     50.5      75.0      4.8
+ec_read1_low        34.5      214.2      139.5     60.7      126.4     8.1
+==================  ========  =========  ========  ========  ========  ========
 
 The write decode from ``axil_wdata[31]`` runs through six spare gates into
 ``clear_request`` within one ``reg_clk`` period and keeps 410 ps at SS. The
