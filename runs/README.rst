@@ -75,6 +75,7 @@ E5     (14)        (15)        sign-off, FAIL    n/a       n/a       n/a       n
 E6     (14)        (15)        sign-off, FAIL    n/a       n/a       n/a       n/a (16)  0      22,871      release_1.7_eco.rst
 E7     (14)        c8b1578     ECO, GDS          +122.2    0         +10.1     n/a (16)  0      22,871      release_1.7_eco.rst
 F24    c788992     4a1f264     sign-off, PASS    +129.1    0         +9.0      n/a (16)  0      22,871      release_1.7_eco.rst
+F25    c788992     4a1f264     release (17)      +129.1    0         +9.0      n/a (16)  0      22,871      release_1.7.rst
 =====  ==========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
 Runs F1 to F11 give the sign-off command's figures, with extracted
@@ -100,7 +101,9 @@ commit ``c24ca4e``. R3's figures come from ``flow/hold_report.tcl`` on its
 routed database. (4) The databases of R3 and R5 were not kept, and their
 areas were not written down. (5) No layout. (6) P1's record gives no area.
 The figure equals P2's and could not be checked again. (7) The ECO's
-incremental global routes print no overflow figure. Its detailed route ended
+incremental global routes print no overflow figure. (17) Five of the seven levels had passed under the release
+bars when the record was written, and the run was still going; the figures
+are those of F24, which judged the same layout. Its detailed route ended
 with 0 violations. (8) The working tree of the flow before commit ``7fb3337``,
 whose settings section 3 of the record gives. R8's sign-off figures are in
 its record; its layout was not kept, so its area is not given. (9) The
