@@ -67,8 +67,11 @@ limit that differs in brackets.
 - Release 1.7, the metal-only change, is commit `4a1f264` and is **signed
   off** on its own level: layout E7 passed sign-off (run F24, 31 passed)
   and release 1.6's eleven own checks on the new layout, with the spare
-  check taking the used spares. Release run F25 of all seven levels, from a clean clone of `4a1f264`,
-  had not ended when this was written.
+  check taking the used spares. Release run F25 of all seven levels, from
+  a clean clone of `4a1f264`, rebuilt releases 1.0 to 1.6 byte for byte
+  and release 1.7 as layout E7, and had passed releases 1.0 to 1.5 under
+  the release bars when this was written; its last two levels had not
+  ended (`runs/release_1.7.rst`).
 - Release 1.6, the compact outline, is commit `f70ddb3` and is **signed
   off** (layout C6, runs F21 to F23). `signoff/pending` holds one item, its
   starting utilization against item 9 of the requirements.
