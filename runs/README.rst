@@ -101,9 +101,10 @@ commit ``c24ca4e``. R3's figures come from ``flow/hold_report.tcl`` on its
 routed database. (4) The databases of R3 and R5 were not kept, and their
 areas were not written down. (5) No layout. (6) P1's record gives no area.
 The figure equals P2's and could not be checked again. (7) The ECO's
-incremental global routes print no overflow figure. (17) Five of the seven levels had passed under the release
-bars when the record was written, and the run was still going; the figures
-are those of F24, which judged the same layout. Its detailed route ended
+incremental global routes print no overflow figure. (17) All seven levels ended SIGNOFF PASS under the release bars; release
+1.7's own checks and the view comparisons were still running when the
+record was written. The figures are those of F24, which judged the same
+layout. Its detailed route ended
 with 0 violations. (8) The working tree of the flow before commit ``7fb3337``,
 whose settings section 3 of the record gives. R8's sign-off figures are in
 its record; its layout was not kept, so its area is not given. (9) The

@@ -30,21 +30,27 @@ run F24 judged.
    release 1.6  e2f14735bb04021795d4b75b753552a68ec72e86075329c068878048f0974b6e
    release 1.7  f7c4ea272a20bc8153bd0ef63612e804e90fd2d9f07312a1e40dcd4394db93d1
 
-When this record was written (05:30), five levels had ended SIGNOFF PASS
-under the release bars, and every own check that had run, 48 on those five
-levels, had passed::
+All seven levels ended SIGNOFF PASS under the release bars. Release 1.7
+passed the lock, its eight rebuilt views, the frozen comparison with
+release 1.6, the goals, the planted double clear and the record, whose 17
+figures lay within 2% of run F24's::
 
    SIGNOFF PASS gcr_packer: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS gcr_packer_last_error: 31 passed; not applicable: antenna, levels, faults
    SIGNOFF PASS gcr_packer_drain: 32 passed; not applicable: antenna, levels
    SIGNOFF PASS gcr_packer_recovery: 32 passed; not applicable: antenna, levels
    SIGNOFF PASS gcr_packer_1200mhz: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS gcr_packer_compact: 32 passed; not applicable: antenna, levels
 
-The compact level's sign-off was running, and release 1.7's sign-off, its
-own checks and the three view comparisons (release 1.4 against 1.0, 1.5
-against 1.4 and 1.7 against 1.6) were still to come. At the levels' pace in
-this run (about 26 min each with their checks) the run ends after the
-session's landing time, so its last two levels are not recorded here.
-Release 1.7's own sign-off under the configuration that F25 uses passed in
-run F24, and ``make check-eco-views`` on the project's own build of the
-same commit passed.
+   PASS  frozen       11 of 11 items passed
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 379 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS gcr_packer_error_clear: 32 passed; not applicable: antenna, levels
+
+Every own check of releases 1.0 to 1.6 passed. When this record was
+written (06:15), release 1.7's own checks and the three view comparisons
+(release 1.4 against 1.0, 1.5 against 1.4 and 1.7 against 1.6) were
+running at the end of the run and are not recorded here; the same checks
+and ``make check-eco-views`` passed on the project's own build of the same
+commit (runs F24 and E7).

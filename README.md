@@ -67,11 +67,11 @@ limit that differs in brackets.
 - Release 1.7, the metal-only change, is commit `4a1f264` and is **signed
   off** on its own level: layout E7 passed sign-off (run F24, 31 passed)
   and release 1.6's eleven own checks on the new layout, with the spare
-  check taking the used spares. Release run F25 of all seven levels, from
-  a clean clone of `4a1f264`, rebuilt releases 1.0 to 1.6 byte for byte
-  and release 1.7 as layout E7, and had passed releases 1.0 to 1.5 under
-  the release bars when this was written; its last two levels had not
-  ended (`runs/release_1.7.rst`).
+  check taking the used spares. Release run F25, from a clean clone of
+  `4a1f264`, rebuilt releases 1.0 to 1.6 byte for byte and release 1.7 as
+  layout E7 and ended SIGNOFF PASS at all seven levels, with every own
+  check of releases 1.0 to 1.6 passing; release 1.7's own checks in that
+  run were still running when this was written (`runs/release_1.7.rst`).
 - Release 1.6, the compact outline, is commit `f70ddb3` and is **signed
   off** (layout C6, runs F21 to F23). `signoff/pending` holds one item, its
   starting utilization against item 9 of the requirements.
@@ -96,9 +96,8 @@ placement and stitching on releases 1.0, 1.4, 1.5 and 1.6, each with the
 equivalence of its stitched netlist with its RTL and the floorplan check,
 and release 1.7's synthesis with its equivalence. Early sign-off runs on
 those layouts and on the synthesized netlists of releases 1.1, 1.2 and 1.7
-go to the background. In a clean clone of `c788992` it passed 35 of 35
-steps in 17 min 2 s with an empty HOME, beside the layouts of release run
-F25.
+go to the background. In a clean clone of `23c2a9b` it passed 35 of 35
+steps in 18 min 47 s with an empty HOME, beside release run F25.
 
 Each release is built on a level of its own, chosen with `LEVEL=`, as the
 following table gives. `build/` may be a link to a cache folder, and every
