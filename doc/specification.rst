@@ -445,6 +445,8 @@ mapping-update queue  ``fakeram7_128x64``  2      16.72 x 21.6    even and odd e
 
 From release 1.4 each macro takes its clock through a clock gate in its
 SRAM wrapper, opened by the macro's registered chip enable (section 15).
+Release 1.8 holds the length table and the packing buffer in ten
+``fakeram_256x128`` macros instead (section 19).
 
 The project has its own simulation models for both, with plain writes and the
 old word on the read port during a write, because the kit's
@@ -1714,3 +1716,334 @@ renamed flops aside), resized or moved, and at most 49 nets rerouted, the
 touched nets of section 18.8. The own checks are those of release 1.6 on the
 ECO layout, with the two used flops on the chains and the spare report of
 the used and remaining spares.
+
+19 Release 1.8, 256x128 macros
+==============================
+
+Release 1.8 is release 1.7 with the length table and the packing buffer held
+in the kit's ``fakeram_256x128``, a macro of 256 words of 128 bits that is as
+wide as ``fakeram_256x64`` and twice as tall. Function, register map and ID
+(0x47435202) are those of release 1.7, and firmware sees no change. The
+outline (core 248.40 x 192.24 um, die 252.72 x 196.56 um, 46% starting
+utilization at 1.3 to 1), the pins and the pin order are release 1.4's, so
+that the block drops into release 1.4's slot of the chip top. It is built on
+a level of its own (``make LEVEL=wide_sram``, signed off with
+``signoff/gcr_packer_wide_sram.toml``) from a copy of the sources with
+``eco/wide_sram.patch`` applied after release 1.7's four patches. The wrapper
+``gcr_sram_256x128`` replaces ``gcr_sram_256x64``, and the layout is new from
+the floorplan on.
+
+With the wider macro the 512-bit rotate and merge reaches 4 buffer macros a
+page in place of 8, which is expected to take wire and congestion out of the
+pair channels and to add setup slack. The level's layout record will show whether that
+gain came.
+
+19.1 Memories
+-------------
+
+The following table compares the macros of the two releases.
+
+====================  ========================  =========================
+Use                   Release 1.7               Release 1.8
+====================  ========================  =========================
+length table          4 x ``fakeram_256x64``    2 x ``fakeram_256x128``
+packing buffer        16 x ``fakeram_256x64``   8 x ``fakeram_256x128``
+mapping-update queue  2 x ``fakeram7_128x64``   2 x ``fakeram7_128x64``
+====================  ========================  =========================
+
+The 256x128 measures 16.72 x 84.0 um and otherwise behaves as the 256x64 of
+section 5, and the project's simulation model of it writes plainly where the
+kit's ORs a write into the old word.
+
+The words are laid out as in the following table, for byte n (0 to 15) of
+pair k in row r of a page, and for slot s (0 to 7) in row i of table macro m.
+
+==============  ================  =======  ===============  ================================
+Memory          Macro             Address  Word bits        Holds
+==============  ================  =======  ===============  ================================
+packing buffer  pair k (0 to 3)   r        8n + 7 : 8n      page byte 64r + 16k + n, in lane
+                of page A or B                              2k for n < 8 and 2k + 1 for
+                                                            n >= 8
+length table    m (0 or 1)        i        16s + 15 : 16s   length of slot s of window
+                                                            2i + m
+==============  ================  =======  ===============  ================================
+
+Pair k of a row is bytes 16k to 16k + 15, lanes 2k and 2k + 1 of section
+2.5. Row 0 of each buffer macro stays unused, because row 0 of a page is kept
+in flops. Window w of the length table lies in macro w[0] at row w[8:1], as
+the ``len_data`` word that carried it (gcr_packer interface, section 3). One
+row of both macros holds 16 lengths, and a segment's 512 windows fill both.
+
+19.2 Pair writes
+----------------
+
+The packing path keeps the edges of section 2.3. A beat's writes reach the
+macros at edge 5 after its acceptance, and a deferred word at edge 6. Every
+write carries a whole 128-bit word, and the bytes that the beat does not
+bring come from the open-row flops, which hold the last byte written in each
+of the 64 columns. Because destination bytes are contiguous and each beat
+starts where the previous one ended, the open row holds the bytes of the
+beat's row ahead of its first column.
+
+Let a beat start at column c of row r and carry n bytes. Columns c to 63
+belong to row r, and if c + n > 64, columns 0 to e = c + n - 65 belong to row
+r + 1. The following table gives the writes of each pair that holds any of
+the beat's bytes, for r from 1 to 254.
+
+==================================  ==========================  ===============================
+Pair holds                          Written at                  Other bytes of the word
+==================================  ==========================  ===============================
+bytes of row r only                 row r, edge 5               open row
+bytes of row r + 1 only             row r + 1, edge 5           the beat's data in those
+                                                                columns, rewritten later
+bytes of both rows (boundary pair)  row r at edge 5 and         open row, both times
+                                    row r + 1 at edge 6
+==================================  ==========================  ===============================
+
+A word written for row r + 1 alone lacks the bytes after column e. The next
+beat starts at column e + 1 in the same pair and rewrites the whole word,
+with columns up to e from the open row, before the drain reads the row
+(section 2.5). A beat that ends inside a pair of row r leaves that word to
+the next beat in the same way.
+
+The boundary pair k holds both column c and column e. It arises when the beat
+starts inside a pair (c not a multiple of 16) and reaches round into the same
+pair of the next row. Release 1.7 had a boundary lane only where c was not a
+multiple of 8, and a beat that starts at column 8, 24, 40 or 56 now has a
+boundary pair where it had none. Because a macro takes one address a cycle,
+the pair is written at row r with the beat and at row r + 1 one edge later. The
+deferred word is the pair's part of the open row, which by then holds the
+beat's row r + 1 bytes in columns 16k to e. Its later bytes are stale until
+the next beat rewrites them.
+
+The next beat starts at column e + 1 of row r + 1, and since 16k <= e < c <=
+16k + 15, that column lies in pair k. A next beat in the cycle after
+therefore writes pair k at row r + 1 of the same page, with columns 16k to e
+from the open row. That write covers the deferred one, which is dropped.
+Otherwise the fill stage holds a flush marker or nothing in that cycle, and
+neither writes. A deferred write thus never meets another write of its pair
+at a different row (``pending_pair_free``), and it takes no cycle from the
+fill and adds no stall.
+
+A beat that crosses a page end has r = 255. Its pairs of row 255 are written
+as in the first row of the table, and none is deferred. The next page's
+payload starts at byte 16. Beat columns 0 to 47 therefore go to bytes 16 to
+63 of that page's row 0, in its row 0 flops, and columns 48 to 63 to bytes 0
+to 15 of its row 1. These are pair 0 of the other page, written at row 1 with beat
+columns 48 to 63 as the word, while the open row's columns 0 to 15 take the
+same bytes for the next beat. A beat that reaches row 1 of the next page ends
+at column 48 or later. It started at column 49 or later, and it writes only
+pair 3 of the page that it leaves.
+
+Row 0 of a page is not written to the macros. A beat at row 0 puts its row 0
+bytes into the row 0 flops and writes each pair that holds row 1 bytes at
+row 1, as in the second row of the table, a boundary pair included and with
+no deferred word.
+
+The write word register of pair k feeds macro k of both pages, which have
+separate address registers. Only a page-end beat writes both pages in one
+cycle, and it leaves pair 0 of its page alone, so no pair is written in both
+pages at once (``one_write_per_pair``). ``pair_write_lands`` checks each
+write of the table, with its page, row and bytes, at edge 5, and
+``boundary_write_lands`` the row r + 1 bytes of a boundary pair at edge 6.
+Every byte of an accepted beat is therefore in a macro or in the row 0 flops
+by edge 6. The rate of 64 bytes a cycle at one live 64-byte unit per window
+and the drain's bound of 8 cycles (section 13) hold, and a drain read takes
+the four macros of its page.
+
+19.3 Length table
+-----------------
+
+The loader and the planner share the two macros as they shared the two pairs
+of section 2.2, with the same choice on bit 0 of each pointer. The loader
+writes window w into macro w[0] at row w[8:1] from one 128-bit register that
+feeds both macros, and the planner reads it there through a 128-bit mux.
+When both want one macro in a cycle, the planner reads and the window waits a
+cycle in the input buffer, after which the pointers sit an odd distance apart
+and stop meeting. The length path keeps release 1.7's cycle timing,
+``len_ready`` included, and an access enables one macro in place of two. A
+segment's last 8 lengths, window 511, go to row 255 of macro 1.
+
+19.4 Macro clock gates
+----------------------
+
+Each macro takes its clock through the ICG in its wrapper (section 15.2). The
+gate's enable is the wrapper's registered chip enable, and its test enable
+is ``scan_en``. The chip enables are ``enable_a[k]`` and ``enable_b[k]`` in
+the page assembler, ``macro_enable[m]`` in the planner (release 1.7's
+``pair_enable``, now one bit a macro) and ``bank_enable[b]`` in the queue.
+The ten large macros need ten gates in place of twenty, and the RTL holds 38
+clock gates, 12 on macros and 26 on registers, against 48.
+
+19.5 Floorplan
+--------------
+
+The floorplan follows the data flow of section 6.2 within release 1.4's
+outline. The macros stand at the places of the following table, given as
+lower-left corners in die coordinates.
+
+=================================  =================  ===========  ===========
+Macros                             x (um)             y (um)       Orientation
+=================================  =================  ===========  ===========
+page A, pairs 0 and 1              115.56, 165.186    12.96        MY
+page B, pairs 0 and 1              146.34, 195.966    12.96        R0
+page A, pairs 2 and 3              115.56, 165.186    99.36        MY
+page B, pairs 2 and 3              146.34, 195.966    99.36        R0
+length table, macros 0 and 1       57.24, 88.02       99.36        MY, R0
+mapping-update queue, banks 0, 1   57.24, 88.02       6.48         MY, R0
+=================================  =================  ===========  ===========
+
+The packing buffer is an array of 2 rows and 4 columns of 84.0 um macros at a
+row pitch of 86.4 um, a whole number of 2.16 um outline steps, which makes it
+170.4 um tall. It is centred in the core height on the outline step, with
+10.80 um of core below it and 11.04 um above, in the four columns of release
+1.4's array. Each row holds two facing pairs. The page A macro of pair k is
+mirrored (MY) with its pins on its east edge, and the page B macro stands in
+R0 with its pins on its west edge, across one channel that carries pair k's
+shared write word and address registers. The channel is 14.06 um, the
+14.04 um setting rounded up to put the page B macro on the site grid.
+
+The south row holds pairs 0 and 1 and the north row pairs 2 and 3, so that
+lane 0 stays south like the stream byte lanes. The south row (y = 12.96 to
+96.96 um) lies beside the pins of byte lanes 0 to 31 (y = 3.2 to 83.6 um),
+and the north row 15 to 19 um north of those of lanes 32 to 63, which the
+keep-out holds south. Page A stands west in each pair, against the aligner,
+and page B east, towards the drain. The array's east side is at
+x = 212.69 um, 10.03 um from the keep-out, and the east strip keeps the
+drain's output registers.
+
+The length table is one facing pair in release 1.4's table columns, level
+with the array's north row and under the length-load pins (x = 47.5 to
+114.3 um on the north edge). The queue pair stays on the south edge. Halos
+are 1.08 um in x and 0.54 um in y, for the tap cells. All fakeram pins lie
+on the macro's left edge on M4, which the orientations turn toward the
+channels.
+
+The following table compares the main figures with release 1.4's. The cells
+are estimated at release 1.4's 7,252 um2 at scan area. The write path loses
+121 flops (addresses, enables and row registers of half as many macros), about
+44 um2 at scan area, and the level's synthesis will give the real figure.
+
+===============================  ======================  ======================
+Figure                           Release 1.4             Release 1.8
+===============================  ======================  ======================
+macros (um2 each)                20 x 702.2, 2 x 361.2   10 x 1,404.5, 2 x 361.2
+macro area (um2)                 14,767.1                14,767.1
+halo area (um2)                  2,356                   2,152
+standard cell region (um2)       29,854                  30,058
+cells over that region           24.3%                   24.1%
+starting utilization             46.1%                   46.1%
+signal pins on a macro edge      139 on 42.0 um          267 on 84.0 um
+pins per um of macro edge        3.31                    3.18
+buffer channels                  8 of 42.0 um            4 of 84.0 um
+pins into each buffer channel    278 (6.6 per um)        534 (6.4 per um)
+===============================  ======================  ======================
+
+A 256x128 has the area of two 256x64, and the macro area and the starting
+utilization stay as they were. Fewer and taller macros take less halo, which
+gives the standard cells about 200 um2 more. The pins keep their 0.288 um
+pitch, and each channel carries twice the pins over twice the length, 2,136
+into the buffer channels in all against 2,224.
+
+19.6 Power grid and clock tree
+------------------------------
+
+The grid is that of section 8, with release 1.4's M8 and M9 mesh and the M5
+straps over the macros, joined by vias to their M4 supply stripes. The
+256x128 carries these stripes at the 256x64's pitch over twice the height
+(109 VDD and 110 VSS against 55 and 55). Over each 256x128 about 3.3 straps
+of a supply cross about 33 M8 stripes of the same supply, which gives about
+107 single-cut stacks of each supply against 54 over a 256x64. Its budget
+of 10 mW is twice the 256x64's 5 mW, and the current per stack and per unit
+of macro area stays that of release 1.4.
+
+The macro clock branch is release 1.4's (sections 7.2 and 15.4), with a
+BUFx16f beside the ``clk`` port, a BUFx16f hub at the centre of the clock
+pins, one BUFx16f for each column of pins and each macro's gate beside its
+pin, sized from ICGx3 to ICGx5 toward a lead of 45 ps at SS. It drives 12
+gates, 10 on the large macros and 2 on the queue, in place of 22. The clock
+pin of a 256x128 sits at the north end of its pin edge, 83.58 um above its
+south edge, and the pins stand at y = 96.5 and 182.9 um in the array,
+182.9 um in the table and 27.9 um at the queue. They keep release 1.4's six
+columns (x near 74, 88, 132, 146, 182 and 196 um), two gates to a column,
+and the hub comes near (136, 128) um. The skew budget of section 7.2 keeps
+10 ps under the 80 ps limit. The register trees and the chain order are
+those of section 7, and the hold margins release 1.6's (section 17.4).
+
+19.7 Power and IR drop
+----------------------
+
+The locked limits take 10 mW for each active 256x128 macro, the energy of two
+256x64 words an access, and 3 mW for each queue macro. The twelve come to
+106 mW, release 1.4's macro total of section 8, in the IR analysis at the
+typical corner. With the current per stack unchanged, the drop is expected
+near release 1.4's 1.48% (run F15, section 17.4), under the 2.5% limit.
+
+The kit's Liberty views of the two macros compare as in the following table.
+
+===================================  ===================  ===================
+Figure                               ``fakeram_256x64``   ``fakeram_256x128``
+===================================  ===================  ===================
+word                                 64 bits              128 bits
+area                                 687.971 um2          1,375.941 um2
+clock pin capacitance                25 fF                25 fF
+other input pin capacitance          5 fF                 5 fF
+clock to ``rd_out``, all points      218 ps               218 ps
+``rd_out`` transition, 5 to 500 fF   9 to 227 ps          9 to 227 ps
+setup and hold of all inputs         50 ps                50 ps
+minimum clock period                 157 ps               157 ps
+clock pin energy, each edge          1.345 pJ             1.345 pJ
+input pin energy, each change        0.013 pJ             0.013 pJ
+leakage                              128.9 uW             128.9 uW
+===================================  ===================  ===================
+
+The Liberty gives the 256x128 the same timing and the same energy per access
+as the 256x64, and only the word and the area differ. The
+``fakeram7_128x64`` view carries the same figures. A real macro with twice
+the word width would take more energy and time per access than the narrow
+one, and the view favours the 256x128. At release 1.4's enable shares
+(section 15.1) the ten macros would take about 23 mW less clock-pin power
+than the twenty they replace, by the view, and that part of any saving in
+the workload power is not real. The macros' share of the power and the
+timing of the macro paths are therefore estimates, and the level's record
+gives them apart from the cells' figures.
+
+19.8 Scan
+---------
+
+The macros are not on the chains. Their inputs come from functional flops
+(chip and write enables, addresses and write words) that are scan flops on
+the chains, and their read data goes only to functional flops. In shift,
+``scan_en`` opens each macro's gate through its test enable, and the 12
+macros are clocked at each edge and may be written with whatever the chains
+hold, which no test depends on. The shift mode's timing covers the paths into
+the macros at 5 ns, and the first capture follows the chip enable that the
+shift left in its register (section 15.2).
+
+19.9 Targets
+------------
+
+The level's configuration holds the locked limits (setup and hold at SS and
+FF in both modes, the port budgets, IR drop, layers, throughput and a die
+area of at most 50,000 um2) and the goals of the following table.
+
+=====================================  =====================  ======================
+Figure                                 Goal                   Source
+=====================================  =====================  ======================
+workload power                         at most 195 mW         release 1.6
+cell area, spares included             at most 8,150 um2      release 1.6
+setup slack at SS                      at least 0.085 ns      release 1.4
+hold slack                             at least 0             release 1.4
+drain wait with ``dst_tready`` high    at most 8 cycles       section 13
+ports, pin shapes, pin order, outline  frozen                 release 1.4's slot
+=====================================  =====================  ======================
+
+The spare cells follow release 1.6's rule (section 17.5), with the same
+clusters on a lattice of 10 columns and 7 rows over release 1.4's core, about
+1% of the cells, and clusters added until each kind lies within about 25 um
+of any point of the core. The own checks hold the 16 scan chains with their
+shift simulation, the hold buffers to 2,000, the skew over every sink to
+80 ps with the macro lead, the SLVT share to 32%, the three manufacturability
+rules, the four-state reset check and the spare set. Three planted faults in
+the pair logic (a half word from the open row, a deferred word at the wrong
+row and a stale half in the open row) must each fail the testbench.
