@@ -765,3 +765,193 @@ following table lists each case with its answer.
 |       | the clear needs no mask, and the missing     |            |                                        |                                    |
 |       | reset of clear_armed.                        |            |                                        |                                    |
 +-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+
+8 Release 1.8, 256x128 macros
+=============================
+
+The plan of release 1.8 (specification, section 19, with the sections that it
+refers to) was reviewed by a reviewer who had only the requirements, the plan
+and the interface, and who recomputed its figures from the plan and from the
+kit's LEF and Liberty views of the 256x64, 256x128 and 128x64 macros. The
+reviewer ran nothing. It worked the twelve given cases in fourteen rows (W1 to
+W14) and six more (W15 to W20). No case was rated high. Two cases are of
+medium severity, W16 (the slot and die area of the level) and W17 (the
+departure from the memories of the requirements), and six are of low
+severity. Both medium cases and five of the low ones were mended in
+section 19, the interface and ``signoff/pending``, W5 in the level's
+directed testbench, and W18 was answered without a change. The following
+table lists each case with its answer.
+
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| ID    | Failing case                                 | Severity   | Fix, or reason for none                | Covered by                         |
++=======+==============================================+============+========================================+====================================+
+| W1    | a) A 64-byte beat at each column c of row r  | none       | No fault. Edge 5 carries at most one   | pairs bench, run a;                |
+|       | (1 to 254). c = 0 writes pairs 0 to 3 at row |            | write a pair, four in all, and edge 6  | pair_write_lands,                  |
+|       | r. c = 16, 32 or 48 writes the pairs below   |            | at most the deferred word of pair k.   | boundary_write_lands               |
+|       | c/16 at r + 1 and the rest at r. Any other c |            |                                        |                                    |
+|       | writes pair k = c div 16 at r and, one edge  |            |                                        |                                    |
+|       | later, at r + 1.                             |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| W2    | b) A 64-byte beat X starts at column 8, 24,  | none       | No fault. Both writes at X's edge 6    | pairs bench, run b;                |
+|       | 40 or 56 of row r, so e = c - 1 lies in pair |            | address row r + 1 of one page and Y's  | pending_pair_free;                 |
+|       | k = c div 16. Beat Y, one cycle later,       |            | word holds X's bytes, so the deferred  | wide_sram_stale.patch,             |
+|       | starts at column c of row r + 1 and writes   |            | word can be dropped. The open row must | wide_sram_pending.patch            |
+|       | pair k there at X's edge 6, with columns 16k |            | take X's bytes with its write word at  |                                    |
+|       | to e from the open row.                      |            | edge 4, before Y's merge, as release   |                                    |
+|       |                                              |            | 1.7's boundary lane needed.            |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| W3    | c) X starts at column 56 of row 255 of page  | none       | No fault. Nothing is deferred, and     | page_splits, backpressure;         |
+|       | A with 64 bytes while the previous page of   |            | pairs 3 and 0 have separate write word | one_write_per_pair,                |
+|       | buffer B drains. Pair 3 of A takes row 255,  |            | registers. B's row 1 opens only when   | read_meets_no_write; pairs bench,  |
+|       | B's row 0 flops take page bytes 16 to 63 and |            | its drain has read it and has at most  | run c                              |
+|       | pair 0 of B takes row 1 (bytes 0 to 7), all  |            | six reads left, so with dst_tready     |                                    |
+|       | at edge 5. The header pair is row 0 of B, in |            | high the drain has ended by edge 5.    |                                    |
+|       | flops.                                       |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| W4    | d) A 16,384-byte unit starts 8 bytes before  | none       | No fault. On the macros a page always  | page_splits, random_16k; pairs     |
+|       | the end of page A. Its beat 0 is that of c). |            | ends at the end of pair 3 and the next | bench, run d                       |
+|       | Beats 1 to 254 start at column 8 of B's rows |            | payload starts in the row 0 flops, so  |                                    |
+|       | 1 to 254, each with a deferred pair 0 that   |            | no macro word holds two pages. Buffer  |                                    |
+|       | the next beat covers. Beat 255 starts at     |            | A's drain has read beat 0 about 250    |                                    |
+|       | column 8 of row 255 and puts 8 bytes into    |            | cycles before beat 255.                |                                    |
+|       | bytes 16 to 23 of the next page of buffer A. |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| W5    | e) One live 64-byte unit per window. The     | low        | Mended in the directed bench: its run  | workload; pairs bench, run e with  |
+|       | payload starts at byte 16, so the units      |            | of case e starts with one 72-byte      | a 72-byte first unit               |
+|       | start at columns 16, 32, 48 and 0 in turn,   |            | unit, so every later 64-byte beat      |                                    |
+|       | page by page, and no beat of the workload    |            | starts at column 8, 24, 40 or 56 and   |                                    |
+|       | run has a boundary pair. The rate holds,     |            | defers a word, and it measures 64      |                                    |
+|       | with four pair writes a beat and one table   |            | bytes a cycle there.                   |                                    |
+|       | macro a cycle for each of load and planner,  |            |                                        |                                    |
+|       | but the run never defers a word.             |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| W6    | f) The latest byte over a) to d) is a row    | none       | No fault. Every byte is in a macro or  | boundary_write_lands; random_4k,   |
+|       | r + 1 byte of a boundary pair. It reaches    |            | in the row 0 flops by edge 6, inside   | random_16k, flush                  |
+|       | the macro at edge 6 in the deferred word or  |            | the 6-cycle bound.                     |                                    |
+|       | in the next beat's word at the same edge. A  |            |                                        |                                    |
+|       | flush marker or an empty slot in the next    |            |                                        |                                    |
+|       | cycle leaves edge 6 to the deferred word.    |            |                                        |                                    |
+|       | Page-end and row 0 beats defer nothing.      |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| W7    | g) A load of window w and a planner read of  | none       | No fault. Each macro takes one access  | segments, random_mixed; pairs      |
+|       | window w - 2 meet at macro w[0]. The planner |            | a cycle, and len_ready remains the     | bench, run g                       |
+|       | reads, the window waits one cycle in the     |            | registered not-full flag of the        |                                    |
+|       | buffer and the pointers move an odd distance |            | buffer.                                |                                    |
+|       | apart. Window 511 loads into row 255 of      |            |                                        |                                    |
+|       | macro 1, and the next segment's window 0     |            |                                        |                                    |
+|       | into row 0 of macro 0 only after the planner |            |                                        |                                    |
+|       | has read that row.                           |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| W8    | h) rst_n takes effect after X has written    | none       | No fault. The macros and the open row  | resets; four-state reset           |
+|       | row r of its boundary pair and before its    |            | stay behind the cleared pointers and   | simulation; pairs bench, run h     |
+|       | deferred word for r + 1. The enables clear   |            | valid bits (section 4.2), and no stale |                                    |
+|       | at the reset edge, so that write may land or |            | byte reaches a page.                   |                                    |
+|       | not. After the reset the first beat starts   |            |                                        |                                    |
+|       | at byte 16 of an empty page and its row 1    |            |                                        |                                    |
+|       | pairs take beat data only. reg_rst_n alone   |            |                                        |                                    |
+|       | reaches no buffer logic.                     |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| W9    | i) Page A fills while B drains. enable_a[k]  | none       | No fault. Each enable is registered at | page_splits, workload; sign-off    |
+|       | is high for each pair that A writes, and     |            | the edge before its access, as the     | run of the level, equiv            |
+|       | enable_b[0] to enable_b[3] together for each |            | gates of section 15.2 need.            |                                    |
+|       | drain read. The page-end beat raises         |            |                                        |                                    |
+|       | enable_a[3] and enable_b[0] in one cycle,    |            |                                        |                                    |
+|       | and a deferred word raises enable_a[k] at    |            |                                        |                                    |
+|       | edge 5 for its write at edge 6.              |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| W10   | j) Reach from the merge stage to the         | none       | No fault. The reach and the one cycle  | sign-off run of the level, timing  |
+|       | farthest write word register. The registers  |            | from the merge to the write register   |                                    |
+|       | keep the x places of release 1.4's channels  |            | are those of release 1.4.              |                                    |
+|       | (132 to 146 and 182 to 196 um), so pair 3's  |            |                                        |                                    |
+|       | lies about 80 um east and up to 76 um north  |            |                                        |                                    |
+|       | of the west-centre band between the queue    |            |                                        |                                    |
+|       | and the table (up to x = 114 um, y = 99 um), |            |                                        |                                    |
+|       | about as far as lane 7's did.                |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| W11   | j) Pins and channel demand. A 256x128 has    | low        | Mended. Section 19 gives the gain as   | layout run of the level            |
+|       | 267 signal pins on 84 um (3.18 per um)       |            | an open question, and the level's      |                                    |
+|       | against 139 on 42 um (3.31), and a channel   |            | layout record gives the routed wire by |                                    |
+|       | takes 534 pins (6.36 per um) against 278     |            | region against release 1.4's layout.   |                                    |
+|       | (6.62). The same 512 bits reach the same     |            |                                        |                                    |
+|       | four register columns, and all 128 wd_in     |            |                                        |                                    |
+|       | pins lie 39.2 to 75.8 um up the edge, so     |            |                                        |                                    |
+|       | pair 0's bytes (pins at 3 to 43 um) land at  |            |                                        |                                    |
+|       | 52 to 89 um. Nothing supports the expected   |            |                                        |                                    |
+|       | drop in channel wire, and the worst setup    |            |                                        |                                    |
+|       | paths are in the planner (section 16.2).     |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| W12   | k) IR drop. 10 mW on a 256x128 flows through | none       | No fault. The current per stack and    | sign-off run of the level, ir      |
+|       | about 107 single-cut stacks of each supply   |            | per unit of macro area are those of    |                                    |
+|       | (3.27 M5 straps by 32.8 M8 stripes), 93 uW a |            | release 1.4, which dropped 1.48% (run  |                                    |
+|       | stack, as 5 mW through 54 stacks of a        |            | F15).                                  |                                    |
+|       | 256x64. The twelve macros take 106 mW, as    |            |                                        |                                    |
+|       | the 22 did.                                  |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| W13   | k) Hold at the macro inputs at FF. The write | none       | No fault. The lead, the views' 50 ps   | sign-off run of the level, timing  |
+|       | word register of pair k drives both pages'   |            | hold, the 5 ps that sign-off adds at   | (hold at FF)                       |
+|       | wd_in pins 14.06 um apart, as a lane's       |            | the macro pins and release 1.6's       |                                    |
+|       | register did. Each gate stands beside its    |            | margins are unchanged.                 |                                    |
+|       | clock pin with the 45 ps lead at SS, and the |            |                                        |                                    |
+|       | columns at 74 and 88 um carry a table gate   |            |                                        |                                    |
+|       | at y = 182.9 um and a queue gate at 27.9 um, |            |                                        |                                    |
+|       | as in release 1.4.                           |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| W14   | l) In shift, scan_en opens all 12 gates and  | none       | No fault. No chain passes through a    | scan shift simulation through      |
+|       | the macros are clocked at 200 MHz with       |            | macro, and the shift mode times the    | every chain; sign-off run of the   |
+|       | addresses, enables and words from chain      |            | paths into the macros at 5 ns.         | level, timing (shift)              |
+|       | flops, so they are written at random. Their  |            |                                        |                                    |
+|       | read data reaches only functional flops,     |            |                                        |                                    |
+|       | whose D in shift is the scan path.           |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| W15   | Late tlast. X, the planned last beat of a    | low        | Mended in section 19.2. A late beat is | length_errors, flush;              |
+|       | unit without tlast, starts at column 8 of    |            | dropped at the aligner's input and     | boundary_write_lands; pairs bench, |
+|       | row r and ends at column 7 of r + 1. The     |            | never reaches the fill stage, so only  | run b with a late tlast            |
+|       | next beat is a late beat, taken and dropped  |            | a beat of the fill stage at row r + 1  |                                    |
+|       | (interface, section 4.2), and a FLUSH        |            | of the same page covers a deferred     |                                    |
+|       | follows. Section 19.2 allows only a beat, a  |            | word.                                  |                                    |
+|       | flush marker or nothing in that slot. If the |            |                                        |                                    |
+|       | dropped beat counts as the next beat, X's    |            |                                        |                                    |
+|       | deferred word is dropped, nothing rewrites   |            |                                        |                                    |
+|       | pair 0 at row r + 1 and the flushed page     |            |                                        |                                    |
+|       | loses 8 bytes.                               |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| W16   | Slot and die area. Section 17 puts release   | medium     | Mended in section 19. The level takes  | sign-off run of the level, die     |
+|       | 1.6 in the 42,500 um2 slot of the chip top's |            | release 1.4's slot in the chip top     | area; floorplan check              |
+|       | next floorplan, whose base layers are frozen |            | that holds release 1.4, not release    |                                    |
+|       | (section 18), and section 17.6 gives 42,500  |            | 1.6's compact slot, and its locked     |                                    |
+|       | um2 as the locked die area. Release 1.8      |            | limits allow a die of 50,000 um2.      |                                    |
+|       | carries release 1.7's function and ID in     |            |                                        |                                    |
+|       | release 1.4's die of 49,674.6 um2, 17% over  |            |                                        |                                    |
+|       | that slot, and section 19.9 quotes the       |            |                                        |                                    |
+|       | locked die area as at most 50,000 um2 and    |            |                                        |                                    |
+|       | drops the cell count.                        |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| W17   | Requirements. Item 3 lists 4 and 16 256x64   | medium     | Mended. Section 19 states the          | signoff/pending; sign-off run of   |
+|       | macros and 2 128x64, 22 in all, and item 9   |            | departure from item 3 and its reason,  | the level, ir                      |
+|       | gives IR figures for those two types alone.  |            | and signoff/pending lists it with the  |                                    |
+|       | Release 1.8 has 12 macros and takes 10 mW    |            | 10 mW that the IR analysis takes for   |                                    |
+|       | for a type that the requirements do not      |            | each 256x128.                          |                                    |
+|       | name, and section 19 does not call either a  |            |                                        |                                    |
+|       | departure.                                   |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| W18   | Workload power. By the views the ten macros' | low        | None to the goal, which the level's    | workload; sign-off run of the      |
+|       | clock pins take 23.2 mW less than the twenty |            | work gives as release 1.6's 195 mW.    | level, power                       |
+|       | at release 1.4's enable shares and their     |            | Section 19.9 says why the macros'      |                                    |
+|       | leakage 1.3 mW less, so release 1.4's 192.5  |            | share falls by the views, and the      |                                    |
+|       | mW becomes about 168 mW with no cell change. |            | record gives the cells' power apart,   |                                    |
+|       | The goal of 195 mW then leaves the cells     |            | beside release 1.4's.                  |                                    |
+|       | about 27 mW to grow, against 2.5 mW in       |            |                                        |                                    |
+|       | release 1.6.                                 |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| W19   | Own checks. Section 19.9 leaves out the      | low        | Mended in section 19.9. The floorplan  | floorplan check                    |
+|       | floorplan check that CI runs on every level  |            | check holds the level's macro groups,  |                                    |
+|       | (aspect ratio, keep-out, pin sides, macro    |            | orientations and facing pairs from its |                                    |
+|       | orientation, layers, starting utilization),  |            | own settings, release 1.4's outline    |                                    |
+|       | which here must know 10 macros of a new      |            | and 46%.                               |                                    |
+|       | type, their MY and R0 orientations and 46%.  |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
+| W20   | Stale text. The interface's table of         | low        | Mended in the interface, which names   | segments; pairs bench, run g       |
+|       | requests that meet (section 10) still names  |            | one table macro for release 1.8.       |                                    |
+|       | a length load and a planner read of one      |            |                                        |                                    |
+|       | table pair, which release 1.8 no longer has. |            |                                        |                                    |
++-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+

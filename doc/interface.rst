@@ -532,7 +532,8 @@ address or resource.
 | Requests                           | Outcome                                              |
 +====================================+======================================================+
 | Length load and planner read of    | The planner wins and the window waits a cycle in the |
-| one table pair                     | input buffer. ``len_ready`` drops only if the buffer |
+| one table pair (one table macro in | input buffer. ``len_ready`` drops only if the buffer |
+| release 1.8)                       |                                                      |
 |                                    | fills. Load and read never touch the same window, so |
 |                                    | no length is lost or read before it is loaded.       |
 +------------------------------------+------------------------------------------------------+

@@ -1733,10 +1733,18 @@ a level of its own (``make LEVEL=wide_sram``, signed off with
 ``gcr_sram_256x128`` replaces ``gcr_sram_256x64``, and the layout is new from
 the floorplan on.
 
+The slot is release 1.4's, in the chip top that holds release 1.4, and the
+level's locked limits allow a die of at most 50,000 um2. It is not release
+1.6's compact slot. Item 3 of the requirements lists 4 and 16 macros of
+256x64 for the table and the buffer, so the derivative departs from it by
+design, with 12 macros in place of 22, and ``signoff/pending`` lists the
+departure with the IR figure that stands in (section 19.7).
+
 With the wider macro the 512-bit rotate and merge reaches 4 buffer macros a
-page in place of 8, which is expected to take wire and congestion out of the
-pair channels and to add setup slack. The level's layout record will show whether that
-gain came.
+page in place of 8. The pin density on a macro edge and the pins into each
+channel stay almost the same (section 19.5), so whether this takes wire and
+congestion out of the array or adds setup slack is an open question, which
+the level's layout record answers.
 
 19.1 Memories
 -------------
@@ -1821,7 +1829,9 @@ The next beat starts at column e + 1 of row r + 1, and since 16k <= e < c <=
 therefore writes pair k at row r + 1 of the same page, with columns 16k to e
 from the open row. That write covers the deferred one, which is dropped.
 Otherwise the fill stage holds a flush marker or nothing in that cycle, and
-neither writes. A deferred write thus never meets another write of its pair
+neither writes. A source beat that comes after its unit's last beat (a late
+``tlast``) is dropped at the aligner's input and never reaches the fill
+stage, so it can't stand between a boundary pair and its deferred word. A deferred write thus never meets another write of its pair
 at a different row (``pending_pair_free``), and it takes no cycle from the
 fill and adds no stall.
 
@@ -2027,6 +2037,10 @@ The level's configuration holds the locked limits (setup and hold at SS and
 FF in both modes, the port budgets, IR drop, layers, throughput and a die
 area of at most 50,000 um2) and the goals of the following table.
 
+The power goal is release 1.6's figure. By the kit's views the ten macros
+take about 23 mW less than the twenty they replace (section 19.7), so the
+level's record gives the cells' power apart, beside release 1.4's.
+
 =====================================  =====================  ======================
 Figure                                 Goal                   Source
 =====================================  =====================  ======================
@@ -2044,6 +2058,8 @@ clusters on a lattice of 10 columns and 7 rows over release 1.4's core, about
 of any point of the core. The own checks hold the 16 scan chains with their
 shift simulation, the hold buffers to 2,000, the skew over every sink to
 80 ps with the macro lead, the SLVT share to 32%, the three manufacturability
-rules, the four-state reset check and the spare set. Three planted faults in
+rules, the four-state reset check, the spare set and the floorplan check
+(macro groups, orientations and facing pairs of section 19.5, release 1.4's
+outline at 46% starting utilization, pin sides and keep-out). Three planted faults in
 the pair logic (a half word from the open row, a deferred word at the wrong
 row and a stale half in the open row) must each fail the testbench.
