@@ -24,7 +24,7 @@ libs=()
 for vt in RVT LVT SLVT; do
     libs+=("$platform"/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_SS_nldm_*.lib*)
 done
-libs+=("$platform/lib/NLDM/fakeram_256x64.lib" "$platform/lib/NLDM/fakeram7_128x64.lib")
+libs+=("$platform/lib/NLDM/${SRAM_MACRO:-fakeram_256x64}.lib" "$platform/lib/NLDM/fakeram7_128x64.lib")
 
 # ------------------------------------------------------------------------------
 # Reference and candidate

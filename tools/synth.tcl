@@ -22,12 +22,19 @@ if {[info exists env(PLATFORM_DIR)]} {
 foreach vt {RVT LVT SLVT} {
     read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_SS_nldm_*.lib*]
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+# The level's buffer and table macro: fakeram_256x64, or fakeram_256x128 for
+# the wide_sram level (SRAM_MACRO from make)
+if {[info exists env(SRAM_MACRO)]} {
+    set sram_macro $env(SRAM_MACRO)
+} else {
+    set sram_macro fakeram_256x64
+}
+read_liberty $platform/lib/NLDM/$sram_macro.lib
 read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef [glob $platform/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef]
-read_lef $platform/lef/fakeram_256x64.lef $platform/lef/fakeram7_128x64.lef
+read_lef $platform/lef/$sram_macro.lef $platform/lef/fakeram7_128x64.lef
 
 # ------------------------------------------------------------------------------
 # Cells

@@ -9,6 +9,10 @@ EQUIV        := eqcheck
 TOOL_THREADS := 4
 export TOOL_THREADS
 
+# The level's buffer and table macro, which synthesis and equivalence read
+SRAM_MACRO ?= fakeram_256x64
+export SRAM_MACRO
+
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -57,7 +61,7 @@ ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/gcr_packer.v
 eco-synth: $(ECO_SYNTH_NETLIST)
 
 $(ECO_SYNTH_DIR)/synth.inputs: tools_always $(ECO_RTL_FILES)
-	$(call content_stamp,$@,echo $(FUNC_SDC); $(SYNTH) --version,tools/synth.tcl $(ECO_RTL_FILES) $(SDC_FILES) /opt/signoff/sdc.tcl)
+	$(call content_stamp,$@,echo $(FUNC_SDC) $(SRAM_MACRO); $(SYNTH) --version,tools/synth.tcl $(ECO_RTL_FILES) $(SDC_FILES) /opt/signoff/sdc.tcl)
 
 $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/synth.inputs
 	@echo "synthesis: $(SYNTH) tools/synth.tcl on $(ECO_SRC_DIR), log in $(ECO_SYNTH_DIR)/synth.log"
