@@ -112,13 +112,37 @@ LEVEL_SETTINGS      := flow/compact_settings.tcl
 OUTLINE_SETTINGS    := flow/compact_outline.tcl
 VIEWS_DIR           := views/error_clear
 
+else ifeq ($(LEVEL),wide_sram)
+# Release 1.8, the derivative with 256x128 SRAM macros, lays out release
+# 1.7's function anew in release 1.4's slot: the fifth patch goes onto the
+# error_clear level's four, into a copy and a synthesis of the level's own,
+# with 4 buffer macros a page and 2 length table macros, and the layout has
+# its own floorplan, clock tree, chain order, repair stages and spare cells.
+ECO_NAME            := wide_sram
+ECO_PATCHES         := eco/last_error.patch eco/drain_priority.patch eco/clock_gating.patch \
+                       eco/error_clear.patch eco/wide_sram.patch
+ECO_RTL_ADDED       := gcr_sram_256x128.sv
+ECO_RTL_REMOVED     := gcr_sram_256x64.sv
+LAYOUT_DIR          := build/wide_sram/layout
+CHECK_DIR           := build/wide_sram/checks
+HANDOFF_DIR         := build/handoff_wide_sram
+HANDOFF_WORK        := build/handoff_wide_sram_work
+FUNC_SDC            := constraints/gcr_packer_wide_sram_func.sdc
+FLOW_SDC            := constraints/gcr_packer_wide_sram_flow.sdc
+SHIFT_SDC           := constraints/gcr_packer_wide_sram_shift.sdc
+LEVEL_SETTINGS      := flow/wide_sram_settings.tcl
+OUTLINE_SETTINGS    := flow/wide_sram_outline.tcl
+VIEWS_DIR           := views/wide_sram
+SRAM_MACRO          := fakeram_256x128
+
 else
-$(error LEVEL is base, last_error, drain, recovery, 1200mhz, compact or error_clear, not $(LEVEL))
+$(error LEVEL is base, last_error, drain, recovery, 1200mhz, compact, error_clear or wide_sram, not $(LEVEL))
 endif
 
-# The functional and flow SDCs of the level's grade
+# The functional, shift and flow SDCs of the level's grade
 FUNC_SDC            ?= constraints/gcr_packer_func.sdc
 FLOW_SDC            ?= constraints/gcr_packer_flow.sdc
+SHIFT_SDC           ?= constraints/gcr_packer_shift.sdc
 
 include scripts/eco_source.mk
 
@@ -135,7 +159,7 @@ endif
 # that runs on every landing.
 EQUIV_NETLIST  ?= $(LAYOUT_DIR)/7_place.v
 
-ifneq ($(filter recovery 1200mhz compact error_clear,$(LEVEL)),)
+ifneq ($(filter recovery 1200mhz compact error_clear wide_sram,$(LEVEL)),)
 EQUIV_RTL       = $(ECO_RTL_FILES)
 EQUIV_SYNTH     = $(ECO_SYNTH_NETLIST)
 endif
@@ -147,10 +171,10 @@ include tools/tools.mk
 # ------------------------------------------------------------------------------
 # Layout settings
 # ------------------------------------------------------------------------------
-ifneq ($(filter recovery 1200mhz compact,$(LEVEL)),)
+ifneq ($(filter recovery 1200mhz compact wide_sram,$(LEVEL)),)
 LAYOUT_NETLIST ?= $(ECO_SYNTH_NETLIST)
 endif
-ifneq ($(filter 1200mhz compact error_clear,$(LEVEL)),)
+ifneq ($(filter 1200mhz compact error_clear wide_sram,$(LEVEL)),)
 LAYOUT_SDC     ?= $(ECO_SYNTH_SDC)
 endif
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
@@ -187,19 +211,26 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(LAYOUT_DIR)/logs/$(1).time
 endef
 
-# Releases 1.0, 1.4, 1.5 and 1.6 share the stages up to the scan stitching.
-# The compact level places its spare cells before the rest.
-ifeq ($(LEVEL),compact)
+# Releases 1.0, 1.4, 1.5, 1.6 and 1.8 share the stages up to the scan
+# stitching, but release 1.8 places its own macros. The compact and wide_sram
+# levels place their spare cells before the rest.
+ifneq ($(filter compact wide_sram,$(LEVEL)),)
 PLACE_START := $(LAYOUT_DIR)/6_spares.odb
 $(eval $(call layout_stage,6_spares,flow/spares.tcl,$(LAYOUT_DIR)/6_tracks.odb))
 else
 PLACE_START := $(LAYOUT_DIR)/6_tracks.odb
 endif
 
-ifneq ($(filter base recovery 1200mhz compact,$(LEVEL)),)
+ifeq ($(LEVEL),wide_sram)
+MACRO_SCRIPT := flow/wide_sram_macros.tcl
+else
+MACRO_SCRIPT := flow/macros.tcl
+endif
+
+ifneq ($(filter base recovery 1200mhz compact wide_sram,$(LEVEL)),)
 $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,flow/read_constraints.tcl $(OUTLINE_SETTINGS) $(LAYOUT_NETLIST) $(LAYOUT_SDC)))
 $(eval $(call layout_stage,2_scan,flow/scan_swap.tcl,$(LAYOUT_DIR)/1_floorplan.odb))
-$(eval $(call layout_stage,3_macros,flow/macros.tcl,$(LAYOUT_DIR)/2_scan.odb))
+$(eval $(call layout_stage,3_macros,$(MACRO_SCRIPT),$(LAYOUT_DIR)/2_scan.odb))
 $(eval $(call layout_stage,4_pins,flow/pins.tcl,$(LAYOUT_DIR)/3_macros.odb))
 $(eval $(call layout_stage,5_pdn,flow/pdn.tcl,$(LAYOUT_DIR)/4_pins.odb))
 $(eval $(call layout_stage,6_tracks,flow/tracks.tcl,$(LAYOUT_DIR)/5_pdn.odb))
@@ -214,7 +245,7 @@ $(eval $(call layout_stage,8_4_eco,flow/eco.tcl,flow/padding.tcl flow/timing_rep
 $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/8_1_stitch.odb
 endif
 
-ifneq ($(filter base recovery 1200mhz compact,$(LEVEL)),)
+ifneq ($(filter base recovery 1200mhz compact wide_sram,$(LEVEL)),)
 
 # The picture is drawn by the open OpenROAD from the DEF, since the router
 # writes a database that it can't read.
@@ -234,9 +265,10 @@ $(LAYOUT_DIR)/8_1_stitch.v $(LAYOUT_DIR)/8_1_stitch.def: $(LAYOUT_DIR)/8_1_stitc
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/8_4_eco.odb
 endif
 
-# The spare cells of the compact level and of its metal-only ECO, which the
-# scan check leaves off the chains until they are used
-ifneq ($(filter compact error_clear,$(LEVEL)),)
+# The spare cells of the compact level, of its metal-only ECO and of the
+# wide_sram level, which the scan check leaves off the chains until they are
+# used
+ifneq ($(filter compact error_clear wide_sram,$(LEVEL)),)
 SPARE_PREFIX := spare_
 include scripts/spares.mk
 
@@ -247,7 +279,7 @@ ifeq ($(LEVEL),compact)
 test-checks: test-check-spares
 endif
 
-ifneq ($(filter recovery 1200mhz compact,$(LEVEL)),)
+ifneq ($(filter recovery 1200mhz compact wide_sram,$(LEVEL)),)
 include scripts/recovery.mk
 else ifeq ($(LEVEL),error_clear)
 include scripts/spare_eco.mk
@@ -276,7 +308,8 @@ layout-times:
 KLAYOUT   ?= klayout
 GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-             $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+             $(PLATFORM_DIR)/lef/$(if $(filter wide_sram,$(LEVEL)),fakeram_256x128,fakeram_256x64).lef \
+             $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # The platform has no layout of the fakeram macros, so they stay empty cells
@@ -313,6 +346,8 @@ PICTURE_NAME := gcr_packer_compact_layout
 else ifeq ($(LEVEL),error_clear)
 PICTURE_NAME := gcr_packer_error_clear_layout
 PICTURE_USED  = $(SPARE_USED)
+else ifeq ($(LEVEL),wide_sram)
+PICTURE_NAME := gcr_packer_wide_sram_layout
 else
 PICTURE_NAME := gcr_packer_layout
 endif
@@ -373,6 +408,7 @@ signoff:
 	@$(MAKE) --no-print-directory LEVEL=1200mhz eco-synth layout handoff-level
 	@$(MAKE) --no-print-directory LEVEL=compact eco-synth layout handoff-level spare-report
 	@$(MAKE) --no-print-directory LEVEL=error_clear eco-synth layout handoff-level
+	@$(MAKE) --no-print-directory LEVEL=wide_sram eco-synth layout handoff-level
 	@status=0; \
 	$(SIGNOFF) run signoff/gcr_packer.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k LEVEL=base checks \
@@ -395,9 +431,13 @@ signoff:
 	$(SIGNOFF) run signoff/gcr_packer_error_clear.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k LEVEL=error_clear checks \
 	    CHECK_SPEF=build/signoff/gcr_packer_error_clear/parasitics/SS.spef || status=1; \
+	$(SIGNOFF) run signoff/gcr_packer_wide_sram.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k LEVEL=wide_sram checks \
+	    CHECK_SPEF=build/signoff/gcr_packer_wide_sram/parasitics/SS.spef || status=1; \
 	$(MAKE) --no-print-directory check-release-views || status=1; \
 	$(MAKE) --no-print-directory check-grade-views || status=1; \
 	$(MAKE) --no-print-directory check-eco-views || status=1; \
+	$(MAKE) --no-print-directory check-wide-views || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -461,6 +501,10 @@ ci:
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/timing_views.mk
+
+ifeq ($(LEVEL),wide_sram)
+include scripts/wide_sram.mk
+endif
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -536,6 +580,16 @@ ECO_VIEWS       := build/handoff_error_clear
 check-eco-views:
 	$(PYTHON) scripts/compare_release_views.py $(ECO_START_VIEWS) $(ECO_VIEWS)
 	cmp $(ECO_START_VIEWS)/gcr_packer.lef $(ECO_VIEWS)/gcr_packer.lef
+
+# Release 1.8, the 256x128 macro derivative in release 1.4's slot, keeps
+# release 1.4's LEF pins and pin order, and its SDCs differ only in the
+# insertion delays, the source and title and the macro derates.
+WIDE_VIEWS := build/handoff_wide_sram
+
+.PHONY: check-wide-views
+
+check-wide-views:
+	$(PYTHON) scripts/compare_release_views.py $(RELEASE_VIEWS) $(WIDE_VIEWS) --macros
 
 test-check-release-views:
 	$(PYTHON) tests/checks/test_release_views.py $(VIEWS_DIR) --work $(CHECK_DIR)/tests/release_views

@@ -35,7 +35,7 @@ set macros [macro_names]
 proc macro_group {inst_name} {
     foreach {pattern group} {
         {^u_planner\.g_table}     "length table"
-        {^u_assembler\.gen_lane}  "buffer lanes"
+        {^u_assembler\.gen_(lane|pair)}  "buffer lanes"
         {^u_queue\.g_bank}        "queue"
     } {
         if {[regexp $pattern $inst_name]} {

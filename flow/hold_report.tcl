@@ -29,7 +29,7 @@ set out [open $report_file w]
 proc macro_group {inst_name} {
     foreach {pattern group} {
         {^u_planner\.g_table}     "length table"
-        {^u_assembler\.gen_lane}  "buffer lanes"
+        {^u_assembler\.gen_(lane|pair)}  "buffer lanes"
         {^u_queue\.g_bank}        "queue"
     } {
         if {[regexp $pattern $inst_name]} {

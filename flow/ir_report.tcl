@@ -30,7 +30,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # budget in place of its Liberty power.
 set supply_voltage  0.70
 set input_activity  0.2
-set macro_power     {fakeram_256x64 5e-3 fakeram7_128x64 3e-3}
+set macro_power     {fakeram_256x64 5e-3 fakeram_256x128 10e-3 fakeram7_128x64 3e-3}
 
 set_power_activity -input -activity $input_activity
 report_power

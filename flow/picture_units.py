@@ -42,14 +42,16 @@ if used_file:
 # Macro groups: master, name pattern, label of one macro, legend text, fill,
 # frame. Each takes a light tint of the colour of the unit that holds it.
 MACRO_GROUPS = [
-    ("fakeram_256x64",  r"u_planner\.g_table\[(\d+)\]\.", "TABLE {0}",
+    (r"fakeram_256x(64|128)", r"u_planner\.g_table\[(\d+)\]\.", "TABLE {0}",
      "LENGTH TABLE", 0xC3D3E6, 0x2F5A8A),
-    ("fakeram_256x64",  r"u_assembler\.gen_lane\[(\d+)\]\.u_buffer_([ab])\.", "LANE {0}{1}",
+    (r"fakeram_256x(64|128)", r"u_assembler\.gen_(lane|pair)\[(\d+)\]\.u_buffer_([ab])\.", "{0} {1}{2}",
      "PACKING BUFFER", 0xF6C6C7, 0xB0383A),
-    ("fakeram7_128x64", r"u_queue\.g_bank\[(\d+)\]\.", "QUEUE {0}",
+    (r"fakeram7_128x64", r"u_queue\.g_bank\[(\d+)\]\.", "QUEUE {0}",
      "MAP QUEUE", 0xE4D2E0, 0x80557A),
 ]
+# Release 1.8 has 2 table and 8 buffer macros of 256x128.
 MACRO_COUNTS = {"LENGTH TABLE": 4, "PACKING BUFFER": 16, "MAP QUEUE": 2}
+WIDE_MACRO_COUNTS = {"LENGTH TABLE": 2, "PACKING BUFFER": 8, "MAP QUEUE": 2}
 
 # Pin interfaces by name, matched in order. Each pin field takes the colour
 # of the unit that it feeds.
@@ -76,7 +78,8 @@ TEXT_COLOUR = 0x202020
 
 lef_dir = os.path.join(platform, "lef")
 lef_files = [os.path.join(lef_dir, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("R", "L", "SL")]
-lef_files += [os.path.join(lef_dir, name) for name in ("fakeram_256x64.lef", "fakeram7_128x64.lef")]
+lef_files += [os.path.join(lef_dir, name)
+              for name in ("fakeram_256x64.lef", "fakeram_256x128.lef", "fakeram7_128x64.lef")]
 
 sizes = {}
 classes = {}
@@ -211,7 +214,7 @@ for words in components:
     if classes.get(master) == "BLOCK":
         for group_master, pattern, label, legend, fill, frame in MACRO_GROUPS:
             match = re.match(pattern, name)
-            if master == group_master and match:
+            if re.fullmatch(group_master, master) and match:
                 macro_shapes[legend].insert(box)
                 macro_labels.append((box, label.format(*match.groups()).upper()))
                 found[legend] += 1
@@ -240,8 +243,8 @@ for words in components:
         other_shapes.insert(box)
         other_count += 1
 
-if found != MACRO_COUNTS:
-    raise RuntimeError(f"macro groups {found}, expected {MACRO_COUNTS}")
+if found != MACRO_COUNTS and found != WIDE_MACRO_COUNTS:
+    raise RuntimeError(f"macro groups {found}, expected {MACRO_COUNTS} or {WIDE_MACRO_COUNTS}")
 empty = [prefix for prefix, count in unit_counts.items() if count == 0]
 if empty:
     raise RuntimeError(f"no standard cells found in {', '.join(empty)}")

@@ -24,6 +24,7 @@ set clock_tree_options      {-sink_clustering_size 40 -sink_clustering_buffer BU
 # stages are RVT or LVT, whose delay falls more from SS to FF than the
 # tree's, so the lead at FF is larger.
 set macro_clock_lead        45
+set macro_clock_pins        22
 set macro_root_buffer       BUFx16f_ASAP7_75t_L
 set macro_hub_buffer        BUFx16f_ASAP7_75t_L
 set macro_column_buffer     BUFx16f_ASAP7_75t_R

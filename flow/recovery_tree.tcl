@@ -59,8 +59,8 @@ foreach inst [$block getInsts] {
         lappend macro_pins [list [string map {\\ {}} [$gate getName]] $x $y [string map {\\ {}} [$inst getName]] $side]
     }
 }
-if {[llength $macro_pins] != 22} {
-    error "[llength $macro_pins] macro clock gates, not 22"
+if {[llength $macro_pins] != $macro_clock_pins} {
+    error "[llength $macro_pins] macro clock gates, not $macro_clock_pins"
 }
 
 set_routing_layers -signal $route_layers -clock $clock_trunk_layers
@@ -150,8 +150,8 @@ foreach pin $macro_pins {
     [macro_term $pin] connect $clock_net
 }
 
-set hub_x [expr {[tcl::mathop::+ {*}[lmap pin $macro_pins {lindex $pin 1}]] / 22.0}]
-set hub_y [expr {[tcl::mathop::+ {*}[lmap pin $macro_pins {lindex $pin 2}]] / 22.0}]
+set hub_x [expr {[tcl::mathop::+ {*}[lmap pin $macro_pins {lindex $pin 1}]] / double($macro_clock_pins)}]
+set hub_y [expr {[tcl::mathop::+ {*}[lmap pin $macro_pins {lindex $pin 2}]] / double($macro_clock_pins)}]
 insert_buffer -buffer_cell $macro_hub_buffer -load_pins [clock_pins $macro_pins] \
     -buffer_name clock_macro_hub -net_name clock_macro_hub \
     -location [list [micron $hub_x] [micron $hub_y]]

@@ -72,7 +72,8 @@ def read_lefs(platform):
     lef_dir = platform / "lef"
     files = [lef_dir / "asap7_tech_1x_201209.lef"]
     files += sorted(lef_dir.glob("asap7sc7p5t_28_*_1x_220121a.lef"))
-    files += [lef_dir / "fakeram_256x64.lef", lef_dir / "fakeram7_128x64.lef"]
+    files += [lef_dir / "fakeram_256x64.lef", lef_dir / "fakeram_256x128.lef",
+              lef_dir / "fakeram7_128x64.lef"]
     for path in files:
         if not path.is_file():
             raise CheckError(f"cannot read {path}")
@@ -446,9 +447,12 @@ def check(design, masters, settings, routed=False):
     queues = macros(settings["queue_pattern"])
     block_count = sum(1 for component in design["components"].values()
                       if masters[component["master"]]["class"].startswith("BLOCK"))
-    if len(buffers) != 16 or len(tables) != 4 or len(queues) != 2:
+    # Words of a page (8 lanes, or 4 pairs of 256x128 macros) and table macros
+    words = int(settings.get("buffer_words", "8"))
+    table_count = int(settings.get("table_macros", "4"))
+    if len(buffers) != 2 * words or len(tables) != table_count or len(queues) != 2:
         faults.append(f"found {len(buffers)} buffer, {len(tables)} table and {len(queues)} queue macros, "
-                      "not 16, 4 and 2")
+                      f"not {2 * words}, {table_count} and 2")
     if len(buffers) + len(tables) + len(queues) != block_count:
         faults.append(f"{block_count} macros in the DEF, of which some match no macro group")
     channel = float(settings["pair_channel"])
@@ -469,11 +473,11 @@ def check(design, masters, settings, routed=False):
                           f"(gap {gap:.2f} um)")
 
     pages = settings["buffer_pages"].split()
-    for lane in range(8):
+    for lane in range(words):
         pair = [buffers.get((str(lane), page)) for page in pages]
         if None not in pair:
-            facing(f"buffer lane {lane}", *pair)
-    for pair in range(2):
+            facing(f"buffer word {lane}", *pair)
+    for pair in range(table_count // 2):
         members = [tables.get((str(2 * pair + side),)) for side in (0, 1)]
         if None not in members:
             facing(f"table pair {pair}", *members)
@@ -481,19 +485,19 @@ def check(design, masters, settings, routed=False):
     if None not in members:
         facing("queue", *members)
 
-    if len(buffers) == 16:
-        for row in range(4):
+    if len(buffers) == 2 * words:
+        for row in range(words // 2):
             west = buffers[(str(2 * row), pages[0])][2]
             east = buffers[(str(2 * row + 1), pages[0])][2]
             if west[1] != east[1] or west[0] >= east[0]:
-                faults.append(f"array row {row} does not hold lanes {2 * row} and {2 * row + 1} side by side")
+                faults.append(f"array row {row} does not hold words {2 * row} and {2 * row + 1} side by side")
             if row and west[1] <= buffers[(str(2 * row - 2), pages[0])][2][1]:
                 faults.append(f"array row {row} is not north of row {row - 1}")
         array_box = [min(box[0] for _, _, box in buffers.values()), min(box[1] for _, _, box in buffers.values()),
                      max(box[2] for _, _, box in buffers.values()), max(box[3] for _, _, box in buffers.values())]
         if (array_box[0] + array_box[2]) / 2 <= (die[0] + die[2]) / 2:
             faults.append("the packing buffer array is not east of centre")
-        if len(tables) == 4:
+        if len(tables) == table_count:
             table_box = [min(box[0] for _, _, box in tables.values()), max(box[1] for _, _, box in tables.values())]
             if table_box[0] >= array_box[0] or table_box[1] <= (array_box[1] + array_box[3]) / 2:
                 faults.append("the length table is not north-west of the array")

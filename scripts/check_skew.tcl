@@ -19,7 +19,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro {fakeram_256x64 fakeram7_128x64} {
+foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_128x64} {
     read_lef $platform/lef/$macro.lef
 }
 
@@ -39,6 +39,7 @@ foreach vt {RVT LVT SLVT} {
     }
 }
 read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram7_128x64.lib
 
 read_def $::env(SKEW_DEF)

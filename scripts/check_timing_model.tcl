@@ -32,6 +32,7 @@ foreach vt {RVT LVT SLVT} {
     }
 }
 read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram7_128x64.lib
 
 # ============================================================================

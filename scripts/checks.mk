@@ -19,9 +19,13 @@ CHECK_RTL      ?= $(RTL_FILES)
 CHECK_TB_DIR   ?= tb
 
 FUNC_SDC       ?= constraints/gcr_packer_func.sdc
-CHECK_MODES    := --mode func=$(FUNC_SDC) --mode shift=constraints/gcr_packer_shift.sdc
+CHECK_MODES    := --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC)
 CHECK_SIM      := tools/sim_run.sh $(SIM)
+ifeq ($(LEVEL),wide_sram)
+SIM_MODELS     := sim/ICGx1_ASAP7_75t_R.v sim/ICG_ASAP7_75t.v $(ECO_SRC_DIR)/sim/fakeram_256x128.v sim/fakeram7_128x64.v
+else
 SIM_MODELS     := sim/ICGx1_ASAP7_75t_R.v sim/ICG_ASAP7_75t.v sim/fakeram_256x64.v sim/fakeram7_128x64.v
+endif
 CELL_MODELS    := $(CHECK_DIR)/cells/asap7_cells.v
 FIXTURE_DIR    := $(CHECK_DIR)/fixture
 

@@ -18,6 +18,10 @@ HANDOFF_VIEWS  += $(HANDOFF_DIR)/gcr_packer.gds $(HANDOFF_DIR)/gcr_packer.lef $(
 
 LEF_WORK_DIR   := $(HANDOFF_WORK)/abstract
 VIEW_TOOL_ENV  := PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR)
+# A level's outline settings can name its own macro views.
+ifdef OUTLINE_SETTINGS
+VIEW_TOOL_ENV += OUTLINE_SETTINGS=$(OUTLINE_SETTINGS)
+endif
 
 .PHONY: views-physical check-lef check-pin-order test-check-lef test-check-pin-order
 

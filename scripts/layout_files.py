@@ -162,7 +162,8 @@ def platform_lefs(platform):
     lef_dir = Path(platform) / "lef"
     return ([lef_dir / "asap7_tech_1x_201209.lef"]
             + [lef_dir / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
-            + [lef_dir / "fakeram_256x64.lef", lef_dir / "fakeram7_128x64.lef"])
+            + [lef_dir / "fakeram_256x64.lef", lef_dir / "fakeram_256x128.lef",
+               lef_dir / "fakeram7_128x64.lef"])
 
 
 def read_lefs(paths):

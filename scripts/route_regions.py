@@ -16,7 +16,7 @@ from pathlib import Path
 # ============================================================================
 
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
-MACRO_LEFS = ["fakeram_256x64.lef", "fakeram7_128x64.lef"]
+MACRO_LEFS = ["fakeram_256x64.lef", "fakeram_256x128.lef", "fakeram7_128x64.lef"]
 TECH_LEF = "asap7_tech_1x_201209.lef"
 
 # Track k of a TRACKS statement on these layers, counted from its first
@@ -28,7 +28,7 @@ RESERVE_PHASE = 3
 KEEPOUT_SIZE = 30.0              # um, at the die's north-east corner
 
 GROUPS = {
-    "buffer": re.compile(r"u_assembler\.gen_lane\[(\d+)\]\.u_buffer_([ab])\."),
+    "buffer": re.compile(r"u_assembler\.gen_(?:lane|pair)\[(\d+)\]\.u_buffer_([ab])\."),
     "table":  re.compile(r"u_planner\.g_table\[(\d+)\]\."),
     "queue":  re.compile(r"u_queue\.g_bank\[(\d+)\]\."),
 }

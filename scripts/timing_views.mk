@@ -23,6 +23,10 @@ TIMING_LIB_VIEWS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_COR
 HANDOFF_VIEWS    += $(TIMING_SDC_VIEWS) $(TIMING_LIB_VIEWS)
 
 TIMING_ENV := PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR)
+# A level's outline settings can name its own macro views.
+ifdef OUTLINE_SETTINGS
+TIMING_ENV += OUTLINE_SETTINGS=$(OUTLINE_SETTINGS)
+endif
 
 .PHONY: timing-views views-timing check-timing-model test-check-timing-model
 
@@ -51,7 +55,7 @@ $(TIMING_DIR)/insertion_%.txt: $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/gcr_packer
 # Each mode's view comes from the grade's SDC of that mode, under the same
 # name in every grade.
 TIMING_SDC_func  := $(FUNC_SDC)
-TIMING_SDC_shift := constraints/gcr_packer_shift.sdc
+TIMING_SDC_shift := $(SHIFT_SDC)
 
 define timing_sdc
 $(HANDOFF_DIR)/gcr_packer_$(1).sdc: $(TIMING_SDC_$(1)) scripts/write_handoff_sdc.py $(SDC_FILES) \

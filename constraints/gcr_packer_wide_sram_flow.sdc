@@ -1,0 +1,45 @@
+# ------------------------------------------------------------------------------
+# gcr_packer_wide_sram_flow.sdc: placement and repair of the wide_sram level, both modes at once
+# ------------------------------------------------------------------------------
+
+set core_period     937
+set register_period 1874
+
+# With scan_mode free, the reset pins also reach every flop and every port
+# handshake through the synchronizers' scan bypass, a path that only shift
+# uses. They get the shift period here, not one core period.
+set reset_bound     5000
+
+# The clocks and environment are release 1.7's, with the derates on the
+# level's macros, fakeram_256x128 in place of fakeram_256x64.
+source [file join [file dirname [info script]] gcr_packer_wide_sram_clocks.sdc]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+# scan_en and scan_mode get no case analysis, so that the shift paths through
+# the scan inputs of the flops are timed beside the functional ones and get hold
+# repair.
+
+# scan_mode is static: it changes only between functional and test operation,
+# with the clocks stopped, so none of its paths is timed.
+set_false_path -from [get_ports scan_mode]
+
+# ------------------------------------------------------------------------------
+# Port budgets (ps)
+# ------------------------------------------------------------------------------
+array set budget {
+    src   470
+    dst   420
+    len   330
+    map   375
+    axil  940
+}
+
+# A scan port can't carry the tester's 2.5 ns inside a 937 ps period. With no
+# outside delay its paths still get the shift mode's hold check, and scan_en
+# keeps the whole period to reach every flop.
+set budget(scan) 0
+
+source [file join [file dirname [info script]] gcr_packer_ports.sdc]
+

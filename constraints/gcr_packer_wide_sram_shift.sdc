@@ -1,0 +1,34 @@
+# ------------------------------------------------------------------------------
+# gcr_packer_wide_sram_shift.sdc: scan shift mode of the wide_sram level at 200 MHz
+# ------------------------------------------------------------------------------
+
+set core_period     5000
+set register_period 5000
+set reset_bound     $core_period
+
+# The clocks and environment are release 1.7's, with the derates on the
+# level's macros, fakeram_256x128 in place of fakeram_256x64.
+source [file join [file dirname [info script]] gcr_packer_wide_sram_clocks.sdc]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+# Shift holds scan enable and test mode high, so every flop loads its scan input
+# and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# ------------------------------------------------------------------------------
+# Port budgets (ps)
+# ------------------------------------------------------------------------------
+# The tester drives and samples every port at half the shift period.
+array set budget {
+    src   2500
+    dst   2500
+    len   2500
+    map   2500
+    axil  2500
+    scan  2500
+}
+
+source [file join [file dirname [info script]] gcr_packer_ports.sdc]
