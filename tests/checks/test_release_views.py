@@ -73,6 +73,20 @@ def faster_grade_and_budget(text):
     return other_budget(faster_grade(text))
 
 
+def wider_macros(text):
+    text = replace_once(text, r"\*/fakeram_256x64 ", "*/fakeram_256x128 ", "the early macro derate")
+    return replace_once(text, r"\*/fakeram_256x64 ", "*/fakeram_256x128 ", "the late macro derate")
+
+
+def wider_macros_and_derate(text):
+    return replace_once(wider_macros(text), r"-late 1.40 -cell_delay \[get_lib_cells",
+                        "-late 1.30 -cell_delay [get_lib_cells", "the late macro derate value")
+
+
+def wider_macros_and_budget(text):
+    return other_budget(wider_macros(text))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("views", type=Path, help="a folder of good views")
@@ -109,6 +123,22 @@ def main():
     ]:
         new = copy_views(arguments.views, work / f"case_{len(runs)}", edits)
         runs.append((label, grade + [new], expected))
+    macros = compare + ["--macros"]
+    for label, edits, expected in [
+        ("macros: other macro names", {"gcr_packer_func.sdc": wider_macros,
+                                       "gcr_packer_shift.sdc": wider_macros}, None),
+        ("macros: other names and budget", {"gcr_packer_func.sdc": wider_macros_and_budget},
+         r"FAIL: gcr_packer_func.sdc: line \d+ differs outside the insertion table"),
+        ("macros: other derate value", {"gcr_packer_shift.sdc": wider_macros_and_derate},
+         r"FAIL: gcr_packer_shift.sdc: line \d+ differs outside the insertion table"),
+        ("macros: moved pin", {"gcr_packer.lef": moved_rect}, r"FAIL: LEF: pin \S+ differs"),
+    ]:
+        new = copy_views(arguments.views, work / f"case_{len(runs)}", edits)
+        runs.append((label, macros + [new], expected))
+    runs.append(("other macro names without --macros",
+                 compare + [copy_views(arguments.views, work / f"case_{len(runs)}",
+                                       {"gcr_packer_func.sdc": wider_macros})],
+                 r"FAIL: gcr_packer_func.sdc: line \d+ differs outside the insertion table"))
     runs.append(("other periods without --grade",
                  compare + [copy_views(arguments.views, work / f"case_{len(runs)}",
                                        {"gcr_packer_func.sdc": faster_grade})],
