@@ -64,7 +64,7 @@ function_run() {
 }
 
 # ------------------------------------------------------------------------------
-# Patched copies of the ECO levels, of releases 1.4 to 1.7
+# Patched copies of the ECO levels, of releases 1.4 to 1.8
 # ------------------------------------------------------------------------------
 step eco_source make eco-source
 step eco_source_drain make LEVEL=drain eco-source
@@ -72,6 +72,7 @@ step eco_source_recovery make LEVEL=recovery eco-source
 step eco_source_1200mhz make LEVEL=1200mhz eco-source
 step eco_source_compact make LEVEL=compact eco-source
 step eco_source_error_clear make LEVEL=error_clear eco-source
+step eco_source_wide_sram make LEVEL=wide_sram eco-source
 
 # ------------------------------------------------------------------------------
 # Testbench, coverage and mutants on every configuration, in the background
@@ -84,6 +85,8 @@ background function_recovery function_run signoff/gcr_packer_recovery.toml "$ci_
 background function_1200mhz function_run signoff/gcr_packer_1200mhz.toml "$ci_dir/signoff_function_1200mhz"
 background function_error_clear function_run signoff/gcr_packer_error_clear.toml \
     "$ci_dir/signoff_function_error_clear"
+background function_wide_sram function_run signoff/gcr_packer_wide_sram.toml \
+    "$ci_dir/signoff_function_wide_sram"
 
 # ------------------------------------------------------------------------------
 # Release 1.0: flow through global placement and stitching, equivalence,
@@ -128,6 +131,18 @@ background early_compact signoff run signoff/gcr_packer_compact.toml --early bui
 step floorplan_compact make LEVEL=compact check-floorplan
 
 # ------------------------------------------------------------------------------
+# Release 1.8, the 256x128 macro derivative: its synthesis, placement and
+# stitching with equivalence, the floorplan targets and its pairs testbench
+# ------------------------------------------------------------------------------
+step flow_wide_sram make LEVEL=wide_sram place build/wide_sram/layout/8_1_stitch.odb
+step equivalence_wide_sram make LEVEL=wide_sram equiv EQUIV_NETLIST=build/wide_sram/layout/8_1_stitch.v \
+    EQUIV_DIR=build/ci/equiv_wide_sram
+background early_wide_sram signoff run signoff/gcr_packer_wide_sram.toml --early build/wide_sram/layout/8_1_stitch.def \
+    --out "$ci_dir/signoff_early_wide_sram" -j 2
+step floorplan_wide_sram make LEVEL=wide_sram check-floorplan
+step pairs_wide_sram make LEVEL=wide_sram pairs-bench
+
+# ------------------------------------------------------------------------------
 # Release 1.7, the metal-only ECO: its own synthesis, its equivalence with the
 # patched RTL and its constraints
 # ------------------------------------------------------------------------------
@@ -148,8 +163,10 @@ background early_drain signoff run signoff/gcr_packer_drain.toml --early build/d
     --out "$ci_dir/signoff_early_drain" -j 2
 
 wait
-collect function function_last_error function_drain function_recovery function_1200mhz function_error_clear
-collect early early_recovery early_1200mhz early_compact early_error_clear early_last_error early_drain
+collect function function_last_error function_drain function_recovery function_1200mhz function_error_clear \
+    function_wide_sram
+collect early early_recovery early_1200mhz early_compact early_wide_sram early_error_clear early_last_error \
+    early_drain
 
 echo "ci: $passed passed, $failed failed"
 if ((failed)); then
