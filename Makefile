@@ -394,7 +394,7 @@ signoff-run: layout
 	$(SIGNOFF) run signoff/gcr_packer.toml
 
 # Every level from the RTL to the GDS and the hand-off views, then the
-# sign-off command and the own checks on each. Everything runs to its end,
+# sign-off command and the own checks on each, the newest release first. Everything runs to its end,
 # and any failure fails the target. The skew check reads the parasitics that
 # the level's sign-off run extracted. SIGNOFF_ARGS passes --record or
 # --release.
@@ -410,6 +410,10 @@ signoff:
 	@$(MAKE) --no-print-directory LEVEL=error_clear eco-synth layout handoff-level
 	@$(MAKE) --no-print-directory LEVEL=wide_sram eco-synth layout handoff-level
 	@status=0; \
+	$(SIGNOFF) run signoff/gcr_packer_wide_sram.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k LEVEL=wide_sram checks \
+	    CHECK_SPEF=build/signoff/gcr_packer_wide_sram/parasitics/SS.spef || status=1; \
+	$(MAKE) --no-print-directory check-wide-views || status=1; \
 	$(SIGNOFF) run signoff/gcr_packer.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k LEVEL=base checks \
 	    CHECK_SPEF=build/signoff/gcr_packer/parasitics/SS.spef || status=1; \
@@ -431,13 +435,9 @@ signoff:
 	$(SIGNOFF) run signoff/gcr_packer_error_clear.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k LEVEL=error_clear checks \
 	    CHECK_SPEF=build/signoff/gcr_packer_error_clear/parasitics/SS.spef || status=1; \
-	$(SIGNOFF) run signoff/gcr_packer_wide_sram.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k LEVEL=wide_sram checks \
-	    CHECK_SPEF=build/signoff/gcr_packer_wide_sram/parasitics/SS.spef || status=1; \
 	$(MAKE) --no-print-directory check-release-views || status=1; \
 	$(MAKE) --no-print-directory check-grade-views || status=1; \
 	$(MAKE) --no-print-directory check-eco-views || status=1; \
-	$(MAKE) --no-print-directory check-wide-views || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

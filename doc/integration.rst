@@ -22,8 +22,9 @@ back-pressure (section 13), on release 1.1, the ECO that added the
 LAST_ERROR register. The figures below come from R11 and its sign-off run
 F15 unless a line says otherwise. Section 9 gives what the 1.2 GHz grade
 changes, section 10 what release 1.6, the compact outline with spare
-cells, changes, and section 11 what release 1.7, its metal-only change,
-changes.
+cells, changes, section 11 what release 1.7, its metal-only change,
+changes, and section 12 what release 1.8, release 1.7's function with
+256x128 macros in release 1.4's slot, changes.
 Figures on macro paths rest on the macros' typical views and are estimates.
 
 1 Clocks
@@ -360,3 +361,45 @@ new register gains a sink, so the ``reg_clk`` insertion delays rise to
 1.6's. The top must take the new SDC files, whose port budgets use these
 values.
 
+
+12 Release 1.8, 256x128 macros
+==============================
+
+Release 1.8 is release 1.7's function, register map and ID (0x47435202) with
+the length table and the packing buffer held in the kit's
+``fakeram_256x128`` (gcr_packer specification, section 19). Firmware sees
+nothing new: every register, field, reset value and the page-header format
+are release 1.7's.
+
+The block drops into release 1.4's slot. It keeps release 1.4's outline
+(die 252.72 x 196.56 um), pins, pin shapes, pin order and supply pins, so
+its LEF has release 1.4's outline and pins, and the fuse keep-out and the
+reserved tracks are as in section 6. Everything inside the block is new,
+and the top takes the GDS, LEF, netlist, parasitics, SDC files and Liberty
+models from ``views/wide_sram/`` and ``build/handoff_wide_sram/`` (``make
+LEVEL=wide_sram handoff``).
+
+The following table gives the macros that the chip's memory test and its
+DRC and LVS must know.
+
+===================  =====  ===========================  ====================================
+Macro                Count  Instances                    Use
+===================  =====  ===========================  ====================================
+``fakeram_256x128``  8      ``u_assembler.gen_pair[k]``  packing buffer, pair k of page A
+                            ``.u_buffer_a`` and          and page B (bytes 16k to 16k + 15)
+                            ``.u_buffer_b.u_macro``
+``fakeram_256x128``  2      ``u_planner.g_table[m]``     length table, windows w with
+                            ``.u_table.u_macro``         w[0] = m at row w[8:1]
+``fakeram7_128x64``  2      ``u_queue.g_bank[n]``        mapping-update queue, as before
+                            ``.u_entries.u_macro``
+===================  =====  ===========================  ====================================
+
+The 256x128 has only a typical view, and the block's SDC derates it as
+section 7 gives for the 256x64. It is an empty cell in the block's GDS,
+named ``fakeram_256x128``, which the top replaces with the memory's layout.
+Its pins are on M4 at its left edge, like the 256x64's.
+
+The level's own clock tree gives ``clk`` insertion delays of 245.5 ps at SS
+and 145.9 ps at FF and ``reg_clk`` delays of 241.8 ps and 137.7 ps, against
+release 1.4's 250.5, 152.7, 249.3 and 142.1 ps. The top must take the new
+SDC files and timing models, whose port budgets use these values.

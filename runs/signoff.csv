@@ -102,3 +102,18 @@ gcr_packer_recovery,setup_slack_ns,0.100762
 gcr_packer_recovery,synth_cells,41130
 gcr_packer_recovery,timed_endpoints,50662
 gcr_packer_recovery,wire_length_um,495160
+gcr_packer_wide_sram,bench_bytes_per_cycle,64
+gcr_packer_wide_sram,bench_drain_wait_cycles,0
+gcr_packer_wide_sram,cell_area_um2,7883.04
+gcr_packer_wide_sram,core_area_um2,47752.4
+gcr_packer_wide_sram,die_area_um2,49674.6
+gcr_packer_wide_sram,excepted_endpoints,476
+gcr_packer_wide_sram,exceptions,6
+gcr_packer_wide_sram,hold_slack_ns,0.009016
+gcr_packer_wide_sram,max_delays_ns,5.937
+gcr_packer_wide_sram,period_ns,0.937
+gcr_packer_wide_sram,power_mw,169.092
+gcr_packer_wide_sram,setup_slack_ns,0.088765
+gcr_packer_wide_sram,synth_cells,40663
+gcr_packer_wide_sram,timed_endpoints,49966
+gcr_packer_wide_sram,wire_length_um,538954
