@@ -12,12 +12,99 @@ cycle. Release 1.0 is its first layout, and releases 1.1 and 1.2 are
 functional ECOs on that layout. Releases 1.3 and 1.4 lay release 1.2's
 function out anew behind the same pins and outline, release 1.4 with clock
 gating. Release 1.5 is the 1.2 GHz grade of release 1.4, release 1.6 is
-release 1.4 in a compact outline with spare cells, and release 1.7 is a
-metal-only change of release 1.6. Each release is given here
+release 1.4 in a compact outline with spare cells, release 1.7 is a
+metal-only change of release 1.6, and release 1.8 is release 1.7's function
+with 256x128 macros in release 1.4's slot. Each release is given here
 with its commit, its sign-off runs, its targets and results and the items it
 leaves open, newest first.
 
-1 Release 1.7, metal-only change
+1 Release 1.8, 256x128 macros
+=============================
+
+Release 1.8 is the derivative for the next chip: release 1.7's function,
+register map and ID with the length table in 2 and the packing buffer in 8
+of the kit's ``fakeram_256x128``, 12 macros in all in place of 22. Pair k
+of a buffer row (bytes 16k to 16k + 15) is a 128-bit word of macro k, and
+every write carries the whole word, with the bytes that a beat does not
+bring from the open row. It keeps release 1.4's outline, pins and pin
+order and drops into release 1.4's slot. It is built on a level of its own
+(``make LEVEL=wide_sram``, ``signoff/gcr_packer_wide_sram.toml``) from the
+patched copy with ``eco/wide_sram.patch`` after release 1.7's four patches,
+with its own floorplan, clock tree, scan chains, repair and spare cells. The
+design is given in the gcr_packer specification, section 19, its review in
+the gcr_packer design review, section 8, what the chip top takes in the
+gcr_packer integration notes, section 12, and the runs in the run record of
+release 1.8. The departure from the memories that item 3 of the
+requirements lists is an item of ``signoff/pending``.
+
+.. image:: images/gcr_packer_wide_sram_layout.png
+   :alt: Routed layout of release 1.8
+
+The routed layout of release 1.8 (run W2, ``make LEVEL=wide_sram picture``)
+has the buffer as two rows of four 84 um macros, page A of each pair facing
+page B across the channel of their write word, and the table pair level
+with the north row. A larger copy is
+``doc/images/gcr_packer_wide_sram_layout_large.png``.
+
+1.1 Targets and results
+-----------------------
+
+The following table gives the figures of sign-off run F26 on layout W2
+beside release 1.4's (run F15) and release 1.7's (run F24), with the own
+checks on each.
+
+==============================  ====================  ====================  ====================
+Figure                          Release 1.4 (F15)     Release 1.7 (F24)     Release 1.8 (F26)
+==============================  ====================  ====================  ====================
+Verdict                         SIGNOFF PASS          SIGNOFF PASS, 31      SIGNOFF PASS, 31
+Setup at SS (at least 85 ps)    +100.8 ps             +129.1 ps             +88.8 ps
+Hold at FF, at SS               +5.4 ps, +18.7 ps     +9.0 ps, +27.0 ps     +9.0 ps, +23.1 ps
+Workload power (at most 195)    192.47 mW             192.67 mW             169.09 mW
+Cell area (at most 8,150)       7,821.3 um2           7,882.2 um2           7,883.0 um2
+Die area                        49,674.6 um2          41,435.2 um2          49,674.6 um2
+Macros                          22                    22                    12
+Routed signal wire              495,160 um            523,314 um            538,954 um
+Static IR drop                  1.48%                 1.52%                 1.48%
+Clock skew, own check           66.4 ps, 50.1 ps      69.5 ps, 48.3 ps      63.8 ps, 37.2 ps
+Coverage, lines and branches    99.5%, 99.0%          99.5%, 98.3%          99.5%, 98.0%
+Mutants, data and control       100%, 95%             100%, 95%             100%, 95%
+Scan chains                     719 to 720 flops      719 to 721 flops      712 to 713 flops
+Hold buffers, port cells        1,156, 496            886, 584              1,339, 587
+Spare cells                     none                  18 used, 472 free     648 (1.32%)
+==============================  ====================  ====================  ====================
+
+The workload power fell by 23.4 mW only because the kit's 256x128 view
+gives the 256x64's energy per access, so that figure and every macro path
+are estimates. The frozen comparison held release 1.4's ports, pin shapes,
+pin order and outline, and ``make check-wide-views`` its LEF pins, pin
+order and SDCs but for the insertion delays and the macro derates. The
+three planted faults of the pair logic each failed the testbench. Release
+run F27 from a clean clone of ``f66d889`` judges release 1.8 first and then
+releases 1.0 to 1.7 (``runs/release_1.8.rst``).
+
+1.2 Open items
+--------------
+
+These items stay open in release 1.8.
+
+* The wider macros did not take wire or congestion out of the array, as the
+  plan expected: the routed wire grew by 8.8%, most of it on the read data
+  and the assembler's nets, and the first global route left 2.8 times release 1.4's
+  short gcell edges. A layout with the read pins of the east column turned
+  to their bytes did not route (run W3).
+* Setup at SS is +88.8 ps, 12 ps under release 1.4's, in the classes that
+  touch the buffer.
+* The memories depart from item 3 of the requirements, as listed in
+  ``signoff/pending``.
+* The directed pairs testbench runs in CI and by ``make LEVEL=wide_sram
+  pairs-bench``, not in the sign-off configuration, so its runs add to no
+  coverage or mutant figure.
+* Mutant 108 survives as in releases 1.0 to 1.7. The argument that it
+  changes no output holds for the pair word, but the lock-step comparison of
+  release 1.0's record was not run again on this copy.
+* Release 1.7's items stay open but those of the metal-only change itself.
+
+2 Release 1.7, metal-only change
 ================================
 
 Release 1.7 lets firmware clear VALID in LAST_ERROR by writing 1 to bit 31,
@@ -45,7 +132,7 @@ pads), M2 to M6 and V1 to V5 change, and M7 to M9, V6 to V8 and every base
 layer keep release 1.6's. The ECO's stages take about 40 s, against 2 min
 37 s for release 1.6's whole layout.
 
-1.1 Targets and results
+2.1 Targets and results
 -----------------------
 
 The following table gives the figures of sign-off run F24 on layout E7
@@ -79,7 +166,7 @@ commit ``4a1f264`` rebuilt releases 1.0 to 1.6 byte for byte and release 1.7
 as layout E7, and ended SIGNOFF PASS at all seven levels under the release
 bars, release 1.7 with 32 checks passed and its record within 2% of F24's.
 
-1.2 Open items
+2.2 Open items
 --------------
 
 These items stay open in release 1.7.
@@ -95,12 +182,13 @@ These items stay open in release 1.7.
 * The ``reg_clk`` insertion delay rose by 3.9 ps at SS and 2.6 ps at FF, so
   the chip top must take the new SDC files.
 * Release 1.7's own checks and the view comparisons at the end of run F25
-  had not ended when this was written; they passed on the project's own
-  build of the same commit.
-* The items of release 1.6 (section 2.2) stay open but one: the spare flops
+  had not ended when its session did. They passed to their end later, in a
+  clone of ``4a1f264`` on F25's build folder (``runs/release_1.7.rst``), and
+  release run F27 runs them again.
+* The items of release 1.6 (section 3.2) stay open but one: the spare flops
   in use are on a scan chain and shift-tested.
 
-2 Release 1.6, compact outline
+3 Release 1.6, compact outline
 ==============================
 
 Release 1.6 is release 1.4's function, clocks, ports and pin order in the
@@ -116,7 +204,7 @@ in metal alone. The design is given in the gcr_packer specification, section
    :alt: Routed layout of the compact outline
 
 The routed layout of release 1.6 (run C6) is drawn as release 1.4's in
-section 4, with the spare cells as dark squares
+section 5, with the spare cells as dark squares
 (``make LEVEL=compact picture``). A larger copy is
 ``doc/images/gcr_packer_compact_layout_large.png``.
 
@@ -147,14 +235,14 @@ Release 1.6 is commit ``f70ddb3``, and is **signed off**. Run F21,
 ``signoff run signoff/gcr_packer_compact.toml --record`` on layout C6, ended
 SIGNOFF PASS with 31 checks passed, and the eleven own checks passed on it.
 Run F22 on the same layout with ``--release`` and the pending item of
-section 2.2 ended SIGNOFF PASS with 32 checks passed. Run F23,
+section 3.2 ended SIGNOFF PASS with 32 checks passed. Run F23,
 ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of ``f70ddb3``
 (171 minutes), rebuilt all six layouts. The DEFs of releases 1.0 to 1.5
 were unchanged byte for byte and the compact level's was equal to C6, and
 all six levels ended SIGNOFF PASS under the release bars. All 58 own checks
 and both view comparisons passed (run record of release 1.6).
 
-2.1 Targets and results
+3.1 Targets and results
 -----------------------
 
 The following table gives the figures of sign-off run F21 of layout C6 and
@@ -227,7 +315,7 @@ of the own checks on it, with release 1.4's (runs F15, F16) beside them.
 | Mutants (data, control)      | as limits            | 100%, 95%                    | same                   | sign-off mutants     |
 +------------------------------+----------------------+------------------------------+------------------------+----------------------+
 
-2.2 Open items
+3.2 Open items
 --------------
 
 These items stay open in release 1.6.
@@ -248,7 +336,7 @@ These items stay open in release 1.6.
 * The macro figures rest on typical-only views, and the one surviving
   control mutant is release 1.4's.
 
-3 Release 1.5, 1.2 GHz grade
+4 Release 1.5, 1.2 GHz grade
 ============================
 
 Release 1.5 is release 1.4 at the chip's faster grade, whose LPDDR5X-9600
@@ -296,7 +384,7 @@ and all five levels ended SIGNOFF PASS under the release bars. All 47 own
 checks passed, and both view comparisons passed (run record of release
 1.5).
 
-3.1 Targets and results
+4.1 Targets and results
 -----------------------
 
 The following table gives the figures of sign-off run F18 of layout R13 and
@@ -361,7 +449,7 @@ of the own checks on it, with release 1.4's (runs F15, F16) beside them.
 | Mutants (data, control)      | as limits            | 100%, 95%                    | same                   | sign-off mutants     |
 +------------------------------+----------------------+------------------------------+------------------------+----------------------+
 
-3.2 Open items
+4.2 Open items
 --------------
 
 These items stay open in release 1.5.
@@ -372,9 +460,9 @@ These items stay open in release 1.5.
   was not run, and it has read 4 to 6 ps worse than the block alone.
 * The macro figures rest on typical-only views, as in release 1.4, and the
   one surviving control mutant is release 1.4's.
-* Every item open in release 1.4 (section 4.2) stays open.
+* Every item open in release 1.4 (section 5.2) stays open.
 
-4 Release 1.4
+5 Release 1.4
 =============
 
 Release 1.4 gates the clocks of the 22 SRAM macros and of the pending
@@ -427,7 +515,7 @@ releases 1.0 to 1.2 unchanged, and ended SIGNOFF PASS for all four levels
 under the release bars. All 37 own checks passed, and release 1.4's views
 passed the comparison with release 1.0's (run record of release 1.4).
 
-4.1 Targets and results
+5.1 Targets and results
 -----------------------
 
 The following table gives the figures of sign-off run F15 of layout R11 and
@@ -485,7 +573,7 @@ of the own checks on it, with release 1.3's (runs F12, F13) beside them.
 | Mutants (data, control)      | as limits            | 100%, 95%                    | same                   | sign-off mutants     |
 +------------------------------+----------------------+------------------------------+------------------------+----------------------+
 
-4.2 Open items
+5.2 Open items
 --------------
 
 These items stay open in release 1.4.
@@ -499,13 +587,13 @@ These items stay open in release 1.4.
   them load at every edge with no enable of their own.
 * Hold cells rose by 198 over release 1.3, mostly at the length table and
   queue macros, whose SLVT gates give the lowest leads at FF.
-* Still open from release 1.3 (section 5.2) are the two lockup latches'
+* Still open from release 1.3 (section 6.2) are the two lockup latches'
   long leaf nets and the hold need taken with the port delay cells in
   place. Still open from earlier releases are the 266 CRC compare points on
   random cycles, one RC model for SS and FF, and one timer that both writes
   and checks the timing models.
 
-5 Release 1.3
+6 Release 1.3
 =============
 
 Release 1.4 replaces release 1.3, which was never signed off. This section
@@ -555,7 +643,7 @@ bars count an open item. All 37 own checks passed on the four layouts, and
 release 1.3's views passed the comparison with release 1.0's (run record
 of release 1.3).
 
-5.1 Targets and results
+6.1 Targets and results
 -----------------------
 
 The following table gives the figures of sign-off run F12 of layout R9 and
@@ -617,7 +705,7 @@ flops, so 8,121 flops and all 22 macros take every edge (run A1, workload
 activity of release 1.3). Power-driven placement on random inputs, power
 recovery after setup repair and denser placements each gained nothing.
 
-5.2 Open items
+6.2 Open items
 --------------
 
 These items were open in release 1.3.
@@ -638,7 +726,7 @@ These items were open in release 1.3.
   cycles, one RC model for SS and FF, and one timer that both writes and
   checks the timing models.
 
-6 Release 1.2
+7 Release 1.2
 =============
 
 Release 1.2 bounds the destination's wait after back-pressure. In release
@@ -678,7 +766,7 @@ Its figures equal those of run F10, the sign-off command with ``--record``
 in the work tree. The run record of release 1.2 gives the run and the views
 with their sizes.
 
-6.1 Targets and results
+7.1 Targets and results
 -----------------------
 
 The following table gives the figures of sign-off run F11 of the ECO layout
@@ -767,7 +855,7 @@ These excerpts of the sign-off report of run F11 show the verdict.
    SIGNOFF PASS gcr_packer_last_error: 31 passed; not applicable: antenna, levels, faults
    SIGNOFF PASS gcr_packer: 30 passed; not applicable: frozen, antenna, levels, faults
 
-6.2 Open items
+7.2 Open items
 --------------
 
 These stay open, each with its reason, and none of them is a sign-off item.
@@ -806,7 +894,7 @@ These stay open, each with its reason, and none of them is a sign-off item.
   Closed with release 1.3, since CI runs it on every level. The ECO levels
   start from routed databases and are judged by their whole sign-off runs.
 
-7 Release 1.1
+8 Release 1.1
 =============
 
 Release 1.1 adds the read-only register LAST_ERROR (0x038), which holds the
@@ -832,7 +920,7 @@ checks passed on both layouts, and release 1.1's views passed the
 comparison with release 1.0's. The run record of release 1.1 gives the run
 and the views with their sizes.
 
-7.1 Targets and results
+8.1 Targets and results
 -----------------------
 
 The following table gives the figures of sign-off run F9 of the ECO layout
@@ -916,7 +1004,7 @@ These excerpts of the sign-off report of run F9 show the verdict.
    SIGNOFF PASS gcr_packer_last_error: 31 passed; not applicable: antenna, levels, faults
    SIGNOFF PASS gcr_packer: 30 passed; not applicable: frozen, antenna, levels, faults
 
-7.2 Open items
+8.2 Open items
 --------------
 
 These stay open, each with its reason, and none of them is a sign-off item.
@@ -954,7 +1042,7 @@ These stay open, each with its reason, and none of them is a sign-off item.
   check's case of a fast model with the slow clock-to-output is built by
   splicing tables.
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 Release 1.0 is commit ``fd9d546``. Run F7, ``make signoff
@@ -966,7 +1054,7 @@ Two own checks were made stricter after the release (pin clearance and lane
 heights, and the timing models port by port) and pass on the release
 layout, as the record says.
 
-8.1 Targets and results
+9.1 Targets and results
 -----------------------
 
 The following table gives the figures of sign-off runs F6 and F7 (release
@@ -1041,7 +1129,7 @@ excerpts of the sign-off report of run F7 show the verdict.
    PASS  record       16 of 16 items passed
    SIGNOFF PASS gcr_packer: 30 passed; not applicable: frozen, antenna, levels, faults
 
-8.2 Open items
+9.2 Open items
 --------------
 
 These stay open, each with its reason, and none of them is a sign-off item.

@@ -76,6 +76,13 @@ E6     (14)        (15)        sign-off, FAIL    n/a       n/a       n/a       n
 E7     (14)        c8b1578     ECO, GDS          +122.2    0         +10.1     n/a (16)  0      22,871      release_1.7_eco.rst
 F24    c788992     4a1f264     sign-off, PASS    +129.1    0         +9.0      n/a (16)  0      22,871      release_1.7_eco.rst
 F25    c788992     4a1f264     release (17)      +129.1    0         +9.0      n/a (16)  0      22,871      release_1.7.rst
+W1     2ab647d     (18)        ECO, GDS          +78.2     0         +10.1     0         0      22,895      release_1.8_layout.rst
+T2     2ab647d     (18)        timing, FAIL      +76.5     0         +8.9      0         0      22,895      release_1.8_layout.rst
+W2     2ab647d     cd5a768     ECO, GDS          +93.2     0         +10.0     0         0      22,893      release_1.8_layout.rst
+T3     2ab647d     cd5a768     timing, PASS      +88.8     0         +9.0      0         0      22,893      release_1.8_layout.rst
+W3     2ab647d     (19)        routing, FAIL     n/a       n/a       n/a       n/a       n/a    n/a         release_1.8_layout.rst
+F26    2ab647d     562400e     sign-off, PASS    +88.8     0         +9.0      0         0      22,893      release_1.8_layout.rst
+F27    2ab647d     f66d889     release (20)      n/a       n/a       n/a       n/a       n/a    n/a         release_1.8.rst
 =====  ==========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
 Runs F1 to F11 give the sign-off command's figures, with extracted
@@ -92,7 +99,9 @@ table. The RTL ``4542717+++`` adds the clock gating patch of release 1.4,
 and R10 and R11 lay it out on the recovery level. T1 is sign-off's timing
 of R11 at the 1.2 GHz grade's clocks (10), and R12 and R13 lay the same
 RTL out at 1.2 GHz on the grade's level. C1 to C6 lay out the same RTL
-again in the compact outline of release 1.6, on the compact level.
+again in the compact outline of release 1.6, on the compact level. The RTL
+``2ab647d`` is release 1.7's with ``eco/wide_sram.patch``, and W1 to W3 lay
+it out with 256x128 macros on the wide_sram level.
 
 (1) The RTL of 13:45, before its first commit, with the flow of commit
 ``66ba632`` less electrical repair. (2) A trial global route outside the
@@ -101,11 +110,8 @@ commit ``c24ca4e``. R3's figures come from ``flow/hold_report.tcl`` on its
 routed database. (4) The databases of R3 and R5 were not kept, and their
 areas were not written down. (5) No layout. (6) P1's record gives no area.
 The figure equals P2's and could not be checked again. (7) The ECO's
-incremental global routes print no overflow figure. (17) All seven levels ended SIGNOFF PASS under the release bars; release
-1.7's own checks and the view comparisons were still running when the
-record was written. The figures are those of F24, which judged the same
-layout. Its detailed route ended
-with 0 violations. (8) The working tree of the flow before commit ``7fb3337``,
+incremental global routes print no overflow figure. Its detailed route
+ended with 0 violations. (8) The working tree of the flow before commit ``7fb3337``,
 whose settings section 3 of the record gives. R8's sign-off figures are in
 its record; its layout was not kept, so its area is not given. (9) The
 working tree of commit ``3b826bf`` before the gates of mirrored macros were
@@ -127,7 +133,17 @@ its model and testbench parts were committed in ``c788992``. (15) The work
 tree before commit ``2546b05``; E5 and E6 ran sign-off's frozen,
 equivalence and rtl checks alone. (16) The change's nets are routed in a
 session of their own among held wiring, whose global route prints no
-overflow figure.
+overflow figure. (17) All seven levels ended SIGNOFF PASS under the
+release bars; release 1.7's own checks and the view comparisons were still
+running when the run's session ended, and passed later in a clone of the
+same commit on the run's build folder (``runs/release_1.7.rst``). The
+figures are those of F24, which judged the same layout. (18) The work tree
+of commit ``cd5a768`` with release 1.4's repair aim (78 ps) and release
+1.6's port hold aim (16 ps). T2 and T3 are sign-off's timing alone
+(``--only timing``) on W1 and W2. (19) W2's flow with the east column of the
+array turned north to south, a trial that was not committed. (20) The
+release run of all eight levels from a clean clone, with release 1.8 judged
+first; ``runs/release_1.8.rst`` gives how far it had gone.
 
 Areas are the flow's ``report_design_area`` at the stage reached, and a
 sign-off run has the area of the layout that it judged. R2's area was

@@ -48,9 +48,28 @@ figures lay within 2% of run F24's::
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS gcr_packer_error_clear: 32 passed; not applicable: antenna, levels
 
-Every own check of releases 1.0 to 1.6 passed. When this record was
-written (06:15), release 1.7's own checks and the three view comparisons
-(release 1.4 against 1.0, 1.5 against 1.4 and 1.7 against 1.6) were
-running at the end of the run and are not recorded here; the same checks
-and ``make check-eco-views`` passed on the project's own build of the same
-commit (runs F24 and E7).
+Every own check of releases 1.0 to 1.6 passed. Release 1.7's own checks
+and the three view comparisons (release 1.4 against 1.0, 1.5 against 1.4
+and 1.7 against 1.6) were still running when the run's session ended, so
+the run's log stops in the skew check. They were run again to their end,
+with the same commands as the run's last step, in a fresh clone of
+``4a1f264`` on F25's own build folder and its sign-off parasitics, and
+every one passed::
+
+    check_spares: PASS: 630 spares in 70 clusters, 1.30% of 48552 standard cells, every kind within 42.9 um (worst mux)
+    check_skew: PASS: skew at most 80 ps over every sink, 2 modes x 2 corners
+    check_slvt: PASS: SLVT share 2.83% is at most 32%
+    check_rules: PASS: no violation of rules (a), (b) and (c)
+    check_scan: PASS: 96 bits through each of 16 chains arrived after the chain length
+    check_xstate: PASS: all 14 control outputs known after reset
+    check_floorplan: PASS build/error_clear/layout/final.def
+    check_lef: PASS: pins, die and supply pins as in the layout; keep-out and reserved tracks open
+    check_pin_order: PASS: every pin once, as in the layout, on the edge and in the order of the table, clear of the keep-out, lanes level
+    check_timing_model: PASS: 48 worst slacks of the port groups and 5688 of single ports within 2 ps of the block, 2 modes x 2 corners
+    compare_release_views: PASS build/handoff against build/handoff_1.0
+    compare_release_views: PASS build/handoff_1200mhz against build/handoff
+    compare_release_views: PASS build/handoff_error_clear against build/handoff_compact
+
+That clone's ``make LEVEL=error_clear checks`` had no hold buffer check,
+which joined the level after ``4a1f264``. Release run F27 runs them all
+again on its own build.
