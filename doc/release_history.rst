@@ -99,9 +99,10 @@ These items stay open in release 1.8.
 * The directed pairs testbench runs in CI and by ``make LEVEL=wide_sram
   pairs-bench``, not in the sign-off configuration, so its runs add to no
   coverage or mutant figure.
-* Mutant 108 survives as in releases 1.0 to 1.7. The argument that it
-  changes no output holds for the pair word, but the lock-step comparison of
-  release 1.0's record was not run again on this copy.
+* Mutant 108 survives as in releases 1.0 to 1.7. In lock step with the
+  patched RTL it changes byte 47 of ``dst_tdata`` in nine cycles of the
+  twenty runs, each while ``dst_tvalid`` is low, where the interface gives
+  the data no meaning, and no valid beat.
 * Release 1.7's items stay open but those of the metal-only change itself.
 
 2 Release 1.7, metal-only change

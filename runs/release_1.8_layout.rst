@@ -192,18 +192,32 @@ simulator and in sign-off (F26 bench, gatesim on the synthesized and final
 netlists), with 64.0 bytes a cycle and the longest drain wait at 8 cycles.
 Coverage reads 99.47% of lines and 98.01% of branches, one branch point
 fewer than release 1.7 (the in-reset arm of the LENGTH_ERRORS read, which
-no run of this copy reached). Mutants read 100% and 95%, and the survivor
-is release 1.0's mutant 108, now in the copy's line 178. It freezes
-``open_row`` byte 47, the last byte of pair 2, and a byte from the open row
-always lies before the beat's first column in the same word, so the last
-byte of a word is never taken from it (``runs/control_mutant.rst`` shows the
-same for lane 5 of release 1.0). The mutant was drawn into a copy of the
-RTL (byte 47 never loaded), synthesized and compared with the patched RTL
-by the equivalence checker, which found it NOT-EQUIVALENT at pair 2's macro
-write word (``wd_in[127]`` of page A), the bytes after a beat's end that a
-later write of the word replaces. The checker compares the macros at their
-pins, so that result does not decide the outputs, and release 1.0's
-lock-step comparison at the outputs was not run again on this copy.
+no run of this copy reached). Mutants read 100% and 95%, and the survivor is release 1.0's mutant 108,
+now in the copy's line 178. It freezes ``open_row`` byte 47, the last byte
+of pair 2. ``make LEVEL=wide_sram lockstep-mutant`` runs the mutant
+(``tests/wide_sram/mutant_108.patch``) in lock step with the patched RTL
+over the twenty runs of both benches and compares every output at every
+``clk`` edge (``scripts/lockstep.py``). Nine cycles differ, four in the
+locked bench's runs (random_4k, random_16k, backpressure, registers) and
+five in the pairs bench's (page_end_rows, page_split_pairs), and in each
+only byte 47 of ``dst_tdata`` differs while ``dst_tvalid`` is low::
+
+    lockstep: gcr_packer_tb_test_random_4k_seed_1: 1 cycles differ
+      LOCKSTEP 3820000 dst_tdata 5193...b290b72fad... against 5193...b290b7xxad..., dst_tvalid 0
+    lockstep: 9 cycles differ in all
+
+A byte from the open row lies before the beat's first column in its word,
+so the last byte of a word never carries payload from the open row, and no
+valid beat differs. The stale byte still reaches the macro in the word's
+garbage bytes, and a later write of the same word reads the old word out on
+``rd_out`` (the model reads on every access), which the empty output queue
+loads in a cycle without a beat. Release 1.0's lock-step runs found no
+difference, and why the derivative's runs do was not taken further. The
+interface, as AXI4-Stream, gives ``dst_tdata`` no meaning while
+``dst_tvalid`` is low, so no test of the interface can judge those bytes,
+and the mutant stays a survivor. The equivalence checker, which compares
+the macros at their pins, also found the mutant different at pair 2's
+write word (``wd_in[127]`` of page A).
 
 ``make LEVEL=wide_sram reach-probe`` counts the review cases that each
 bench run reaches. The locked bench reaches all but one: a core reset while

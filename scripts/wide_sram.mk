@@ -45,3 +45,21 @@ reach-probe: $(ECO_SRC_DIR)/patched
 	        --timescale 1ns/1ps +test=$$run || exit 1; \
 	done
 	$(PYTHON) scripts/reach_summary.py $(REACH_DIR)/locked_*.log $(REACH_DIR)/pairs_*.log
+
+# Mutant 108 of the sign-off draw against the patched copy in lock step,
+# over the twelve runs of the locked bench and the eight of the pairs bench
+MUTANT_DIR := $(CHECK_DIR)/mutant_108
+
+.PHONY: lockstep-mutant
+
+lockstep-mutant: $(ECO_SRC_DIR)/patched tests/wide_sram/mutant_108.patch
+	@rm -rf $(MUTANT_DIR)
+	@mkdir -p $(MUTANT_DIR)
+	@cp -r $(ECO_SRC_DIR)/rtl $(MUTANT_DIR)/rtl
+	@patch -p1 -s -d $(MUTANT_DIR) < tests/wide_sram/mutant_108.patch
+	$(PYTHON) scripts/lockstep.py $(ECO_SRC_DIR)/rtl $(MUTANT_DIR)/rtl --models $(SIM_MODELS) \
+	    --bench gcr_packer_tb $(ACTIVITY_MODEL),$(CHECK_TB_DIR)/gcr_packer_tb.sv \
+	        "+test=workload;+test=random_4k +seed=1;+test=random_16k +seed=2;+test=page_splits;+test=crc_errors;+test=length_errors;+test=backpressure;+test=flush;+test=resets;+test=registers;+test=segments;+test=random_mixed +seed=3" \
+	    --bench gcr_pairs_tb $(ACTIVITY_MODEL),tests/wide_sram/gcr_pairs_tb.sv \
+	        "$(subst $(eval) ,;,$(addprefix +test=,$(PAIRS_RUNS)))" \
+	    --simulator "tools/sim_run.sh $(SIM)" --work $(MUTANT_DIR)/lockstep
