@@ -779,8 +779,11 @@ medium severity, W16 (the slot and die area of the level) and W17 (the
 departure from the memories of the requirements), and six are of low
 severity. Both medium cases and five of the low ones were mended in
 section 19, the interface and ``signoff/pending``, W5 in the level's
-directed testbench, and W18 was answered without a change. The following
-table lists each case with its answer.
+directed testbench, and W18 was answered without a change. In the last
+column, runs a to h of the pairs bench are its runs beat_columns,
+pair_boundary, page_end_rows, page_split_pairs, full_rate, length_race and
+core_reset with reg_reset, and "layout run" and "sign-off run" of the level
+are runs W2 and F26. The following table lists each case with its answer.
 
 +-------+----------------------------------------------+------------+----------------------------------------+------------------------------------+
 | ID    | Failing case                                 | Severity   | Fix, or reason for none                | Covered by                         |
