@@ -37,3 +37,29 @@ F25, and release 1.8's equal to that of layout W2, which run F26 judged.
    release 1.7  f7c4ea272a20bc8153bd0ef63612e804e90fd2d9f07312a1e40dcd4394db93d1
    release 1.8  82d33b232e5380809a3204e091022085a03ceddbf21d9255985c2dedbc23be59
 
+
+2 Release 1.8
+=============
+
+Release 1.8 was judged first, and its sign-off under the release bars
+ended SIGNOFF PASS at about 09:15, with the record's 17 figures within 2%
+of run F26's and the three planted pair faults caught. Every own check of
+the level passed on the rebuilt layout, and ``make check-wide-views`` held
+its views to release 1.4's::
+
+   PASS  faults       3 of 3 items passed, 318 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... cell_area_um2=7883 wire_length_um=5.3895e+05 power_mw=169.09 period_ns=0.937 setup_slack_ns=0.088765 hold_slack_ns=0.009016 ...
+   SIGNOFF PASS gcr_packer_wide_sram: 32 passed; not applicable: antenna, levels
+   check_spares: PASS: 648 spares in 72 clusters, 1.32% of 49199 standard cells, every kind within 23.9 um (worst nand)
+   check_hold_buffers: PASS: 1339 hold buffers in build/wide_sram/layout/final.odb (limit 2000), 587 input port buffers sized as delay cells
+   check_skew: PASS: skew at most 80 ps over every sink, 2 modes x 2 corners
+   check_slvt: PASS: SLVT share 4.26% is at most 32%
+   check_rules: PASS: no violation of rules (a), (b) and (c)
+   check_scan: PASS: 96 bits through each of 16 chains arrived after the chain length
+   check_xstate: PASS: all 14 control outputs known after reset
+   check_floorplan: PASS build/wide_sram/layout/final.def
+   check_lef: PASS: pins, die and supply pins as in the layout; keep-out and reserved tracks open
+   check_pin_order: PASS: every pin once, as in the layout, on the edge and in the order of the table, clear of the keep-out, lanes level
+   check_timing_model: PASS: 48 worst slacks of the port groups and 5688 of single ports within 2 ps of the block, 2 modes x 2 corners
+   compare_release_views: PASS build/handoff_wide_sram against build/handoff
