@@ -63,3 +63,17 @@ its views to release 1.4's::
    check_pin_order: PASS: every pin once, as in the layout, on the edge and in the order of the table, clear of the keep-out, lanes level
    check_timing_model: PASS: 48 worst slacks of the port groups and 5688 of single ports within 2 ps of the block, 2 modes x 2 corners
    compare_release_views: PASS build/handoff_wide_sram against build/handoff
+
+3 Releases 1.0 to 1.7
+=====================
+
+The earlier releases follow in order, each with its own checks after its
+sign-off. The following table gives what had ended when this was written.
+
+============  ======================================  =====================
+Release       Sign-off under the release bars         Own checks
+============  ======================================  =====================
+1.0           SIGNOFF PASS, 30 passed                 9 of 9 passed
+1.1           SIGNOFF PASS, 31 passed                 9 of 9 passed
+1.2           SIGNOFF PASS, 32 passed                 9 of 9 passed
+============  ======================================  =====================
