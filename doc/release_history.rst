@@ -79,8 +79,12 @@ are estimates. The frozen comparison held release 1.4's ports, pin shapes,
 pin order and outline, and ``make check-wide-views`` its LEF pins, pin
 order and SDCs but for the insertion delays and the macro derates. The
 three planted faults of the pair logic each failed the testbench. Release
-run F27 from a clean clone of ``f66d889`` judges release 1.8 first and then
-releases 1.0 to 1.7 (``runs/release_1.8.rst``).
+run F27 from a clean clone of ``f66d889`` rebuilt releases 1.0 to 1.7 byte
+for byte and release 1.8 as layout W2. Release 1.8, judged first, ended
+SIGNOFF PASS under the release bars with 32 passed and passed all its own
+checks and its view comparison, and releases 1.0 to 1.6 passed after it
+with all their own checks. Release 1.7's sign-off in F27 had not ended at
+landing (``runs/release_1.8.rst``).
 
 1.2 Open items
 --------------

@@ -82,7 +82,7 @@ W2     2ab647d     cd5a768     ECO, GDS          +93.2     0         +10.0     0
 T3     2ab647d     cd5a768     timing, PASS      +88.8     0         +9.0      0         0      22,893      release_1.8_layout.rst
 W3     2ab647d     (19)        routing, FAIL     n/a       n/a       n/a       n/a       n/a    n/a         release_1.8_layout.rst
 F26    2ab647d     562400e     sign-off, PASS    +88.8     0         +9.0      0         0      22,893      release_1.8_layout.rst
-F27    2ab647d     f66d889     release (20)      n/a       n/a       n/a       n/a       n/a    n/a         release_1.8.rst
+F27    2ab647d     f66d889     release (20)      +88.8     0         +9.0      0         0      22,893      release_1.8.rst
 =====  ==========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
 Runs F1 to F11 give the sign-off command's figures, with extracted
@@ -143,7 +143,10 @@ of commit ``cd5a768`` with release 1.4's repair aim (78 ps) and release
 (``--only timing``) on W1 and W2. (19) W2's flow with the east column of the
 array turned north to south, a trial that was not committed. (20) The
 release run of all eight levels from a clean clone, with release 1.8 judged
-first; ``runs/release_1.8.rst`` gives how far it had gone.
+first and passing with its own checks, and releases 1.0 to 1.6 passing
+after it; release 1.7's sign-off and the three older view comparisons had
+not ended at landing (``runs/release_1.8.rst``). The figures are release
+1.8's.
 
 Areas are the flow's ``report_design_area`` at the stage reached, and a
 sign-off run has the area of the layout that it judged. R2's area was

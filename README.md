@@ -74,10 +74,13 @@ the release history.
   (SIGNOFF PASS, 31 passed), with every own check and `make
   check-wide-views` passing on W2 (`runs/release_1.8_layout.rst`). The
   expected gain in wire and congestion did not come. Release run F27, from
-  a clean clone of `f66d889`, was running when this was written
-  (`runs/release_1.8.rst`); until it ends, release 1.8 is signed off on
-  its level alone. `signoff/pending` lists its departure from the
-  requirements' memories.
+  a clean clone of `f66d889`, rebuilt releases 1.0 to 1.7 byte for byte
+  and release 1.8 as layout W2, and release 1.8 ended **SIGNOFF PASS**
+  under the release bars (32 passed) with all its own checks and its view
+  comparison, so it is **signed off**; releases 1.0 to 1.6 passed after it
+  with all their own checks, and release 1.7's sign-off in that run had
+  not ended at landing (`runs/release_1.8.rst`). `signoff/pending` lists
+  its departure from the requirements' memories.
 - Release 1.7, the metal-only change, is commit `4a1f264` and is **signed
   off** on its own level: layout E7 passed sign-off (run F24, 31 passed)
   and release 1.6's eleven own checks on the new layout, with the spare
