@@ -83,8 +83,9 @@ run F27 from a clean clone of ``f66d889`` rebuilt releases 1.0 to 1.7 byte
 for byte and release 1.8 as layout W2. Release 1.8, judged first, ended
 SIGNOFF PASS under the release bars with 32 passed and passed all its own
 checks and its view comparison, and releases 1.0 to 1.6 passed after it
-with all their own checks. Release 1.7's sign-off in F27 had not ended at
-landing (``runs/release_1.8.rst``).
+with all their own checks. Release 1.7 passed its sign-off in F27 (32
+passed), and its own checks were still running at landing
+(``runs/release_1.8.rst``).
 
 1.2 Open items
 --------------

@@ -144,8 +144,8 @@ of commit ``cd5a768`` with release 1.4's repair aim (78 ps) and release
 array turned north to south, a trial that was not committed. (20) The
 release run of all eight levels from a clean clone, with release 1.8 judged
 first and passing with its own checks, and releases 1.0 to 1.6 passing
-after it; release 1.7's sign-off and the three older view comparisons had
-not ended at landing (``runs/release_1.8.rst``). The figures are release
+after it; release 1.7 passed its sign-off, and its own checks and the
+three older view comparisons had not ended at landing (``runs/release_1.8.rst``). The figures are release
 1.8's.
 
 Areas are the flow's ``report_design_area`` at the stage reached, and a

@@ -79,13 +79,13 @@ Release       Sign-off under the release bars         Own checks
 1.4           SIGNOFF PASS, 32 passed                 10 of 10 passed
 1.5           SIGNOFF PASS, 32 passed                 10 of 10 passed
 1.6           SIGNOFF PASS, 32 passed                 11 of 11 passed
-1.7           running (mutants passed at 822 s)       not reached
+1.7           SIGNOFF PASS, 32 passed                 running at landing
 ============  ======================================  =====================
 
 Release 1.6's sign-off ended at about 12:05 and its own checks by 12:15,
-four hours after the start. Release 1.7's sign-off, its own checks and the
-comparisons of releases 1.4, 1.5 and 1.7 with their earlier views were
-still to come when the session's time for landing ran out, so they are not
-recorded here. Every check that had ended passed, and no level failed.
+four hours after the start. Release 1.7's sign-off ended SIGNOFF PASS with
+32 passed at about 12:29. Its own checks and the comparisons of releases
+1.4, 1.5 and 1.7 with their earlier views were still to come when the
+session's time for landing ran out, so they are not recorded here. Every check that had ended passed, and no level failed.
 Release 1.7's own checks and view comparisons last passed in full on F25's
 build of the same layout (``runs/release_1.7.rst``).

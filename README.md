@@ -78,8 +78,9 @@ the release history.
   and release 1.8 as layout W2, and release 1.8 ended **SIGNOFF PASS**
   under the release bars (32 passed) with all its own checks and its view
   comparison, so it is **signed off**; releases 1.0 to 1.6 passed after it
-  with all their own checks, and release 1.7's sign-off in that run had
-  not ended at landing (`runs/release_1.8.rst`). `signoff/pending` lists
+  with all their own checks, and release 1.7 passed its sign-off (32)
+  while its own checks were still running at landing
+  (`runs/release_1.8.rst`). `signoff/pending` lists
   its departure from the requirements' memories.
 - Release 1.7, the metal-only change, is commit `4a1f264` and is **signed
   off** on its own level: layout E7 passed sign-off (run F24, 31 passed)
