@@ -120,9 +120,9 @@ release (scan test patterns must be generated again for each release),
 while the chains' ports are unchanged. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The
 flops are ASAP7 ``SDFH`` cells, whose only output is ``QN``, so every chain
 inverts between neighbours. Two lockup latches sit where a chain passes from
-``reg_clk`` flops to ``clk`` flops. ``scan_en`` = 1 selects shift, and
-``scan_mode`` = 1 forces every clock gate on through its test enable. Both
-are 0 in functional operation. In the shift mode both clocks run at 5.0 ns
+``reg_clk`` flops to ``clk`` flops. ``scan_en`` = 1 selects shift and opens
+every clock gate. What ``scan_mode`` does at the reset pins is given in the
+gcr_packer interface, section 2.2. Both are 0 in functional operation. In the shift mode both clocks run at 5.0 ns
 with aligned edges, and every scan port has a budget of 2.5 ns.
 
 5 Power

@@ -62,8 +62,11 @@ Port             Dir    Width  Clock        Budget
 ``scan_out``     out    16     shift        2.5 ns
 ===============  =====  =====  ===========  ==================
 
-Both resets are active low. ``scan_out`` is 0 in the RTL and is driven by the
-chains once they are stitched.
+Both resets are active low. With ``scan_mode`` at 1 each reset synchronizer
+is bypassed, so ``rst_n`` and ``reg_rst_n`` reset their domains directly, and
+the tester holds both reset pins high in shift and capture unless it means to
+reset. ``scan_out`` is 0 in the RTL and is driven by the chains once they are
+stitched.
 
 The source stream (AXI4-Stream, input) has these ports.
 
@@ -335,6 +338,10 @@ Bits     Field                Value
 A unit is split across a page end when offset + length exceeds 16,384. A unit
 that ends exactly on a page end is not split.
 
+At most 256 units are issued ahead of the last update transferred on
+``map_``. ``map_ready`` must not wait for ``dst_``, because a page can hold
+more units than the 256 updates that the queue holds.
+
 7 Registers
 ===========
 
@@ -374,6 +381,8 @@ Offset  Name           Access  Reset       Fields
 0x020   SEGMENTS_DONE  RO      0           segments fully planned
                                            (section 7.2)
 0x024   PAGES_CLOSED   RO      0           pages closed, full or flushed
+                                           (a page is counted before its
+                                           beat 0 is shown on ``dst_``)
 0x028   UNITS_MOVED    RO      0           mapping updates sent
 0x02C   CRC_ERRORS     RO      0           updates sent with bit 62 set
 0x030   LENGTH_ERRORS  RO      0           updates sent with bit 63 set
@@ -415,8 +424,9 @@ Bit                 Meaning
 ACTIVE              the planner holds one or two taken segments that
                     are not yet fully planned
 START_PENDING       a START waits to be taken by the planner
-IDLE                1 while the core is in reset, otherwise 1 when no
-                    START is pending, the planner holds no window, unit
+IDLE                1 while the core is in reset, otherwise 1 when
+                    ACTIVE is 0, no START is pending, the planner holds
+                    no window, unit
                     or FLUSH, every planned unit's update has been sent,
                     and no beat, zero fill or closed page is in the
                     datapath (the open page may hold payload)
@@ -459,9 +469,8 @@ command, in these cases:
 * CORE_IN_RESET is 1 just before the edge at which the write takes effect.
 * START is set and START_PENDING is 1 just before that edge.
 
-A command that takes effect at the edge at which the core's synchronized
-reset rises (edge 2 of section 8) gets OKAY and is discarded with the rest of
-the core state. A command that takes effect at the edge at which the register
+A command that takes effect at edge 2 or 3 of a core reset (section 8) gets
+OKAY and is discarded with the rest of the core state. A command that takes effect at the edge at which the register
 domain's synchronized reset rises is issued, although its response is
 dropped.
 
@@ -474,8 +483,9 @@ transfer can still complete at edges 1 and 2. From edge 3 until the reset
 ends, every ready and valid output of the domain is 0. Counting edge k as the
 first edge at which the pin is sampled high again, the ready and valid
 outputs can rise after edge k + 2, and the first transfer can complete at
-edge k + 3. A pin that
-changes between edges can shift each of these by one edge. The effects are
+edge k + 3. During a core reset CORE_IN_RESET reads 1 from edge 3 until edge
+k + 2 of ``clk``. A pin that changes between edges can shift each of these by
+one edge. The effects are
 given in the following table.
 
 +---------------------+----------------------+------------------------------------------------+
@@ -486,7 +496,8 @@ given in the following table.
 |                     |                      | segments and any command not yet taken, and    |
 |                     |                      | zeroes the counters, OPEN_PAGE and the segment |
 |                     |                      | parity. An open ``dst_`` page stops without    |
-|                     |                      | ``dst_tlast`` (the stream neighbours share     |
+|                     |                      | ``dst_tlast`` (the neighbours on ``src_``,     |
+|                     |                      | ``dst_``, ``len_`` and ``map_`` share          |
 |                     |                      | ``rst_n``). The register port keeps working,   |
 |                     |                      | CORE_IN_RESET reads 1 and commands get SLVERR. |
 +---------------------+----------------------+------------------------------------------------+
@@ -496,8 +507,9 @@ given in the following table.
 |                     |                      | START and a FLUSH not yet taken go on, and no  |
 |                     |                      | command is created.                            |
 +---------------------+----------------------+------------------------------------------------+
-| both                | as above             | Both effects. CORE_RESET_SEEN then depends on  |
-|                     |                      | which reset ends last, and software clears it. |
+| both                | as above             | Both effects. CORE_RESET_SEEN then reads 1 if  |
+|                     |                      | CORE_IN_RESET is still 1 just before edge      |
+|                     |                      | k + 3 of the register reset, and 0 otherwise.  |
 +---------------------+----------------------+------------------------------------------------+
 
 The minimum lengths are derived in the specification, section 4.2. The
@@ -532,10 +544,11 @@ address or resource.
 | Requests                           | Outcome                                              |
 +====================================+======================================================+
 | Length load and planner read of    | The planner wins and the window waits a cycle in the |
-| one table pair (one table macro in | input buffer. ``len_ready`` drops only if the buffer |
-| release 1.8)                       |                                                      |
-|                                    | fills. Load and read never touch the same window, so |
-|                                    | no length is lost or read before it is loaded.       |
+| one table pair (one table macro in | input buffer. ``len_ready`` drops for one cycle when |
+| release 1.8)                       | a window arrives in the cycle of the conflict,       |
+|                                    | because the buffer then fills. Load and read never   |
+|                                    | touch the same window, so no length is lost or read  |
+|                                    | before it is loaded.                                 |
 +------------------------------------+------------------------------------------------------+
 | Fill and drain of the page buffers | ``src_tready`` drops while the fill of a buffer      |
 | at a page turn                     | waits for the drain of the page before in the same   |
@@ -572,8 +585,8 @@ address or resource.
 +------------------------------------+------------------------------------------------------+
 | Command while the core is in reset | SLVERR, and nothing is issued.                       |
 +------------------------------------+------------------------------------------------------+
-| Command at the edge at which the   | OKAY, and the command is discarded.                  |
-| core's synchronized reset rises    |                                                      |
+| Command at edge 2 or 3 of a core   | OKAY, and the command is discarded.                  |
+| reset (section 8)                  |                                                      |
 +------------------------------------+------------------------------------------------------+
 | Core reset with a command not yet  | The command is discarded with the rest of the core   |
 | taken                              | state.                                               |

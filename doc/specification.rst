@@ -81,9 +81,8 @@ Length transfers enter a two-window buffer in front of the ring, and
 ``len_ready`` is the registered not-full flag of that buffer. The buffer
 writes one window a cycle into the ring while the ring has room. When the
 buffer and the planner want one pair in a cycle the planner wins and the
-window waits in the buffer, so a port conflict never lowers ``len_ready`` by
-itself. After one such cycle the pointers sit an odd distance apart and stop
-meeting.
+window waits in the buffer (gcr_packer interface, section 10). After one such
+cycle the pointers sit an odd distance apart and stop meeting.
 
 From the window read, the planner forms the live mask, the planned lengths
 L_i, the prefix sums p_i (p_0 = 0) and the window total T, and registers
@@ -401,8 +400,9 @@ of 1 to their CONTROL bits. The core loads a last-seen copy of each at every
 in reset. For the register domain the mask is the register reset as it stood
 in the previous ``reg_clk`` cycle, because a reset clears a toggle one
 register edge after it rises. A reset therefore never creates a command. A
-command that takes effect at the edge at which the core's synchronized reset
-rises is answered OKAY and is then discarded with the rest of the core state.
+command that takes effect at edge 2 or 3 of a core reset (gcr_packer
+interface, section 8) is answered OKAY and is then discarded with the rest of
+the core state.
 The core takes a START into a one-deep pending copy of UNIT_SIZE, PAGE_BASE
 and SEGMENT_ID at once. The register domain sees the core's reset and
 START_PENDING as synchronous levels, and answers a command with SLVERR in the
