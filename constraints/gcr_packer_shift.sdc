@@ -11,9 +11,10 @@ source [file join [file dirname [info script]] gcr_packer_clocks.sdc]
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
-# Shift holds scan enable and test mode high, so every flop loads its scan input
-# and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode stays high through shift and capture, so every reset synchronizer
+# is bypassed. scan_en is left free and timed as a scan port, because its change
+# between shift and capture must reach every scan flop and clock gate within
+# the tester's budget.
 set_case_analysis 1 [get_ports scan_mode]
 
 # ------------------------------------------------------------------------------

@@ -36,9 +36,9 @@ array set budget {
     axil  940
 }
 
-# A scan port can't carry the tester's 2.5 ns inside a 937 ps period. With no
-# outside delay its paths still get the shift mode's hold check, and scan_en
-# keeps the whole period to reach every flop.
+# A scan port can't carry the tester's 2.5 ns inside a 937 ps period, so the
+# scan ports get no outside delay here. Their hold check is then the shift
+# mode's, and scan_en must reach every flop and clock gate within one period.
 set budget(scan) 0
 
 source [file join [file dirname [info script]] gcr_packer_ports.sdc]
