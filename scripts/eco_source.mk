@@ -22,7 +22,19 @@ eco-source: $(ECO_SRC_DIR)/patched
 # and only files whose content changed are written into the copy, so that
 # their dates follow their content. A file that the patches delete leaves the
 # copy too.
-$(ECO_SRC_DIR)/patched: $(ECO_PATCHES) $(ECO_BASE_FILES)
+# The list of patches is kept in a file whose date changes only with its
+# content, so that a level that gains or loses a patch is patched again.
+ECO_PATCH_LIST := $(ECO_DIR)/patches.txt
+
+.PHONY: eco-patch-list
+eco-patch-list:
+
+$(ECO_PATCH_LIST): eco-patch-list
+	@mkdir -p $(@D)
+	@echo "$(ECO_PATCHES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SRC_DIR)/patched: $(ECO_PATCHES) $(ECO_BASE_FILES) $(ECO_PATCH_LIST)
 	@rm -rf $(ECO_DIR)/patching
 	@mkdir -p $(ECO_DIR)/patching $(ECO_SRC_DIR)
 	@cp -r rtl model tb sim $(ECO_DIR)/patching/
