@@ -112,6 +112,29 @@ LEVEL_SETTINGS      := flow/compact_settings.tcl
 OUTLINE_SETTINGS    := flow/compact_outline.tcl
 VIEWS_DIR           := views/error_clear
 
+else ifeq ($(LEVEL),clear_guard)
+# Release 1.7.1 keeps a clear of LAST_ERROR from hiding an unread error, as a
+# second metal-only ECO, on release 1.7's routed database with the spare
+# cells that release 1.7 left free: the guard patch goes onto the error_clear
+# level's four, into a copy and a synthesis of the level's own.
+ECO_NAME            := clear_guard
+ECO_PATCHES         := eco/last_error.patch eco/drain_priority.patch eco/clock_gating.patch \
+                       eco/error_clear.patch eco/clear_guard.patch
+ECO_START_DIR       := build/error_clear/layout
+SPARE_TABLE         := eco/clear_guard_spares.txt
+SPARE_START_REPORT  := build/error_clear/checks/spares/spares.rpt
+SPARE_START_USED    := build/error_clear/layout/9_0_used.txt
+SPARE_NET_PREFIX    := cg_
+SPARE_MAP_OPTIONS   := --all-links
+LAYOUT_DIR          := build/clear_guard/layout
+CHECK_DIR           := build/clear_guard/checks
+HANDOFF_DIR         := build/handoff_clear_guard
+HANDOFF_WORK        := build/handoff_clear_guard_work
+HANDOFF_START_LEF   := views/compact/gcr_packer.lef
+LEVEL_SETTINGS      := flow/compact_settings.tcl
+OUTLINE_SETTINGS    := flow/compact_outline.tcl
+VIEWS_DIR           := views/clear_guard
+
 else ifeq ($(LEVEL),wide_sram)
 # Release 1.8, the derivative with 256x128 SRAM macros, lays out release
 # 1.7's function anew in release 1.4's slot: the fifth patch goes onto the
@@ -135,9 +158,39 @@ OUTLINE_SETTINGS    := flow/wide_sram_outline.tcl
 VIEWS_DIR           := views/wide_sram
 SRAM_MACRO          := fakeram_256x128
 
+else ifeq ($(LEVEL),wide_guard)
+# Release 1.8.1 is the same guard of the LAST_ERROR clear as release 1.7.1,
+# made in metal alone on release 1.8's routed database with its spare cells:
+# the guard patch goes onto the wide_sram level's five.
+ECO_NAME            := wide_guard
+ECO_PATCHES         := eco/last_error.patch eco/drain_priority.patch eco/clock_gating.patch \
+                       eco/error_clear.patch eco/wide_sram.patch eco/clear_guard.patch
+ECO_RTL_ADDED       := gcr_sram_256x128.sv
+ECO_RTL_REMOVED     := gcr_sram_256x64.sv
+ECO_START_DIR       := build/wide_sram/layout
+SPARE_TABLE         := eco/wide_guard_spares.txt
+SPARE_START_REPORT  := build/wide_sram/checks/spares/spares.rpt
+SPARE_NET_PREFIX    := cg_
+SPARE_MAP_OPTIONS   := --all-links
+LAYOUT_DIR          := build/wide_guard/layout
+CHECK_DIR           := build/wide_guard/checks
+HANDOFF_DIR         := build/handoff_wide_guard
+HANDOFF_WORK        := build/handoff_wide_guard_work
+HANDOFF_START_LEF   := views/wide_sram/gcr_packer.lef
+FUNC_SDC            := constraints/gcr_packer_wide_sram_func.sdc
+FLOW_SDC            := constraints/gcr_packer_wide_sram_flow.sdc
+SHIFT_SDC           := constraints/gcr_packer_wide_sram_shift.sdc
+LEVEL_SETTINGS      := flow/wide_sram_settings.tcl
+OUTLINE_SETTINGS    := flow/wide_sram_outline.tcl
+VIEWS_DIR           := views/wide_guard
+SRAM_MACRO          := fakeram_256x128
+
 else
-$(error LEVEL is base, last_error, drain, recovery, 1200mhz, compact, error_clear or wide_sram, not $(LEVEL))
+$(error LEVEL is base, last_error, drain, recovery, 1200mhz, compact, error_clear, clear_guard, wide_sram or wide_guard, not $(LEVEL))
 endif
+
+# Levels with the 256x128 macros
+WIDE_MACROS         := $(filter wide_sram wide_guard,$(LEVEL))
 
 # The functional, shift and flow SDCs of the level's grade
 FUNC_SDC            ?= constraints/gcr_packer_func.sdc
@@ -159,7 +212,7 @@ endif
 # that runs on every landing.
 EQUIV_NETLIST  ?= $(LAYOUT_DIR)/7_place.v
 
-ifneq ($(filter recovery 1200mhz compact error_clear wide_sram,$(LEVEL)),)
+ifneq ($(filter recovery 1200mhz compact error_clear clear_guard wide_sram wide_guard,$(LEVEL)),)
 EQUIV_RTL       = $(ECO_RTL_FILES)
 EQUIV_SYNTH     = $(ECO_SYNTH_NETLIST)
 endif
@@ -174,7 +227,7 @@ include tools/tools.mk
 ifneq ($(filter recovery 1200mhz compact wide_sram,$(LEVEL)),)
 LAYOUT_NETLIST ?= $(ECO_SYNTH_NETLIST)
 endif
-ifneq ($(filter 1200mhz compact error_clear wide_sram,$(LEVEL)),)
+ifneq ($(filter 1200mhz compact error_clear clear_guard wide_sram wide_guard,$(LEVEL)),)
 LAYOUT_SDC     ?= $(ECO_SYNTH_SDC)
 endif
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
@@ -268,7 +321,7 @@ endif
 # The spare cells of the compact level, of its metal-only ECO and of the
 # wide_sram level, which the scan check leaves off the chains until they are
 # used
-ifneq ($(filter compact error_clear wide_sram,$(LEVEL)),)
+ifneq ($(filter compact error_clear clear_guard wide_sram wide_guard,$(LEVEL)),)
 SPARE_PREFIX := spare_
 include scripts/spares.mk
 
@@ -281,12 +334,22 @@ endif
 
 ifneq ($(filter recovery 1200mhz compact wide_sram,$(LEVEL)),)
 include scripts/recovery.mk
-else ifeq ($(LEVEL),error_clear)
+else ifneq ($(filter error_clear clear_guard wide_guard,$(LEVEL)),)
 include scripts/spare_eco.mk
 else ifneq ($(LEVEL),base)
 include scripts/eco.mk
 
 layout: eco-layout
+endif
+
+# The spares in use at the clear_guard level are release 1.7's and its own.
+ifeq ($(LEVEL),clear_guard)
+SPARE_REPORT_USED := $(LAYOUT_DIR)/spares_used.txt
+
+$(SPARE_REPORT_USED): $(SPARE_START_USED) $(SPARE_USED)
+	cat $^ > $@
+
+layout: $(SPARE_REPORT_USED)
 endif
 
 .PHONY: floorplan place route eco layout-times check-floorplan check-floorplan-final test-check-floorplan
@@ -308,7 +371,7 @@ layout-times:
 KLAYOUT   ?= klayout
 GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-             $(PLATFORM_DIR)/lef/$(if $(filter wide_sram,$(LEVEL)),fakeram_256x128,fakeram_256x64).lef \
+             $(PLATFORM_DIR)/lef/$(if $(WIDE_MACROS),fakeram_256x128,fakeram_256x64).lef \
              $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
@@ -346,8 +409,14 @@ PICTURE_NAME := gcr_packer_compact_layout
 else ifeq ($(LEVEL),error_clear)
 PICTURE_NAME := gcr_packer_error_clear_layout
 PICTURE_USED  = $(SPARE_USED)
+else ifeq ($(LEVEL),clear_guard)
+PICTURE_NAME := gcr_packer_clear_guard_layout
+PICTURE_USED  = $(SPARE_REPORT_USED)
 else ifeq ($(LEVEL),wide_sram)
 PICTURE_NAME := gcr_packer_wide_sram_layout
+else ifeq ($(LEVEL),wide_guard)
+PICTURE_NAME := gcr_packer_wide_guard_layout
+PICTURE_USED  = $(SPARE_USED)
 else
 PICTURE_NAME := gcr_packer_layout
 endif
@@ -394,7 +463,8 @@ signoff-run: layout
 	$(SIGNOFF) run signoff/gcr_packer.toml
 
 # Every level from the RTL to the GDS and the hand-off views, then the
-# sign-off command and the own checks on each, the newest release first. Everything runs to its end,
+# sign-off command and the own checks on each, the newest releases (1.8.1 and
+# 1.7.1) first. Everything runs to its end,
 # and any failure fails the target. The skew check reads the parasitics that
 # the level's sign-off run extracted. SIGNOFF_ARGS passes --record or
 # --release.
@@ -407,9 +477,18 @@ signoff:
 	@$(MAKE) --no-print-directory LEVEL=recovery eco-synth layout handoff-level
 	@$(MAKE) --no-print-directory LEVEL=1200mhz eco-synth layout handoff-level
 	@$(MAKE) --no-print-directory LEVEL=compact eco-synth layout handoff-level spare-report
-	@$(MAKE) --no-print-directory LEVEL=error_clear eco-synth layout handoff-level
-	@$(MAKE) --no-print-directory LEVEL=wide_sram eco-synth layout handoff-level
+	@$(MAKE) --no-print-directory LEVEL=error_clear eco-synth layout handoff-level spare-report
+	@$(MAKE) --no-print-directory LEVEL=clear_guard eco-synth layout handoff-level
+	@$(MAKE) --no-print-directory LEVEL=wide_sram eco-synth layout handoff-level spare-report
+	@$(MAKE) --no-print-directory LEVEL=wide_guard eco-synth layout handoff-level
 	@status=0; \
+	$(SIGNOFF) run signoff/gcr_packer_wide_guard.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k LEVEL=wide_guard checks \
+	    CHECK_SPEF=build/signoff/gcr_packer_wide_guard/parasitics/SS.spef || status=1; \
+	$(SIGNOFF) run signoff/gcr_packer_clear_guard.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k LEVEL=clear_guard checks \
+	    CHECK_SPEF=build/signoff/gcr_packer_clear_guard/parasitics/SS.spef || status=1; \
+	$(MAKE) --no-print-directory check-guard-views || status=1; \
 	$(SIGNOFF) run signoff/gcr_packer_wide_sram.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k LEVEL=wide_sram checks \
 	    CHECK_SPEF=build/signoff/gcr_packer_wide_sram/parasitics/SS.spef || status=1; \
@@ -590,6 +669,20 @@ WIDE_VIEWS := build/handoff_wide_sram
 
 check-wide-views:
 	$(PYTHON) scripts/compare_release_views.py $(RELEASE_VIEWS) $(WIDE_VIEWS) --macros
+
+# Releases 1.7.1 and 1.8.1, metal-only changes, keep the LEF, pins and pin
+# order of the releases that they mend, and their SDCs differ only in the
+# insertion delays.
+GUARD_PAIRS := build/handoff_error_clear:build/handoff_clear_guard build/handoff_wide_sram:build/handoff_wide_guard
+
+.PHONY: check-guard-views
+
+check-guard-views:
+	@status=0; for pair in $(GUARD_PAIRS); do \
+	    start=$${pair%%:*}; views=$${pair##*:}; \
+	    $(PYTHON) scripts/compare_release_views.py $$start $$views || status=1; \
+	    cmp $$start/gcr_packer.lef $$views/gcr_packer.lef || status=1; \
+	done; exit $$status
 
 test-check-release-views:
 	$(PYTHON) tests/checks/test_release_views.py $(VIEWS_DIR) --work $(CHECK_DIR)/tests/release_views

@@ -21,7 +21,7 @@ CHECK_TB_DIR   ?= tb
 FUNC_SDC       ?= constraints/gcr_packer_func.sdc
 CHECK_MODES    := --mode func=$(FUNC_SDC) --mode shift=$(SHIFT_SDC)
 CHECK_SIM      := tools/sim_run.sh $(SIM)
-ifeq ($(LEVEL),wide_sram)
+ifneq ($(WIDE_MACROS),)
 SIM_MODELS     := sim/ICGx1_ASAP7_75t_R.v sim/ICG_ASAP7_75t.v $(ECO_SRC_DIR)/sim/fakeram_256x128.v sim/fakeram7_128x64.v
 else
 SIM_MODELS     := sim/ICGx1_ASAP7_75t_R.v sim/ICG_ASAP7_75t.v sim/fakeram_256x64.v sim/fakeram7_128x64.v

@@ -7,13 +7,15 @@
 # only, so that no rule of the start level runs from here: make them first
 # (make LEVEL=compact layout spare-report).
 SPARE_START_REPORT ?= build/compact/checks/spares/spares.rpt
+SPARE_NET_PREFIX   ?= ec_
+SPARE_MAP_OPTIONS  ?=
 SPARE_EDIT         := $(LAYOUT_DIR)/9_0_edit.tcl
 SPARE_NETS         := $(LAYOUT_DIR)/9_0_nets.txt
 SPARE_USED         := $(LAYOUT_DIR)/9_0_used.txt
 SPARE_ENV          := PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(LAYOUT_SDC) \
                       LAYOUT_SETTINGS=$(LEVEL_SETTINGS) OUTLINE_SETTINGS=$(OUTLINE_SETTINGS) \
                       START_LAYOUT_DIR=$(ECO_START_DIR) ECO_EDIT=$(SPARE_EDIT) ECO_NETS=$(SPARE_NETS) \
-                      ECO_NET_PREFIX=ec_
+                      ECO_NET_PREFIX=$(SPARE_NET_PREFIX)
 SPARE_COMMON       := flow/settings.tcl flow/read_libraries.tcl $(LEVEL_SETTINGS) $(OUTLINE_SETTINGS)
 SPARE_START_FILES  := $(ECO_START_DIR)/final.odb $(ECO_START_DIR)/final.def $(ECO_START_DIR)/scan_chains.txt \
                       $(SPARE_START_REPORT)
@@ -39,7 +41,7 @@ endef
 # Spare map
 # ------------------------------------------------------------------------------
 $(LAYOUT_DIR)/9_0_map.inputs: tools_always
-	$(call content_stamp,$@,$(PYTHON) --version,scripts/spare_patch.py scripts/check_spares.py $(SPARE_TABLE) $(SPARE_START_FILES))
+	$(call content_stamp,$@,echo $(SPARE_MAP_OPTIONS); $(PYTHON) --version,scripts/spare_patch.py scripts/check_spares.py $(SPARE_TABLE) $(SPARE_START_FILES))
 
 $(SPARE_EDIT): $(LAYOUT_DIR)/9_0_map.inputs
 	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
@@ -47,7 +49,7 @@ $(SPARE_EDIT): $(LAYOUT_DIR)/9_0_map.inputs
 	@$(PYTHON) scripts/spare_patch.py $(SPARE_TABLE) --start $(ECO_START_DIR)/final.def \
 	    --spares $(SPARE_START_REPORT) --chains $(ECO_START_DIR)/scan_chains.txt \
 	    --edit $@.new --nets $(SPARE_NETS) --used $(SPARE_USED) --chains-out $(LAYOUT_DIR)/scan_chains.txt \
-	    --report $(LAYOUT_DIR)/reports/9_0_map.rpt > $(LAYOUT_DIR)/logs/9_0_map.log 2>&1 \
+	    --report $(LAYOUT_DIR)/reports/9_0_map.rpt $(SPARE_MAP_OPTIONS) > $(LAYOUT_DIR)/logs/9_0_map.log 2>&1 \
 	    || { cat $(LAYOUT_DIR)/logs/9_0_map.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 

@@ -41,6 +41,8 @@ def parse_args():
     parser.add_argument("--chains-out", type=Path, required=True, help="new chain order to write")
     parser.add_argument("--report", type=Path, required=True, help="report to write")
     parser.add_argument("--used", type=Path, required=True, help="list of the spares taken, with their gates")
+    parser.add_argument("--all-links", action="store_true",
+                        help="also take chain links between bus bits and links through hold buffers")
     return parser.parse_args()
 
 
@@ -50,6 +52,7 @@ def parse_args():
 
 class Gate:
     def __init__(self, name, kind, output, inputs, line):
+        self.wanted = None
         self.name = name
         self.kind = kind
         self.output = output
@@ -63,7 +66,7 @@ class Gate:
 
 
 def read_table(path):
-    """Gate rows 'gate NAME KIND OUTPUT PIN=NET ...', reconnection rows
+    """Gate rows 'gate NAME KIND OUTPUT PIN=NET ... [at=CLUSTER]', reconnection rows
     'reconnect INSTANCE PIN NET' and rows 'rename GATE INSTANCE' that give
     the spare of a gate a name of its own."""
     if not path.is_file():
@@ -82,8 +85,12 @@ def read_table(path):
             if kind not in KINDS:
                 raise CheckError(f"{where}: kind {kind} is none of {', '.join(KINDS)}")
             inputs = {}
+            cluster = None
             for word in words[4:]:
                 pin, _, net = word.partition("=")
+                if pin == "at":
+                    cluster = net
+                    continue
                 if pin not in INPUT_PINS[kind] or not net or pin in inputs:
                     raise CheckError(f"{where}: {word} is no input of a {kind} gate")
                 inputs[pin] = net
@@ -92,7 +99,9 @@ def read_table(path):
                 raise CheckError(f"{where}: gate {name} leaves {', '.join(missing)} open")
             if kind == "flop" and "D" not in inputs:
                 raise CheckError(f"{where}: flop {name} has no D")
-            gates.append(Gate(name, kind, output, inputs, number))
+            gate = Gate(name, kind, output, inputs, number)
+            gate.wanted = cluster
+            gates.append(gate)
         elif words[0] == "reconnect":
             if len(words) != 4:
                 raise CheckError(f"{where}: a reconnection is 'reconnect INSTANCE PIN NET'")
@@ -142,12 +151,34 @@ def spare_clusters(layout, report, prefix):
     pattern = re.compile(rf"^{re.escape(prefix)}(\w+?)_({'|'.join(KINDS)})(\d+)$")
     found = defaultdict(list)
     ties = {}
-    for line in report.read_text().splitlines():
+    lines = report.read_text().splitlines()
+
+    # A report of a layout that a metal-only change made lists the spares
+    # already in use, which no later change may take.
+    in_use = set()
+    section = False
+    for line in lines:
+        if line.startswith("Spares in use"):
+            section = True
+            continue
+        if section and not line.strip():
+            section = False
+        if section and line.split() and line.split()[0] != "spare" and pattern.match(line.split()[0]):
+            in_use.add(line.split()[0])
+
+    section = False
+    for line in lines:
+        if line.startswith("Spares in use"):
+            section = True
+            continue
+        if section:
+            section = bool(line.strip())
+            continue
         words = line.split()
         if len(words) < 2 or not words[0].startswith(prefix):
             continue
         match = pattern.match(words[0])
-        if not match:
+        if not match or words[0] in in_use:
             continue
         name = words[0]
         if name not in layout.components or layout.components[name][0] != words[1]:
@@ -192,6 +223,26 @@ def nearest_net(layout, place, candidates):
     if best is None:
         raise CheckError("no candidate net for a token")
     return best[1]
+
+
+def def_name(layout, name):
+    """The DEF's name of a cell that the chain file names plainly."""
+    if name in layout.components:
+        return name
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def shift_link(layout, cell, net):
+    """True when net is the QN net of cell, or is driven from it through
+    the hold buffers of a shift link (buffers and delay cells alone)."""
+    for _ in range(8):
+        if layout.pin_net.get((cell, "QN")) == net:
+            return True
+        drivers = [instance for instance, pin in layout.nets.get(net, []) if instance != "PIN" and pin == "Y"]
+        if len(drivers) != 1 or not re.match(r"(BUF|HB)", layout.components[drivers[0]][0]):
+            return False
+        net = layout.pin_net.get((drivers[0], "A"))
+    return False
 
 
 def main():
@@ -249,9 +300,11 @@ def main():
                                  f"list it after a gate that it joins")
             gate.anchor = (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
             free = [(abs(x - gate.anchor[0]) + abs(y - gate.anchor[1]), name, cluster, x, y)
-                    for name, cluster, x, y in spares[gate.kind] if name not in used]
+                    for name, cluster, x, y in spares[gate.kind]
+                    if name not in used and gate.wanted in (None, cluster)]
             if not free:
-                raise CheckError(f"gate {gate.name}: no free {gate.kind} spare is left")
+                where = f" in cluster {gate.wanted}" if gate.wanted else ""
+                raise CheckError(f"gate {gate.name}: no free {gate.kind} spare is left{where}")
             distance, name, cluster, x, y = min(free)
             used.add(name)
             gate.spare, gate.cluster, gate.place = name, cluster, (x, y)
@@ -300,27 +353,39 @@ def main():
             clock = "reg_clk" if clock_net == "@reg_clk" else "clk"
             best = None
             for chain, rows in chains.items():
-                for (_, clock_a, out_a, cell_a), (_, clock_b, _, cell_b) in zip(rows, rows[1:]):
+                for (_, clock_a, out_a, name_a), (_, clock_b, _, name_b) in zip(rows, rows[1:]):
                     if clock_a != clock or clock_b != clock or out_a != "QN":
                         continue
+                    # The chain file writes bus bits plain and the DEF escapes them.
+                    # Release 1.7's map took neither those links nor links through
+                    # hold buffers, and keeps that choice.
+                    if args.all_links:
+                        cell_a, cell_b = (def_name(layout, name) for name in (name_a, name_b))
+                    else:
+                        cell_a, cell_b = name_a, name_b
                     # Lockup latches and reset synchronizer stages keep their links.
                     if any(word in cell for cell in (cell_a, cell_b) for word in ("lockup", "_stage")):
                         continue
                     link_net = layout.pin_net.get((cell_b, "SI"))
-                    if link_net is None or layout.pin_net.get((cell_a, "QN")) != link_net:
+                    if link_net is None:
                         continue
-                    if (chain, cell_a) in taken_links:
+                    if args.all_links:
+                        if not shift_link(layout, cell_a, link_net):
+                            continue
+                    elif layout.pin_net.get((cell_a, "QN")) != link_net:
+                        continue
+                    if (chain, name_a) in taken_links:
                         continue
                     x, y = layout.components[cell_b][1:3]
                     distance = abs(x - gate.place[0]) + abs(y - gate.place[1])
                     if best is None or distance < best[0]:
-                        best = (distance, chain, cell_a, cell_b, link_net)
+                        best = (distance, chain, name_a, name_b, cell_b, link_net)
             if best is None:
                 raise CheckError(f"flop {gate.name}: no chain link between two {clock} flops")
-            _, chain, after, before, link_net = best
+            _, chain, after, before, before_cell, link_net = best
             taken_links.add((chain, after))
             connections.append((mux.spare, "A2", link_net))
-            connections.append((before, "SI", gate.output))
+            connections.append((before_cell, "SI", gate.output))
             stitches.append((gate, chain, after, before, clock))
             rows = chain_rows[chain]
             rows.insert(rows.index(after) + 1, gate.rename or gate.spare)

@@ -6,6 +6,7 @@ SPARE_DIR        := $(CHECK_DIR)/spares
 SPARE_REPORT     := $(SPARE_DIR)/spares.rpt
 SPARE_CHECK_DEF  ?= $(LAYOUT_DIR)/final.def
 SPARE_TEST_DEF   ?= $(LAYOUT_DIR)/final.def
+SPARE_REPORT_USED ?= $(SPARE_USED)
 
 .PHONY: spare-report check-spares test-check-spares
 
@@ -17,12 +18,12 @@ SPARE_TEST_DEF   ?= $(LAYOUT_DIR)/final.def
 spare-report:
 	@mkdir -p $(SPARE_DIR)
 	@$(PYTHON) scripts/check_spares.py $(LAYOUT_DIR)/final.def --platform $(PLATFORM_DIR) \
-	    $(if $(SPARE_USED),--used $(SPARE_USED)) --report $(SPARE_REPORT) > $(SPARE_DIR)/spare_report.log; status=$$?; \
+	    $(if $(SPARE_REPORT_USED),--used $(SPARE_REPORT_USED)) --report $(SPARE_REPORT) > $(SPARE_DIR)/spare_report.log; status=$$?; \
 	    if [ -f $(SPARE_REPORT) ]; then cat $(SPARE_REPORT); fi; cat $(SPARE_DIR)/spare_report.log; exit $$status
 
 check-spares:
 	$(PYTHON) scripts/check_spares.py $(SPARE_CHECK_DEF) --platform $(PLATFORM_DIR) \
-	    $(if $(SPARE_USED),--used $(SPARE_USED)) --report $(SPARE_REPORT)
+	    $(if $(SPARE_REPORT_USED),--used $(SPARE_REPORT_USED)) --report $(SPARE_REPORT)
 
 # ------------------------------------------------------------------------------
 # Failure test
