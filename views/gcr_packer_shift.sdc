@@ -35,9 +35,10 @@ set_timing_derate -late 1.40 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
-# Shift holds scan enable and test mode high, so every flop loads its scan input
-# and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Test mode stays high through shift and capture, so every reset synchronizer
+# is bypassed. scan_en is left free and timed as a scan port, because its change
+# between shift and capture must reach every scan flop and clock gate within
+# the tester's budget.
 set_case_analysis 1 [get_ports scan_mode]
 
 # ------------------------------------------------------------------------------
