@@ -122,8 +122,11 @@ flops are ASAP7 ``SDFH`` cells, whose only output is ``QN``, so every chain
 inverts between neighbours. Two lockup latches sit where a chain passes from
 ``reg_clk`` flops to ``clk`` flops. ``scan_en`` = 1 selects shift and opens
 every clock gate. What ``scan_mode`` does at the reset pins is given in the
-gcr_packer interface, section 2.2. Both are 0 in functional operation. In the shift mode both clocks run at 5.0 ns
-with aligned edges, and every scan port has a budget of 2.5 ns.
+gcr_packer interface, section 2.2. Both are 0 in functional operation. In the
+shift mode both clocks run at 5.0 ns with aligned edges, and every scan port
+has a budget of 2.5 ns, ``scan_en`` included. The hand-off shift SDC of every
+release leaves ``scan_en`` free and holds only ``scan_mode`` at 1, so the top
+times its own driver into the pin.
 
 5 Power
 =======
@@ -335,11 +338,13 @@ keeps release 1.6's master and place.
 Firmware reads ID to tell the releases apart: 0x47435201 for releases 1.1
 to 1.6 and 0x47435202 from release 1.7, which has the clearable VALID.
 Writing 1 to bit 31 of LAST_ERROR with byte lane 3 enabled clears VALID one
-``clk`` cycle after the write takes effect, so a read issued after the
-write's response shows VALID 0 unless a new error has been counted since.
-Software that handled one error clears VALID and polls for the next, in
-place of comparing SLOT and the error counters. On releases before 1.7 the
-write is ignored, as a write to a read-only register.
+``clk`` cycle after the write takes effect. Software that handled one error
+clears VALID and polls for the next, in place of comparing SLOT and the
+error counters. In releases 1.7.1 and 1.8.1 (section 13) the clear acts only
+when no error has been counted since the AR of software's last read of
+LAST_ERROR, so a poll after the clear reads VALID 1 with the newest error's
+fields whenever one has been counted since that read. On releases before
+1.7 the write is ignored, as a write to a read-only register.
 
 The chip top keeps the following:
 
@@ -403,3 +408,41 @@ The level's own clock tree gives ``clk`` insertion delays of 245.5 ps at SS
 and 145.9 ps at FF and ``reg_clk`` delays of 241.8 ps and 137.7 ps, against
 release 1.4's 250.5, 152.7, 249.3 and 142.1 ps. The top must take the new
 SDC files and timing models, whose port budgets use these values.
+
+
+13 Releases 1.7.1 and 1.8.1, guarded clear
+==========================================
+
+Releases 1.7.1 and 1.8.1 are releases 1.7 and 1.8 with the guard of the
+LAST_ERROR clear (gcr_packer specification, section 20), and they take
+their places in the chip top. The register map, ID (0x47435202) and every
+other function are unchanged. Each is made in metal alone on the release
+that it mends, with four spare flops and their gates, so the chip top keeps
+the following:
+
+* The LEF and pin table (``views/clear_guard/`` holds release 1.6's, and
+  ``views/wide_guard/`` release 1.8's). The changes' wiring stays out of the
+  fuse keep-out and off the reserved tracks.
+* The pins, pin order, supply pins, outline and base layers of release 1.7
+  or 1.8.
+* The masks of M7 to M9 and of the vias V6 to V8. Release 1.7.1 reroutes 43
+  nets and release 1.8.1 69 nets on M2 to M6, so the masks of M1, M2 to M6
+  and V1 to V5 change.
+
+The top takes the new GDS, netlist, parasitics, SDC files and Liberty
+models from ``views/clear_guard/`` or ``views/wide_guard/`` and the level's
+hand-off folder (``make LEVEL=clear_guard handoff`` or ``make
+LEVEL=wide_guard handoff``). The following table gives the insertion delays
+that their SDC files use (ps), which differ from the mended release's only
+in the ``reg_clk`` leaf that gains ``read_request``.
+
+=========  =========  =========  ===========  ===========
+Release    clk SS     clk FF     reg_clk SS   reg_clk FF
+=========  =========  =========  ===========  ===========
+1.7.1      248.8      149.8      260.3        148.3
+1.8.1      245.5      145.9      242.0        137.7
+=========  =========  =========  ===========  ===========
+
+The chains grow by the four flops (section 4 gives the chain rules), so
+scan patterns must be generated again for each.
+

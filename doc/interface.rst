@@ -56,17 +56,20 @@ Port             Dir    Width  Clock        Budget
 ``rst_n``        in     1      ``clk``      asynchronous
 ``reg_clk``      in     1      register
 ``reg_rst_n``    in     1      ``reg_clk``  asynchronous
-``scan_en``      in     1      shift        0 in func
-``scan_mode``    in     1      shift        0 in func
+``scan_en``      in     1      shift        2.5 ns, 0 in func
+``scan_mode``    in     1      shift        static
 ``scan_in``      in     16     shift        2.5 ns
 ``scan_out``     out    16     shift        2.5 ns
 ===============  =====  =====  ===========  ==================
 
-Both resets are active low. With ``scan_mode`` at 1 each reset synchronizer
-is bypassed, so ``rst_n`` and ``reg_rst_n`` reset their domains directly, and
-the tester holds both reset pins high in shift and capture unless it means to
-reset. ``scan_out`` is 0 in the RTL and is driven by the chains once they are
-stitched.
+Both resets are active low. ``scan_en`` is held at 0 in functional operation
+and timed in the shift mode, where its change between shift and capture
+reaches every scan flop and clock gate. ``scan_mode`` is 1 in shift and
+capture and 0 in functional operation, and none of its paths is timed. With
+``scan_mode`` at 1 each reset synchronizer is bypassed, so ``rst_n`` and
+``reg_rst_n`` reset their domains directly, and the tester holds both reset
+pins high in shift and capture unless it means to reset. ``scan_out`` is 0 in
+the RTL and is driven by the chains once they are stitched.
 
 The source stream (AXI4-Stream, input) has these ports.
 
@@ -390,7 +393,8 @@ Offset  Name           Access  Reset       Fields
 0x038   LAST_ERROR     RO      0           bits 11:0 SLOT, bit 12 CRC, bit 13
                                            LENGTH, bit 14 PARITY, bit 31
                                            VALID (W1C), added in release 1.1
-                                           and changed in release 1.7
+                                           and changed in releases 1.7 and
+                                           1.7.1
 ======  =============  ======  ==========  ==================================
 
 LAST_ERROR describes the latest update sent with bit 62 or 63 set, so that a
@@ -404,11 +408,14 @@ Software clears VALID by a write with ``axil_wstrb[3]`` set and
 PARITY keep their values, and the other bits of the write are ignored. A
 write with ``axil_wstrb[3]`` or ``axil_wdata[31]`` at 0 changes nothing.
 VALID clears at the ``clk`` edge one ``clk`` period after the ``reg_clk`` edge
-at which the write takes effect, half-way to the next ``reg_clk`` edge, so a
-read whose AR is taken at that next edge returns VALID 0 unless an errored
-update is counted at the clear's own edge. Section 10 gives the outcome when
-a clear and an errored update meet. Each write clears VALID once, also when
-two such writes follow back to back.
+at which the write takes effect, half-way to the next ``reg_clk`` edge. In
+releases 1.7.1 and 1.8.1 the clear acts only when no errored update has been
+counted at or after the edge at which the AR of the last read of LAST_ERROR
+was taken, so an error that software has not read keeps VALID at 1. After a
+clear that acts, a read whose AR is taken at the next ``reg_clk`` edge returns
+VALID 0 unless an errored update is counted at the clear's own edge. Section
+10 gives the outcome when a clear and an errored update meet. Each write
+clears VALID once, also when two such writes follow back to back.
 
 The core reset clears all of LAST_ERROR. A clear written while CORE_IN_RESET
 is 1 is answered OKAY and has no effect. The register reset alone leaves
@@ -572,13 +579,13 @@ address or resource.
 | STATUS bit 8 set and cleared at    | Set wins.                                            |
 | one edge                           |                                                      |
 +------------------------------------+------------------------------------------------------+
-| Clear of VALID in LAST_ERROR and   | The update wins. VALID stays 1, and SLOT, CRC,       |
-| an errored update counted at the   | LENGTH and PARITY take the update's values. An       |
-| same ``clk`` edge                  | update counted one ``clk`` edge before the clear, at |
-|                                    | the ``reg_clk`` edge of the write, is cleared in     |
-|                                    | VALID only, so VALID reads 0 with that update's      |
-|                                    | fields. An update counted one ``clk`` edge after the |
-|                                    | clear sets VALID again.                              |
+| Clear of VALID in LAST_ERROR and   | The update wins when it is counted at the clear's    |
+| an errored update                  | own ``clk`` edge or, in releases 1.7.1 and 1.8.1, at |
+|                                    | any edge from the AR of the last read of LAST_ERROR  |
+|                                    | to the write's ``reg_clk`` edge. VALID stays 1, and  |
+|                                    | SLOT, CRC, LENGTH and PARITY take the newest         |
+|                                    | update's values. An update counted one ``clk`` edge  |
+|                                    | after the clear sets VALID again.                    |
 +------------------------------------+------------------------------------------------------+
 | AW before W, or W before AW        | Same result. The write takes effect when both have   |
 |                                    | been taken.                                          |

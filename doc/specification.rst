@@ -420,12 +420,15 @@ The block has two modes, which the following table sets out.
 Mode       ``clk``     ``reg_clk``   ``scan_en``  ``scan_mode``  Port budget
 =========  ==========  ============  ===========  =============  ============
 func       0.937 ns    1.874 ns      0            0              section 3.3
-shift      5.0 ns      5.0 ns        1            1              2.5 ns
+shift      5.0 ns      5.0 ns        timed        1              2.5 ns
 =========  ==========  ============  ===========  =============  ============
 
-In the 1.2 GHz grade (section 16) func runs at 0.833 and 1.666 ns. The
-scan pins are set by case analysis in each mode. In shift, ``scan_en``
-forces every clock gate on through its test enable.
+In the 1.2 GHz grade (section 16) func runs at 0.833 and 1.666 ns. Case
+analysis holds both scan pins at 0 in func and ``scan_mode`` at 1 in shift.
+In shift ``scan_en`` is timed as a scan port with the 2.5 ns budget, so its
+change between shift and capture is checked at every scan flop and clock
+gate. At 1 it selects every flop's scan input and forces every clock gate
+on through its test enable.
 
 5 Memories
 ==========
@@ -1481,21 +1484,24 @@ edges. The core flop ``clear_armed`` loads the inverse of the request at
 every ``clk`` edge, so the clear ``error_clear = clear_request &
 clear_armed`` is true only before the first ``clk`` edge after E. VALID
 therefore clears at the ``clk`` edge one ``clk`` period after E, with this
-priority: the core reset, then an errored update, then the clear. The
-following table gives VALID around a clear that takes effect at E, with T
-the ``clk`` period.
+priority: the core reset, then an errored update, then the clear. In
+releases 1.7.1 and 1.8.1 the clear acts only when no errored update has been
+counted at or after the edge R at which the AR of the last read of
+LAST_ERROR was taken (R at most E), so an error that software has not read
+keeps VALID (section 20.1). The following table gives VALID around a clear
+that takes effect at E, with T the ``clk`` period.
 
 =====================================  ==========================================
 Errored update counted at              VALID after E + 2T, fields
 =====================================  ==========================================
-none                                   0, fields kept
-E (one ``clk`` edge before the clear)  0, fields of that update
+none at or after R                     0, fields kept
+R to E                                 1, fields of the newest such update
 E + T (the clear's edge)               1, fields of that update
 E + 2T (the edge after the clear)      1, fields of that update
 =====================================  ==========================================
 
 A read whose AR is taken at E + 2T samples the values just before that edge
-and reads VALID 0, unless an update was counted at E + T. The slave takes a
+and reads VALID 0, unless an update was counted at or after R. The slave takes a
 write at most at every second ``reg_clk`` edge (section 7.1 of the
 interface), so the request is low for at least one ``reg_clk`` cycle between
 two clears and each clear acts once.
@@ -2063,3 +2069,194 @@ rules, the four-state reset check, the spare set and the floorplan check
 outline at 46% starting utilization, pin sides and keep-out). Three planted faults in
 the pair logic (a half word from the open row, a deferred word at the wrong
 row and a stale half in the open row) must each fail the testbench.
+
+20 Releases 1.7.1 and 1.8.1, guarded clear
+==========================================
+
+Releases 1.7.1 and 1.8.1 keep a clear of VALID in LAST_ERROR from hiding an
+errored update that software has not read (section 18.1). The chip top has
+frozen release 1.7's base layers, and release 1.8 is laid out, so both
+changes are made in metal alone with the spare cells that the releases
+hold, every cell in its place and none added, removed, resized or moved.
+They are built on levels of their own (``make LEVEL=clear_guard`` on
+release 1.7's routed database and ``make LEVEL=wide_guard`` on release
+1.8's, signed off with ``signoff/gcr_packer_clear_guard.toml`` and
+``signoff/gcr_packer_wide_guard.toml``). The RTL, model and testbench change
+is ``eco/clear_guard.patch``, applied after the patches of each release, so
+``make LEVEL=error_clear`` and ``make LEVEL=wide_sram`` still rebuild
+releases 1.7 and 1.8 byte for byte. Every release's shift mode also times
+``scan_en`` (section 20.8).
+
+20.1 Function
+-------------
+
+The register flop ``read_request`` takes a read of LAST_ERROR whose AR is
+taken at the ``reg_clk`` edge R and, like ``clear_request``, holds it for
+one ``reg_clk`` cycle. The core flop ``read_armed`` loads its inverse at
+every ``clk`` edge, so ``read_first = read_request & read_armed`` is true
+only before the first ``clk`` edge after R. The core flop ``error_unread``
+is set by every counted errored update (outside the core reset), and at the
+edge R + T it takes ``error_delayed``, a copy of the errored update counted
+at R itself. That update is not in the read, which returns LAST_ERROR as it
+stood just before R. The clear is blocked by ``clear_blocked =
+read_first ? error_delayed : error_unread`` and acts only while it is 0,
+with the priority of section 18.1 otherwise unchanged. A read whose AR is
+taken at E therefore counts as the last read, and then only an update
+counted at E blocks the clear. The core reset clears ``error_unread``. The
+register reset clears the request and never sets it, so it neither takes a
+read nor touches the flag. A core reset leaves no read behind, so every
+update counted after it blocks a clear until software reads LAST_ERROR.
+
+20.2 Nets that the changes tap
+------------------------------
+
+Each tapped net was found by comparing net functions of the routed netlist
+with the patched synthesis under random patterns that lean towards the
+read of word 0x00E (``scripts/match_nets.py``), and the equivalence checks
+prove the result. Release 1.7 has a net for the decode of word 0x00E and
+for the AR handshake, while release 1.8's synthesis has neither, so its
+change decodes the address bits itself. The following table lists the nets
+(an inverted net carries the complement).
+
+=================================  ==============================  ==============================
+Function                           Net of release 1.7              Net of release 1.8
+=================================  ==============================  ==============================
+AR handshake taken                 ``u_registers._0773_``, inv.    ``u_registers._0728_``
+read address word 0x00E            ``u_registers._0776_``, inv.    none
+read address bits 11 and 10        none                            ``net6220``, ``net6219``
+read address bits 9 to 3           none                            ``net6228`` down to ``net6222``
+read address bit 2                 none                            ``u_registers._0686_``, inv.
+no scan enable, no register reset  ``ec_request_enable``           none
+register reset of the unit         none                            ``net8371``
+errored update, core not in reset  ``u_registers._0658_``          ``u_registers._0642_``
+core reset of the unit             ``u_registers._0770_``, inv.    ``u_registers._1220_``, inv.
+VALID                              ``u_registers._1563_``          ``u_registers._0365_``, inv.
+VALID, not cleared                 ``ec_valid_kept``               none
+VALID's next state                 none                            ``u_registers._1549_``
+=================================  ==============================  ==============================
+
+One pin moves in each release. In release 1.7 input A2 of the AND-OR
+``u_registers._2880_`` that forms VALID's next state leaves
+``ec_valid_kept`` (VALID AND NOT the clear, release 1.7's own gate) for
+``cg_valid_kept``, which ORs in VALID AND ``clear_blocked``. In release 1.8
+the D pin of ``u_registers.last_error_valid$_SDFFE_PP0P_`` leaves the
+synthesized next state for ``cg_valid_next``, which ORs in VALID AND the
+flag's own next term (``clear_blocked`` outside the core reset, or an
+errored update, which sets VALID anyway).
+
+20.3 Gates in spare cells
+-------------------------
+
+``eco/clear_guard_spares.txt`` and ``eco/wide_guard_spares.txt`` list the
+gates, and ``scripts/spare_patch.py`` gives each the nearest free spare of
+its kind, in the table's order. Release 1.7.1 takes 16 of the 472 spares
+that release 1.7 left free, and release 1.8.1 takes 27 of release 1.8's 504,
+of which ten decode the read address. In release 1.8.1 the four flops and
+their scan muxes are held to clusters beside the register unit (``at=`` in
+the table), so that their chain links stay short.
+
+=================  ======================  ======================
+Kind               Release 1.7.1           Release 1.8.1
+=================  ======================  ======================
+flop               4                       4
+mux (AO22)         5                       5
+nor                2                       7
+nand               0                       4
+andor (AO21)       2                       3
+inv                3                       4
+clusters           r4c6 to r6c7            r4c4 to r6c7
+=================  ======================  ======================
+
+Each flop's D comes through a scan mux (``scan_en`` AND the previous chain
+element, OR the functional term AND NOT ``scan_en``), and the functional
+term of ``read_request`` holds the register reset, as for
+``clear_request``. The guard's mux is one AO22 on the flops' inverted
+outputs, and one inverter gives ``clear_blocked``.
+
+20.4 Clocks, resets and scan
+----------------------------
+
+Every flop ties its reset and set pins high, so sign-off sees no recovery
+or removal check. ``read_request``'s clock pin moves to the nearest
+``reg_clk`` leaf, and the three core flops keep their ``clk`` leaves. Each
+flop joins the nearest chain link between two flops of its own clock. In
+release 1.8.1 that includes links between bus bits and links through hold
+buffers (``--all-links``), which release 1.7's map did not take. The
+following table gives the links.
+
+========  =================  ==========================================================
+Release   Flop               Chain, between
+========  =================  ==========================================================
+1.7.1     ``read_request``   12, ``u_registers.rdata_q[11]`` and ``rdata_q[13]``
+1.7.1     ``read_armed``     9, ``u_assembler.gen_row_zero[1].stored[485]`` and ``[491]``
+1.7.1     ``error_delayed``  12, ``u_assembler.merge_data[7][22]`` and ``open_row[471]``
+1.7.1     ``error_unread``   9, ``u_assembler.merge_data[5][5]`` and ``open_row[345]``
+1.8.1     ``read_request``   10, ``u_registers.page_base[14]`` and ``page_base[12]``
+1.8.1     ``read_armed``     10, ``u_registers.count_high[4][5]`` and ``count_high[2][5]``
+1.8.1     ``error_delayed``  5, ``u_planner.raw_write_pointer[1]`` and ``return_valid``
+1.8.1     ``error_unread``   11, ``u_assembler.merge_data[2][45]`` and ``merge_data[2][44]``
+========  =================  ==========================================================
+
+20.5 Equivalence and the frozen layouts
+---------------------------------------
+
+The four flops take the instance names that synthesis gives their
+registers (``u_registers.read_request$_SDFF_PP0_``,
+``u_registers.read_armed$_DFF_P_``, ``u_registers.error_delayed$_SDFF_PP0_``
+and ``u_registers.error_unread$_SDFFE_PP0P_``), which sign-off's equivalence
+pairs by name, and each rename counts as one cell added and one removed.
+``[frozen]`` compares each layout with the final DEF of the release that it
+mends and keeps the base layers, the ports, pin shapes, pin order, outline
+and the layers V6 to M9.
+
+20.6 Masks
+----------
+
+The touched nets are routed on M2 to M6 among all other wiring held as
+fixed shapes. Release 1.7.1 reroutes 43 nets (16 new, 27 of release 1.7
+that gain or lose a pin) and release 1.8.1 69 (27 new, 42 of release 1.8).
+Shapes change on M1 (via pads at cell pins), M2 to M6 and V1 to V5, and M7
+to M9, V6 to V8 and every base layer keep the masks of the release that is
+mended. Each level hands off that release's LEF and pin table, since its own
+abstract has the same outline and pins.
+
+20.7 Timing of the new paths
+----------------------------
+
+The new core paths run from ``read_request`` (``reg_clk``) and the core
+flops through the guard into VALID's next state within one ``clk`` period,
+and the read decode reaches ``read_request`` within one ``reg_clk`` period
+from the port. The router's extraction of the ECO layouts gives the
+following worst slacks through the new nets (ps), with the worst slew.
+
+=======  =========  ========  ========  ========  ================
+Release  SS setup   SS hold   FF hold   Slew ps   Nets
+=======  =========  ========  ========  ========  ================
+1.7.1    149.5      52.2      21.4      165.6     16 new nets
+1.8.1    124.0      83.8      25.7      185.2     27 new nets
+=======  =========  ========  ========  ========  ================
+
+No hold cell is needed. The worst hold is the scan path out of
+``read_armed`` into its chain neighbour.
+
+20.8 Scan enable in the shift mode
+----------------------------------
+
+The shift SDCs leave ``scan_en`` free, with the input delay of every scan
+port (0 to 2.5 ns from the mean clock arrival), and hold only ``scan_mode``
+at 1. The shift mode then times ``scan_en``'s tree to the SE pins of the
+scan flops, to the scan muxes of the spare flops in use and to the test
+enable of every clock gate, at SS and FF on extracted parasitics, and the
+hand-off shift SDC lets the chip top time its driver into the pin. The flow
+SDC already gave ``scan_en`` no case analysis, no outside delay and one
+``clk`` period, so its tree was repaired for hold and for a far tighter
+setup than the shift mode's, and no layout changes.
+
+20.9 Targets
+------------
+
+Each level holds the locked limits of the release that it mends and that
+release's goals, with no cell added, removed (the four renamed flops
+aside), resized or moved, and at most 43 or 69 nets rerouted. The own
+checks are those of the mended release on the ECO layout, with the used
+flops on the chains and the spare report of the used and remaining spares.
