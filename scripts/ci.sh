@@ -64,7 +64,7 @@ function_run() {
 }
 
 # ------------------------------------------------------------------------------
-# Patched copies of the ECO levels, of releases 1.4 to 1.8
+# Patched copies of the ECO levels, of releases 1.4 to 1.8.1
 # ------------------------------------------------------------------------------
 step eco_source make eco-source
 step eco_source_drain make LEVEL=drain eco-source
@@ -73,6 +73,8 @@ step eco_source_1200mhz make LEVEL=1200mhz eco-source
 step eco_source_compact make LEVEL=compact eco-source
 step eco_source_error_clear make LEVEL=error_clear eco-source
 step eco_source_wide_sram make LEVEL=wide_sram eco-source
+step eco_source_clear_guard make LEVEL=clear_guard eco-source
+step eco_source_wide_guard make LEVEL=wide_guard eco-source
 
 # ------------------------------------------------------------------------------
 # Testbench, coverage and mutants on every configuration, in the background
@@ -87,6 +89,10 @@ background function_error_clear function_run signoff/gcr_packer_error_clear.toml
     "$ci_dir/signoff_function_error_clear"
 background function_wide_sram function_run signoff/gcr_packer_wide_sram.toml \
     "$ci_dir/signoff_function_wide_sram"
+background function_clear_guard function_run signoff/gcr_packer_clear_guard.toml \
+    "$ci_dir/signoff_function_clear_guard"
+background function_wide_guard function_run signoff/gcr_packer_wide_guard.toml \
+    "$ci_dir/signoff_function_wide_guard"
 
 # ------------------------------------------------------------------------------
 # Release 1.0: flow through global placement and stitching, equivalence,
@@ -153,6 +159,21 @@ background early_error_clear signoff run signoff/gcr_packer_error_clear.toml --e
     --out "$ci_dir/signoff_early_error_clear" -j 2
 
 # ------------------------------------------------------------------------------
+# Releases 1.7.1 and 1.8.1, the guarded clear in metal alone: their own
+# syntheses, their equivalence with the patched RTL and their constraints
+# ------------------------------------------------------------------------------
+step synth_clear_guard make LEVEL=clear_guard eco-synth
+step equivalence_clear_guard make LEVEL=clear_guard equiv EQUIV_NETLIST=build/clear_guard/synth/gcr_packer.v \
+    EQUIV_DIR=build/ci/equiv_clear_guard
+background early_clear_guard signoff run signoff/gcr_packer_clear_guard.toml --early build/clear_guard/synth/gcr_packer.v \
+    --out "$ci_dir/signoff_early_clear_guard" -j 2
+step synth_wide_guard make LEVEL=wide_guard eco-synth
+step equivalence_wide_guard make LEVEL=wide_guard equiv EQUIV_NETLIST=build/wide_guard/synth/gcr_packer.v \
+    EQUIV_DIR=build/ci/equiv_wide_guard
+background early_wide_guard signoff run signoff/gcr_packer_wide_guard.toml --early build/wide_guard/synth/gcr_packer.v \
+    --out "$ci_dir/signoff_early_wide_guard" -j 2
+
+# ------------------------------------------------------------------------------
 # Releases 1.1 and 1.2: constraints on their synthesized netlists
 # ------------------------------------------------------------------------------
 step synth_last_error make LEVEL=last_error eco-synth
@@ -164,9 +185,9 @@ background early_drain signoff run signoff/gcr_packer_drain.toml --early build/d
 
 wait
 collect function function_last_error function_drain function_recovery function_1200mhz function_error_clear \
-    function_wide_sram
-collect early early_recovery early_1200mhz early_compact early_wide_sram early_error_clear early_last_error \
-    early_drain
+    function_wide_sram function_clear_guard function_wide_guard
+collect early early_recovery early_1200mhz early_compact early_wide_sram early_error_clear early_clear_guard \
+    early_wide_guard early_last_error early_drain
 
 echo "ci: $passed passed, $failed failed"
 if ((failed)); then
