@@ -2113,7 +2113,10 @@ update counted after it blocks a clear until software reads LAST_ERROR.
 Each tapped net was found by comparing net functions of the routed netlist
 with the patched synthesis under random patterns that lean towards the
 read of word 0x00E (``scripts/match_nets.py``), and the equivalence checks
-prove the result. Release 1.7 has a net for the decode of word 0x00E and
+prove the result. A net that only buffers and inverters lead to from a
+register is preferred, since a match under random patterns can hide a rare
+term. The core reset of the unit is the register ``control_reset``, reached
+through such a chain. Release 1.7 has a net for the decode of word 0x00E and
 for the AR handshake, while release 1.8's synthesis has neither, so its
 change decodes the address bits itself. The following table lists the nets
 (an inverted net carries the complement).
@@ -2129,7 +2132,7 @@ read address bit 2                 none                            ``u_registers
 no scan enable, no register reset  ``ec_request_enable``           none
 register reset of the unit         none                            ``net8371``
 errored update, core not in reset  ``u_registers._0658_``          ``u_registers._0642_``
-core reset of the unit             ``u_registers._0770_``, inv.    ``u_registers._1220_``, inv.
+core reset of the unit             ``net26``, inv.                 ``net16``, inv.
 VALID                              ``u_registers._1563_``          ``u_registers._0365_``, inv.
 VALID, not cleared                 ``ec_valid_kept``               none
 VALID's next state                 none                            ``u_registers._1549_``
@@ -2232,12 +2235,13 @@ following worst slacks through the new nets (ps), with the worst slew.
 =======  =========  ========  ========  ========  ================
 Release  SS setup   SS hold   FF hold   Slew ps   Nets
 =======  =========  ========  ========  ========  ================
-1.7.1    149.5      52.2      21.4      165.6     16 new nets
-1.8.1    124.0      83.8      25.7      185.2     27 new nets
+1.7.1    189.8      52.2      21.4      166.6     16 new nets
+1.8.1    255.6      83.8      32.5      186.6     27 new nets
 =======  =========  ========  ========  ========  ================
 
-No hold cell is needed. The worst hold is the scan path out of
-``read_armed`` into its chain neighbour.
+No hold cell is needed. The worst hold in release 1.7.1 is the scan path
+out of ``read_armed`` into its chain neighbour, and in release 1.8.1 the scan
+mux into ``error_unread``.
 
 20.8 Scan enable in the shift mode
 ----------------------------------

@@ -32,6 +32,14 @@ from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "each reset pin is asynchronous and enters its own two-flop reset synchronizer"
 
+# The shift mode now times scan_en, so the search reaches the flops' data
+# inputs, where the bypassed synchronizers let the reset pins in.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "with scan_mode at 1 each reset synchronizer is bypassed and the pins reset their domains directly; the tester holds both pins high in shift and capture unless it means to reset (gcr_packer interface, section 2.2)"
+
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
