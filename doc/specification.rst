@@ -2115,8 +2115,9 @@ with the patched synthesis under random patterns that lean towards the
 read of word 0x00E (``scripts/match_nets.py``), and the equivalence checks
 prove the result. A net that only buffers and inverters lead to from a
 register is preferred, since a match under random patterns can hide a rare
-term. The core reset of the unit is the register ``control_reset``, reached
-through such a chain. Release 1.7 has a net for the decode of word 0x00E and
+term, and so is a net with no wiring above M6, since a touched net is routed
+again on M2 to M6 alone. The core reset of the unit is the register
+``control_reset``, reached through such a chain. Release 1.7 has a net for the decode of word 0x00E and
 for the AR handshake, while release 1.8's synthesis has neither, so its
 change decodes the address bits itself. The following table lists the nets
 (an inverted net carries the complement).
@@ -2132,7 +2133,7 @@ read address bit 2                 none                            ``u_registers
 no scan enable, no register reset  ``ec_request_enable``           none
 register reset of the unit         none                            ``net8371``
 errored update, core not in reset  ``u_registers._0658_``          ``u_registers._0642_``
-core reset of the unit             ``net26``, inv.                 ``net16``, inv.
+core reset of the unit             ``net27``, inv.                 ``net16``, inv.
 VALID                              ``u_registers._1563_``          ``u_registers._0365_``, inv.
 VALID, not cleared                 ``ec_valid_kept``               none
 VALID's next state                 none                            ``u_registers._1549_``
@@ -2235,7 +2236,7 @@ following worst slacks through the new nets (ps), with the worst slew.
 =======  =========  ========  ========  ========  ================
 Release  SS setup   SS hold   FF hold   Slew ps   Nets
 =======  =========  ========  ========  ========  ================
-1.7.1    189.8      52.2      21.4      166.6     16 new nets
+1.7.1    217.3      52.1      21.3      148.3     16 new nets
 1.8.1    255.6      83.8      32.5      186.6     27 new nets
 =======  =========  ========  ========  ========  ================
 

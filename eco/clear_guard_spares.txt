@@ -33,7 +33,7 @@ gate blocked_low     mux    cg_blocked_low      A1=cg_read_first A2=cg_delayed_l
 gate blocked         inv    cg_blocked          A=cg_blocked_low
 
 # Unread errored update (clk), cleared by the core reset
-gate unread_term     andor  cg_unread_term      A1=cg_blocked A2=net26 B=u_registers._0658_
+gate unread_term     andor  cg_unread_term      A1=cg_blocked A2=net27 B=u_registers._0658_
 gate unread_scan     mux    cg_unread_next      A1=@scan_en A2=@chain B1=cg_scan_low B2=cg_unread_term
 gate unread          flop   cg_unread_low       D=cg_unread_next RESETN=@high
 rename unread u_registers.error_unread$_SDFFE_PP0P_

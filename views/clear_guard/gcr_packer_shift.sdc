@@ -51,7 +51,7 @@ array set insertion {
     SS,clk        248.8
     SS,reg_clk    260.3
     FF,clk        149.8
-    FF,reg_clk    148.4
+    FF,reg_clk    148.3
 }
 
 if {![info exists ::corner] || ![info exists insertion($::corner,clk)]} {
