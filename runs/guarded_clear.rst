@@ -111,17 +111,17 @@ Worst slew on a new net (ps)   283.0      165.6      357.0      185.2      148.3
 Sign-off setup at SS (ps)      +75.5 T4   +128.4 T5  n/a        n/a        section 6  section 6
 =============================  =========  =========  =========  =========  =========  =========
 
-4 Equivalence and crossings (run F28, first attempt)
-====================================================
+4 Equivalence, crossings and frozen layers (runs F28 and F29)
+=============================================================
 
-The first whole sign-off run of release 1.7.1 failed two checks and was
-stopped. Equivalence found ``u_registers.error_unread``'s next state
+The first whole sign-off run of release 1.7.1 (F28, on G2) failed two
+checks and was stopped. Equivalence found ``u_registers.error_unread``'s next state
 different from the synthesis: the tap for NOT ``control_reset``,
 ``u_registers._0770_``, is the inverse of an AO21 that also carries a
 rarely true term, which 1,024 patterns had not met. Both tables now take a
 net that only inverters and buffers lead to from ``control_reset``, and
-both ECOs were run again. The second attempt of F28, on release 1.7.1's
-layout with net26, then failed the frozen layers alone::
+both ECOs were run again. The next run (F29), on release 1.7.1's layout
+with net26, failed the frozen layers and was stopped::
 
     fail layer/V6: 1 changes: net26 (VIA67 gone from 179.216 172.304)
     fail layer/M7: 1 changes: net26 (VIA67 gone from 179.216 172.304)
