@@ -14,11 +14,101 @@ function out anew behind the same pins and outline, release 1.4 with clock
 gating. Release 1.5 is the 1.2 GHz grade of release 1.4, release 1.6 is
 release 1.4 in a compact outline with spare cells, release 1.7 is a
 metal-only change of release 1.6, and release 1.8 is release 1.7's function
-with 256x128 macros in release 1.4's slot. Each release is given here
+with 256x128 macros in release 1.4's slot. Releases 1.7.1 and 1.8.1 guard
+the LAST_ERROR clear in metal alone on releases 1.7 and 1.8. Each release is given here
 with its commit, its sign-off runs, its targets and results and the items it
 leaves open, newest first.
 
-1 Release 1.8, 256x128 macros
+1 Releases 1.7.1 and 1.8.1, guarded clear
+=========================================
+
+Releases 1.7.1 and 1.8.1 keep a clear of VALID in LAST_ERROR from hiding an
+errored update counted after software's last read of LAST_ERROR: a clear
+acts only when no such update was counted from the edge at which that
+read's AR was taken. Release 1.7's clear removed VALID over such an update,
+so the second error was never readable with VALID 1. Both are made in metal
+alone, release 1.7.1 with 16 spares on release 1.7's routed database
+(``make LEVEL=clear_guard``, ``signoff/gcr_packer_clear_guard.toml``) and
+release 1.8.1 with 27 spares on release 1.8's (``make LEVEL=wide_guard``,
+``signoff/gcr_packer_wide_guard.toml``), from the patched copy with
+``eco/clear_guard.patch`` after each release's patches. From the same
+commit every release's shift mode times ``scan_en`` with the scan ports'
+2.5 ns budget, and every hand-off shift SDC leaves it free. The design is
+given in the gcr_packer specification, section 20, what the chip top takes
+in the gcr_packer integration notes, section 13, and the runs in the run
+record of the guarded clear.
+
+.. image:: images/gcr_packer_clear_guard_layout.png
+   :alt: Routed layout of release 1.7.1
+
+The routed layout of release 1.7.1 (run G5, ``make LEVEL=clear_guard
+picture``) is release 1.7's, with the spares in use of both changes in
+cyan. Release 1.8.1's is ``doc/images/gcr_packer_wide_guard_layout.png``.
+
+1.1 Targets and results
+-----------------------
+
+The following table gives the figures of sign-off runs F32 (release 1.7.1,
+layout G5) and F31 (release 1.8.1, layout G6) beside those of the releases
+that they mend (F24 and F26), with the own checks on each.
+
+==============================  ====================  ====================  ====================  ====================
+Figure                          Release 1.7 (F24)     Release 1.7.1 (F32)   Release 1.8 (F26)     Release 1.8.1 (F31)
+==============================  ====================  ====================  ====================  ====================
+Verdict                         SIGNOFF PASS, 31      SIGNOFF PASS, 31      SIGNOFF PASS, 31      SIGNOFF PASS, 31
+Setup at SS                     +129.1 ps             +128.6 ps             +88.8 ps              +88.8 ps
+Hold at FF, at SS               +9.0 ps, +27.0 ps     +9.0 ps, +26.5 ps     +9.0 ps, +23.1 ps     +9.0 ps, +23.1 ps
+scan_en in shift, SS setup      not timed             +1,872.0 ps (1)       not timed             +1,850.8 ps (1)
+Workload power                  192.67 mW             192.67 mW             169.09 mW             169.10 mW
+Cell area                       7,882.2 um2           7,882.2 um2           7,883.0 um2           7,883.0 um2
+Routed signal wire              523,314 um            524,022 um            538,954 um            540,050 um
+Static IR drop                  1.52%                 1.52%                 1.48%                 1.48%
+Nets rerouted, cells renamed    49, 2                 43, 4                 new layout            69, 4
+Coverage, lines and branches    99.5%, 98.3%          99.5%, 98.1%          99.5%, 98.0%          99.5%, 98.0%
+Mutants, data and control       100%, 95%             100%, 95%             100%, 95%             100%, 95%
+Scan chains                     719 to 721 flops      719 to 722 flops      712 to 713 flops      712 to 714 flops
+Clock skew, own check           69.5 ps, 48.3 ps      69.5 ps, 48.2 ps      63.8 ps, 37.2 ps      63.8 ps, 37.2 ps
+Spares in use, free             18, 472               34, 456               none, 504             27, 477
+==============================  ====================  ====================  ====================  ====================
+
+(1) The worst setup slack at SS of the shift-mode paths from ``scan_en``,
+whose hold at FF is +54.2 ps in release 1.7.1 and +95.5 ps in release 1.8.1
+(``flow/scan_enable_slack.tcl`` on the runs' databases and parasitics).
+
+The frozen comparison held each layout's base layers, ports, pin shapes,
+pin order, outline and the layers V6 to M9 to the mended release's, and
+equivalence and rtl proved the ECO netlists against the patched synthesis
+and RTL. The registers run of the bench, with thirteen directed cases of
+an errored update counted around the read and the clear, fails on release
+1.7's RTL with 39 errors and passes on the mended one, and two planted
+faults per level failed the bench.
+
+Runs T6 to T13 judged releases 1.0 to 1.8 with the timed ``scan_en``
+(``--only timing,crossings,rebuilt --record``): every item passed, with
+each release's setup and hold unchanged, and the record took the new
+endpoint counts. Whole sign-off runs of the older releases on the same
+files ended SIGNOFF PASS for release 1.7 (F33, 32 passed, its record
+within 2%).
+
+1.2 Open items
+--------------
+
+These items stay open in releases 1.7.1 and 1.8.1.
+
+* The shift-mode Liberty models of releases 1.4, 1.6, 1.7 and 1.7.1 give
+  ``scan_en``'s arcs up to 2.7 ps from the block, against the own
+  timing-model check's 2 ps (hold 2.6 ps optimistic at FF on 66.5 ps), and
+  the cause was not found (``signoff/pending``).
+* The bench does not test a LAST_ERROR read whose response a register reset
+  drops, or one taken during a core reset, which the rule leaves open, and
+  one change of the bench's own history lookup survived its broken-copy
+  test.
+* The release run (``make signoff SIGNOFF_ARGS=--release``) was not run on
+  this commit, so no run has rebuilt releases 1.7.1 and 1.8.1 from a clean
+  clone.
+* The items of releases 1.7 and 1.8 stay open.
+
+2 Release 1.8, 256x128 macros
 =============================
 
 Release 1.8 is the derivative for the next chip: release 1.7's function,
@@ -46,7 +136,7 @@ page B across the channel of their write word, and the table pair level
 with the north row. A larger copy is
 ``doc/images/gcr_packer_wide_sram_layout_large.png``.
 
-1.1 Targets and results
+2.1 Targets and results
 -----------------------
 
 The following table gives the figures of sign-off run F26 on layout W2
@@ -87,7 +177,7 @@ with all their own checks. Release 1.7 passed its sign-off in F27 (32
 passed), and its own checks were still running at landing
 (``runs/release_1.8.rst``).
 
-1.2 Open items
+2.2 Open items
 --------------
 
 These items stay open in release 1.8.
@@ -110,7 +200,7 @@ These items stay open in release 1.8.
   the data no meaning, and no valid beat.
 * Release 1.7's items stay open but those of the metal-only change itself.
 
-2 Release 1.7, metal-only change
+3 Release 1.7, metal-only change
 ================================
 
 Release 1.7 lets firmware clear VALID in LAST_ERROR by writing 1 to bit 31,
@@ -138,7 +228,7 @@ pads), M2 to M6 and V1 to V5 change, and M7 to M9, V6 to V8 and every base
 layer keep release 1.6's. The ECO's stages take about 40 s, against 2 min
 37 s for release 1.6's whole layout.
 
-2.1 Targets and results
+3.1 Targets and results
 -----------------------
 
 The following table gives the figures of sign-off run F24 on layout E7
@@ -172,7 +262,7 @@ commit ``4a1f264`` rebuilt releases 1.0 to 1.6 byte for byte and release 1.7
 as layout E7, and ended SIGNOFF PASS at all seven levels under the release
 bars, release 1.7 with 32 checks passed and its record within 2% of F24's.
 
-2.2 Open items
+3.2 Open items
 --------------
 
 These items stay open in release 1.7.
@@ -194,7 +284,7 @@ These items stay open in release 1.7.
 * The items of release 1.6 (section 3.2) stay open but one: the spare flops
   in use are on a scan chain and shift-tested.
 
-3 Release 1.6, compact outline
+4 Release 1.6, compact outline
 ==============================
 
 Release 1.6 is release 1.4's function, clocks, ports and pin order in the
@@ -248,7 +338,7 @@ were unchanged byte for byte and the compact level's was equal to C6, and
 all six levels ended SIGNOFF PASS under the release bars. All 58 own checks
 and both view comparisons passed (run record of release 1.6).
 
-3.1 Targets and results
+4.1 Targets and results
 -----------------------
 
 The following table gives the figures of sign-off run F21 of layout C6 and
@@ -321,7 +411,7 @@ of the own checks on it, with release 1.4's (runs F15, F16) beside them.
 | Mutants (data, control)      | as limits            | 100%, 95%                    | same                   | sign-off mutants     |
 +------------------------------+----------------------+------------------------------+------------------------+----------------------+
 
-3.2 Open items
+4.2 Open items
 --------------
 
 These items stay open in release 1.6.
@@ -342,7 +432,7 @@ These items stay open in release 1.6.
 * The macro figures rest on typical-only views, and the one surviving
   control mutant is release 1.4's.
 
-4 Release 1.5, 1.2 GHz grade
+5 Release 1.5, 1.2 GHz grade
 ============================
 
 Release 1.5 is release 1.4 at the chip's faster grade, whose LPDDR5X-9600
@@ -390,7 +480,7 @@ and all five levels ended SIGNOFF PASS under the release bars. All 47 own
 checks passed, and both view comparisons passed (run record of release
 1.5).
 
-4.1 Targets and results
+5.1 Targets and results
 -----------------------
 
 The following table gives the figures of sign-off run F18 of layout R13 and
@@ -455,7 +545,7 @@ of the own checks on it, with release 1.4's (runs F15, F16) beside them.
 | Mutants (data, control)      | as limits            | 100%, 95%                    | same                   | sign-off mutants     |
 +------------------------------+----------------------+------------------------------+------------------------+----------------------+
 
-4.2 Open items
+5.2 Open items
 --------------
 
 These items stay open in release 1.5.
@@ -468,7 +558,7 @@ These items stay open in release 1.5.
   one surviving control mutant is release 1.4's.
 * Every item open in release 1.4 (section 5.2) stays open.
 
-5 Release 1.4
+6 Release 1.4
 =============
 
 Release 1.4 gates the clocks of the 22 SRAM macros and of the pending
@@ -521,7 +611,7 @@ releases 1.0 to 1.2 unchanged, and ended SIGNOFF PASS for all four levels
 under the release bars. All 37 own checks passed, and release 1.4's views
 passed the comparison with release 1.0's (run record of release 1.4).
 
-5.1 Targets and results
+6.1 Targets and results
 -----------------------
 
 The following table gives the figures of sign-off run F15 of layout R11 and
@@ -579,7 +669,7 @@ of the own checks on it, with release 1.3's (runs F12, F13) beside them.
 | Mutants (data, control)      | as limits            | 100%, 95%                    | same                   | sign-off mutants     |
 +------------------------------+----------------------+------------------------------+------------------------+----------------------+
 
-5.2 Open items
+6.2 Open items
 --------------
 
 These items stay open in release 1.4.
@@ -599,7 +689,7 @@ These items stay open in release 1.4.
   random cycles, one RC model for SS and FF, and one timer that both writes
   and checks the timing models.
 
-6 Release 1.3
+7 Release 1.3
 =============
 
 Release 1.4 replaces release 1.3, which was never signed off. This section
@@ -649,7 +739,7 @@ bars count an open item. All 37 own checks passed on the four layouts, and
 release 1.3's views passed the comparison with release 1.0's (run record
 of release 1.3).
 
-6.1 Targets and results
+7.1 Targets and results
 -----------------------
 
 The following table gives the figures of sign-off run F12 of layout R9 and
@@ -711,7 +801,7 @@ flops, so 8,121 flops and all 22 macros take every edge (run A1, workload
 activity of release 1.3). Power-driven placement on random inputs, power
 recovery after setup repair and denser placements each gained nothing.
 
-6.2 Open items
+7.2 Open items
 --------------
 
 These items were open in release 1.3.
@@ -732,7 +822,7 @@ These items were open in release 1.3.
   cycles, one RC model for SS and FF, and one timer that both writes and
   checks the timing models.
 
-7 Release 1.2
+8 Release 1.2
 =============
 
 Release 1.2 bounds the destination's wait after back-pressure. In release
@@ -772,7 +862,7 @@ Its figures equal those of run F10, the sign-off command with ``--record``
 in the work tree. The run record of release 1.2 gives the run and the views
 with their sizes.
 
-7.1 Targets and results
+8.1 Targets and results
 -----------------------
 
 The following table gives the figures of sign-off run F11 of the ECO layout
@@ -861,7 +951,7 @@ These excerpts of the sign-off report of run F11 show the verdict.
    SIGNOFF PASS gcr_packer_last_error: 31 passed; not applicable: antenna, levels, faults
    SIGNOFF PASS gcr_packer: 30 passed; not applicable: frozen, antenna, levels, faults
 
-7.2 Open items
+8.2 Open items
 --------------
 
 These stay open, each with its reason, and none of them is a sign-off item.
@@ -900,7 +990,7 @@ These stay open, each with its reason, and none of them is a sign-off item.
   Closed with release 1.3, since CI runs it on every level. The ECO levels
   start from routed databases and are judged by their whole sign-off runs.
 
-8 Release 1.1
+9 Release 1.1
 =============
 
 Release 1.1 adds the read-only register LAST_ERROR (0x038), which holds the
@@ -926,7 +1016,7 @@ checks passed on both layouts, and release 1.1's views passed the
 comparison with release 1.0's. The run record of release 1.1 gives the run
 and the views with their sizes.
 
-8.1 Targets and results
+9.1 Targets and results
 -----------------------
 
 The following table gives the figures of sign-off run F9 of the ECO layout
@@ -1010,7 +1100,7 @@ These excerpts of the sign-off report of run F9 show the verdict.
    SIGNOFF PASS gcr_packer_last_error: 31 passed; not applicable: antenna, levels, faults
    SIGNOFF PASS gcr_packer: 30 passed; not applicable: frozen, antenna, levels, faults
 
-8.2 Open items
+9.2 Open items
 --------------
 
 These stay open, each with its reason, and none of them is a sign-off item.
@@ -1048,8 +1138,8 @@ These stay open, each with its reason, and none of them is a sign-off item.
   check's case of a fast model with the slow clock-to-output is built by
   splicing tables.
 
-9 Release 1.0
-=============
+10 Release 1.0
+==============
 
 Release 1.0 is commit ``fd9d546``. Run F7, ``make signoff
 SIGNOFF_ARGS=--release`` in a clean clone of that commit (21 minutes), ended
@@ -1060,8 +1150,8 @@ Two own checks were made stricter after the release (pin clearance and lane
 heights, and the timing models port by port) and pass on the release
 layout, as the record says.
 
-9.1 Targets and results
------------------------
+10.1 Targets and results
+------------------------
 
 The following table gives the figures of sign-off runs F6 and F7 (release
 1.0, equal figures) and of the own checks on their layout, unless a row says
@@ -1135,8 +1225,8 @@ excerpts of the sign-off report of run F7 show the verdict.
    PASS  record       16 of 16 items passed
    SIGNOFF PASS gcr_packer: 30 passed; not applicable: frozen, antenna, levels, faults
 
-9.2 Open items
---------------
+10.2 Open items
+---------------
 
 These stay open, each with its reason, and none of them is a sign-off item.
 

@@ -83,6 +83,29 @@ T3     2ab647d     cd5a768     timing, PASS      +88.8     0         +9.0      0
 W3     2ab647d     (19)        routing, FAIL     n/a       n/a       n/a       n/a       n/a    n/a         release_1.8_layout.rst
 F26    2ab647d     562400e     sign-off, PASS    +88.8     0         +9.0      0         0      22,893      release_1.8_layout.rst
 F27    2ab647d     f66d889     release (20)      +88.8     0         +9.0      0         0      22,893      release_1.8.rst
+B5     424069b     n/a         testbench         n/a       n/a       n/a       n/a       n/a    n/a (5)     guarded_clear.rst
+W4     424069b+    (21)        ECO, GDS          +121.6    0         +10.1     0         0      22,884      guarded_clear.rst
+G1     424069b     (22)        ECO, GDS          n/a (23)  n/a       n/a       n/a (16)  0      22,871      guarded_clear.rst
+T4     424069b     (22)        timing, PASS      +75.5     0         +9.0      n/a (16)  0      22,871      guarded_clear.rst
+G2     424069b     (22)        ECO, GDS          n/a (23)  n/a       n/a       n/a (16)  0      22,871      guarded_clear.rst
+T5     424069b     (22)        timing, PASS      +128.4    0         +9.0      n/a (16)  0      22,871      guarded_clear.rst
+G3     424069b     (22)        ECO, GDS          n/a (23)  n/a       n/a       n/a (16)  0      22,893      guarded_clear.rst
+G4     424069b     (22)        ECO, GDS          n/a (23)  n/a       n/a       n/a (16)  0      22,893      guarded_clear.rst
+F28    424069b     (22)        sign-off, FAIL    n/a (24)  n/a       n/a       n/a (16)  0      22,871      guarded_clear.rst
+F29    424069b     eae0825     sign-off, FAIL    n/a (24)  n/a       n/a       n/a (16)  0      22,871      guarded_clear.rst
+G5     424069b     50730c8     ECO, GDS          +122.2    0         +10.1     n/a (16)  0      22,871      guarded_clear.rst
+G6     424069b     eae0825     ECO, GDS          +93.2     0         +10.0     n/a (16)  0      22,893      guarded_clear.rst
+F30    424069b     eae0825     sign-off (25)     n/a       n/a       n/a       n/a (16)  n/a    22,893      guarded_clear.rst
+F31    424069b     eae0825     sign-off, PASS    +88.8     0         +9.0      n/a (16)  0      22,893      guarded_clear.rst
+F32    424069b     50730c8     sign-off, PASS    +128.6    0         +9.0      n/a (16)  0      22,871      guarded_clear.rst
+T6     4542717     eae0825     timing, PASS      +94.7     0         +5.8      0         0      23,357      guarded_clear.rst
+T7     4542717+    eae0825     timing, PASS      +55.6     0         +5.4      n/a (7)   0      23,375      guarded_clear.rst
+T8     4542717++   eae0825     timing, PASS      +90.5     0         +5.4      n/a (7)   0      23,376      guarded_clear.rst
+T9     4542717+++  eae0825     timing, PASS      +100.8    0         +5.4      0         0      22,833      guarded_clear.rst
+T10    4542717+++  eae0825     timing, PASS      +43.2     0         +6.5      0         0      22,872      guarded_clear.rst
+T11    4542717+++  eae0825     timing, PASS      +128.9    0         +9.0      0         0      22,871      guarded_clear.rst
+T12    c788992     eae0825     timing, PASS      +129.1    0         +9.0      n/a (16)  0      22,871      guarded_clear.rst
+T13    2ab647d     eae0825     timing, PASS      +88.8     0         +9.0      0         0      22,893      guarded_clear.rst
 =====  ==========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
 Runs F1 to F11 give the sign-off command's figures, with extracted
@@ -147,6 +170,20 @@ first and passing with its own checks, and releases 1.0 to 1.6 passing
 after it; release 1.7 passed its sign-off, and its own checks and the
 three older view comparisons had not ended at landing (``runs/release_1.8.rst``). The figures are release
 1.8's.
+
+(21) Release 1.8's flow with the guard patch added to the wide_sram level,
+a trial that was dropped for its clock skew. (22) The work trees before
+commits ``5ce6a5f`` (G1 to G4, T4, T5 and F28) and ``eae0825`` (the tap
+change of F29). The RTL ``424069b`` is releases 1.7 and 1.8 with
+``eco/clear_guard.patch``, whose RTL part is that commit's. (23) Each ECO
+layout's own timing report was overwritten by the next run of its level.
+(24) Stopped once it had failed: F28 on equivalence and crossings, F29 on
+the frozen layers V6 and M7. (25) Killed by the machine's memory limit at
+215 s, beside three other runs. T6 to T13 ran sign-off's timing, crossings
+and rebuilt views alone with ``--record`` on the layouts of releases 1.0 to
+1.8 under the shift SDC that times ``scan_en``, with the configuration of
+commit ``eae0825`` and the layouts that rebuilt byte for byte, and
+``cb783ad`` committed their record.
 
 Areas are the flow's ``report_design_area`` at the stage reached, and a
 sign-off run has the area of the layout that it judged. R2's area was

@@ -155,4 +155,69 @@ the clock gates' test enables and the spare flops' scan muxes)::
     FF     hold         54.1    11567  u_aligner.rotate_slot[36]$_DFF_P_/SE
 
 The flow SDC had always left ``scan_en`` free with no outside delay and one
-``clk`` period, so no layout needed a change.
+``clk`` period, so no layout needed a change. The following table gives the
+same report on every release's database and parasitics (T6 to T13 for
+releases 1.0 to 1.8, F32 and F31 for releases 1.7.1 and 1.8.1), in ps.
+
+=======  =========  ==========  ==========  ==========  ==========
+Release  Endpoints  Setup, SS   Hold, SS    Setup, FF   Hold, FF
+=======  =========  ==========  ==========  ==========  ==========
+1.0      11,508     +1,810.2    +202.3      +2,135.6    +103.3
+1.1      11,537     +1,807.3    +199.4      +2,135.1    +102.9
+1.2      11,538     +1,808.2    +200.5      +2,135.1    +102.9
+1.4      11,561     +1,875.3    +72.2       +2,148.8    +48.5
+1.5      11,561     +1,935.5    +99.3       +2,167.6    +59.8
+1.6      11,561     +1,872.4    +112.9      +2,154.2    +54.6
+1.7      11,563     +1,872.5    +113.1      +2,153.8    +54.2
+1.7.1    11,567     +1,872.0    +112.6      +2,153.8    +54.2
+1.8      11,432     +1,850.7    +162.7      +2,127.0    +96.3
+1.8.1    11,436     +1,850.8    +162.7      +2,126.2    +95.5
+=======  =========  ==========  ==========  ==========  ==========
+
+T6 to T13 (``--only timing,crossings,rebuilt --record``) passed every item
+on each release, with the setup and hold slacks of its earlier sign-off,
+and the record took about 11,500 more timed endpoints and one exception
+fewer (the case analysis on ``scan_en``) for each.
+
+6 Sign-off of releases 1.7.1 and 1.8.1 (runs F30 to F32)
+========================================================
+
+F30, the first whole run of release 1.8.1, was killed by the machine's
+memory limit at 215 s beside three other runs, and F31 ran it again alone
+beside two timing runs. Both releases then ended SIGNOFF PASS with 31
+passed (antenna, levels and record not applicable, since the kit has no
+antenna rules, a block has no levels and ``--record`` wrote the figures).
+
+=============================  ====================  ====================
+Figure                         F32 (1.7.1, G5)       F31 (1.8.1, G6)
+=============================  ====================  ====================
+Setup at SS, func              +128.6 ps             +88.8 ps
+Hold at FF, at SS              +9.0 ps, +26.5 ps     +9.0 ps, +23.1 ps
+Workload power                 192.67 mW             169.10 mW
+Cell area                      7,882.2 um2           7,883.0 um2
+Routed signal wire             524,022 um            540,050 um
+Static IR drop                 1.52%                 1.48%
+Nets rerouted, cells renamed   43, 4                 69, 4
+Coverage, lines and branches   99.47%, 98.06%        99.47%, 98.05%
+Mutants, data and control      100%, 95%             100%, 95%
+Run time                       18 min 54 s           19 min 31 s
+=============================  ====================  ====================
+
+The mutant that survives is release 1.0's mutant 108 (numbered 109 in these
+two configurations' draws), ``gcr_page_assembler.sv:175``. The own checks
+on both layouts passed but release 1.7.1's timing-model check, which finds
+the shift model's ``scan_en`` arcs 2.3 to 2.7 ps from the block against
+its 2 ps, as it does on releases 1.4, 1.6 and 1.7 (``signoff/pending``)::
+
+    check_timing_model: shift FF scan_en hold: model slack 69.1 ps, block 66.5 ps counted
+      from the mean arrival, +2.6 ps apart
+    check_timing_model: FAIL: 6 faults (tolerance 2 ps)
+
+Release 1.7.1's chains hold 719 to 722 flops (six spare flops behind scan
+muxes), and release 1.8.1's 712 to 714 (four). The clock skew over every
+sink is 69.5 and 48.2 ps, and 63.8 and 37.2 ps, at SS and FF. The free
+spares lie within 58.5 um (mux) and 50.0 um (nor) of every point of the
+core.
+
+The bench's clear cases were not rerun on the gate-level netlists beyond
+sign-off's gatesim check, and no flat timing with a chip top was run.
