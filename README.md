@@ -162,7 +162,7 @@ of each grade in `signoff/gcr_packer.grade_*.toml` and the locked limits in
 equivalence run on the team's tools, which only `tools/` names.
 `tools/README.rst` gives their versions and the step each runs, and the
 equivalence checker also proves the ECOs' cones. OpenROAD (hand-off
-parasitics), OpenSTA (timing-model check), Yosys (cell models of the scan
+parasitics, the scan enable report), OpenSTA (timing-model check), Yosys (cell models of the scan
 check), KLayout (pictures, GDS merge), Verilator, GNU patch and Python 3
 with tkinter do the rest. The ASAP7 platform is read in place from
 `$FLOW_HOME/platforms/asap7`.
