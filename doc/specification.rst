@@ -2168,7 +2168,7 @@ nor                2                       7
 nand               0                       4
 andor (AO21)       2                       3
 inv                3                       4
-clusters           r4c6 to r6c7            r4c4 to r6c7
+clusters           r4 to r6, c6 to c8      r4 to r6, c3 to c7
 =================  ======================  ======================
 
 Each flop's D comes through a scan mux (``scan_en`` AND the previous chain
