@@ -86,17 +86,20 @@ faults per level failed the bench.
 Runs T6 to T13 judged releases 1.0 to 1.8 with the timed ``scan_en``
 (``--only timing,crossings,rebuilt --record``): every item passed, with
 each release's setup and hold unchanged, and the record took the new
-endpoint counts. Whole sign-off runs of the older releases on the same
-files ended SIGNOFF PASS for release 1.7 (F33, 32 passed, its record
-within 2%).
+endpoint counts. Whole sign-off runs of the older releases on the files
+of commit ``cb783ad`` ended SIGNOFF PASS with 32 passed, each record within
+2%, for releases 1.7 (F33), 1.8 (F34), 1.6 (F35), 1.4 (F36), 1.5 (F37) and
+1.2 (F39), with 31 passed for release 1.1 (F40) and 30 for release 1.0
+(F41), and every own check passed on them but the timing-model check of
+releases 1.0 to 1.2, 1.4, 1.6 and 1.7.
 
 1.2 Open items
 --------------
 
 These items stay open in releases 1.7.1 and 1.8.1.
 
-* The shift-mode Liberty models of releases 1.4, 1.6, 1.7 and 1.7.1 give
-  ``scan_en``'s arcs up to 2.7 ps from the block, against the own
+* The shift-mode Liberty models of releases 1.0 to 1.2, 1.4, 1.6, 1.7 and
+  1.7.1 give ``scan_en``'s arcs up to 2.7 ps from the block, against the own
   timing-model check's 2 ps (hold 2.6 ps optimistic at FF on 66.5 ps), and
   the cause was not found (``signoff/pending``).
 * The bench does not test a LAST_ERROR read whose response a register reset

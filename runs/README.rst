@@ -106,6 +106,15 @@ T10    4542717+++  eae0825     timing, PASS      +43.2     0         +6.5      0
 T11    4542717+++  eae0825     timing, PASS      +128.9    0         +9.0      0         0      22,871      guarded_clear.rst
 T12    c788992     eae0825     timing, PASS      +129.1    0         +9.0      n/a (16)  0      22,871      guarded_clear.rst
 T13    2ab647d     eae0825     timing, PASS      +88.8     0         +9.0      0         0      22,893      guarded_clear.rst
+F33    c788992     cb783ad     sign-off, PASS    +129.1    0         +9.0      n/a (16)  0      22,871      guarded_clear.rst
+F34    2ab647d     cb783ad     sign-off, PASS    +88.8     0         +9.0      0         0      22,893      guarded_clear.rst
+F35    4542717+++  cb783ad     sign-off, PASS    +128.9    0         +9.0      0         0      22,871      guarded_clear.rst
+F36    4542717+++  cb783ad     sign-off, PASS    +100.8    0         +5.4      0         0      22,833      guarded_clear.rst
+F37    4542717+++  cb783ad     sign-off, PASS    +43.2     0         +6.5      0         0      22,872      guarded_clear.rst
+F38    4542717++   cb783ad     sign-off (25)     n/a       n/a       n/a       n/a (7)   n/a    23,376      guarded_clear.rst
+F39    4542717++   cb783ad     sign-off, PASS    +90.5     0         +5.4      n/a (7)   0      23,376      guarded_clear.rst
+F40    4542717+    cb783ad     sign-off, PASS    +55.6     0         +5.4      n/a (7)   0      23,375      guarded_clear.rst
+F41    4542717     cb783ad     sign-off, PASS    +94.7     0         +5.8      0         0      23,357      guarded_clear.rst
 =====  ==========  ==========  ================  ========  ========  ========  ========  =====  ==========  ======================
 
 Runs F1 to F11 give the sign-off command's figures, with extracted
@@ -183,7 +192,12 @@ the frozen layers V6 and M7. (25) Killed by the machine's memory limit at
 and rebuilt views alone with ``--record`` on the layouts of releases 1.0 to
 1.8 under the shift SDC that times ``scan_en``, with the configuration of
 commit ``eae0825`` and the layouts that rebuilt byte for byte, and
-``cb783ad`` committed their record.
+``cb783ad`` committed their record. F33 to F37 are whole sign-off runs of
+releases 1.7, 1.8, 1.6, 1.4 and 1.5 on the files of commit ``cb783ad``,
+each judged against the record that T6 to T13 wrote, and F38 is release
+1.2's, which the memory limit killed beside the landing checks; F39 ran it
+again alone, and F40 and F41 judged releases 1.1 and 1.0 on the same
+files.
 
 Areas are the flow's ``report_design_area`` at the stage reached, and a
 sign-off run has the area of the layout that it judged. R2's area was

@@ -207,7 +207,8 @@ The mutant that survives is release 1.0's mutant 108 (numbered 109 in these
 two configurations' draws), ``gcr_page_assembler.sv:175``. The own checks
 on both layouts passed but release 1.7.1's timing-model check, which finds
 the shift model's ``scan_en`` arcs 2.3 to 2.7 ps from the block against
-its 2 ps, as it does on releases 1.4, 1.6 and 1.7 (``signoff/pending``)::
+its 2 ps, as it does on releases 1.0 to 1.2, 1.4, 1.6 and 1.7
+(``signoff/pending``)::
 
     check_timing_model: shift FF scan_en hold: model slack 69.1 ps, block 66.5 ps counted
       from the mean arrival, +2.6 ps apart
@@ -221,3 +222,29 @@ core.
 
 The bench's clear cases were not rerun on the gate-level netlists beyond
 sign-off's gatesim check, and no flat timing with a chip top was run.
+
+7 Whole sign-off of the older releases (runs F33 to F41)
+========================================================
+
+With the record of T6 to T13, whole sign-off runs on the files of commit
+``cb783ad`` judged every older release again. F38, release 1.2's first,
+was killed by the memory limit beside the landing checks, and F39 ran it
+again alone. The own checks ran on each run's parasitics.
+
+=======  =====  ==================  ==========  ===========  ==============================
+Release  Run    Verdict             Setup, SS   Hold, FF     Own checks
+=======  =====  ==================  ==========  ===========  ==============================
+1.0      F41    SIGNOFF PASS, 30    +94.7 ps    +5.8 ps      all but the timing model
+1.1      F40    SIGNOFF PASS, 31    +55.6 ps    +5.4 ps      all but the timing model
+1.2      F39    SIGNOFF PASS, 32    +90.5 ps    +5.4 ps      all but the timing model
+1.4      F36    SIGNOFF PASS, 32    +100.8 ps   +5.4 ps      all but the timing model
+1.5      F37    SIGNOFF PASS, 32    +43.2 ps    +6.5 ps      all
+1.6      F35    SIGNOFF PASS, 32    +128.9 ps   +9.0 ps      all but the timing model
+1.7      F33    SIGNOFF PASS, 32    +129.1 ps   +9.0 ps      all but the timing model
+1.8      F34    SIGNOFF PASS, 32    +88.8 ps    +9.0 ps      all
+=======  =====  ==================  ==========  ===========  ==============================
+
+Each run's record check compared its figures with the file within 2% and
+passed. No release run (``make signoff SIGNOFF_ARGS=--release``) rebuilt
+the levels from a clean clone on this commit.
+

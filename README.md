@@ -84,10 +84,13 @@ in shift. The older columns stand in the release history.
 - From the same commit every shift SDC times `scan_en`. Runs T6 to T13
   (`--only timing,crossings,rebuilt --record`) passed on the layouts of
   releases 1.0 to 1.8, which rebuilt byte for byte, and whole sign-off runs
-  on this commit's files ended SIGNOFF PASS for release 1.7 (F33, 32
-  passed, record within 2%). The
-  timing-model check of releases 1.4, 1.6 and 1.7 fails on the new
-  `scan_en` arcs by up to 2.7 ps against its 2 ps (`signoff/pending`).
+  on the files of `cb783ad` ended **SIGNOFF PASS** with 32 passed, each
+  record within 2%, for releases 1.7 (F33), 1.8 (F34), 1.6 (F35), 1.4 (F36)
+  and 1.5 (F37), and so did releases 1.2 (F39, 32 passed), 1.1 (F40, 31)
+  and 1.0 (F41, 30), so every level has a whole SIGNOFF PASS on these files.
+  Every own check passed on them but the timing-model check of releases 1.0
+  to 1.2, 1.4, 1.6 and 1.7, which fails on the new `scan_en` arcs by up to
+  2.7 ps against its 2 ps (`signoff/pending`).
 - Release 1.8, the 256x128 macro derivative, is commit `f66d889` (layout W2,
   runs F26 and F27), and release 1.7, the metal-only change, is commit
   `4a1f264` (layout E7, runs F24 and F25). Both are signed off at those
@@ -120,7 +123,10 @@ equivalence, and release 1.8's directed pairs testbench. Early sign-off
 runs on those layouts and on the synthesized netlists of releases 1.1, 1.2,
 1.7, 1.7.1 and 1.8.1 go to the background. In a clean clone of `50730c8` it
 passed 52 of 52 steps in 21 min 57 s with an empty HOME, beside sign-off
-runs F31 and T6 to T13.
+runs F31 and T6 to T13. In a clean clone of `9b2987e` it passed 51 in
+20 min 23 s, beside sign-off run F37, and release 1.1's function run
+failed because a command meant for a sign-off run of that level also
+stopped it; run again alone in the same clone it passed in 7 min 1 s.
 
 Each release is built on a level of its own, chosen with `LEVEL=`, as the
 following table gives. `build/` may be a link to a cache folder, and every
