@@ -121,12 +121,12 @@ each with the equivalence of its stitched netlist with its RTL and the
 floorplan check, the syntheses of releases 1.7, 1.7.1 and 1.8.1 with their
 equivalence, and release 1.8's directed pairs testbench. Early sign-off
 runs on those layouts and on the synthesized netlists of releases 1.1, 1.2,
-1.7, 1.7.1 and 1.8.1 go to the background. In a clean clone of `50730c8` it
-passed 52 of 52 steps in 21 min 57 s with an empty HOME, beside sign-off
-runs F31 and T6 to T13. In a clean clone of `9b2987e` it passed 51 in
-20 min 23 s, beside sign-off run F37, and release 1.1's function run
-failed because a command meant for a sign-off run of that level also
-stopped it; run again alone in the same clone it passed in 7 min 1 s.
+1.7, 1.7.1 and 1.8.1 go to the background. In a clean clone of `a4e7375`
+it passed 52 of 52 steps in 16 min 48 s with an empty HOME, with no other
+run on the machine. Earlier clones passed 52 of 52 in 21 min 57 s
+(`50730c8`, beside sign-off runs) and 51 in 20 min 23 s (`9b2987e`), where
+a command meant for a sign-off run of release 1.1 also stopped that
+level's function run, which then passed alone in 7 min 1 s.
 
 Each release is built on a level of its own, chosen with `LEVEL=`, as the
 following table gives. `build/` may be a link to a cache folder, and every
